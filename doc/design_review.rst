@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it, each working concrete cases through it. A
+second reading of the plan added R2-1 to R2-5. Each row gives the failing case,
+its severity, the fix now in the specification or the reason for none, and the
+run or test that covers it. Bench runs are named by their plusargs
+(``doc/verification.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - serious
+     - At full rate the skid buffer holds the beat on the port. If an SRAM read
+       in flight became a fifth beat after ``out_ready`` falls, an amplitude
+       would be lost whenever ready stays low four cycles or more.
+     - Every SRAM read lands in an ungated capture register with a valid bit.
+       The four skid entries hold the port beat and the three steps after the
+       fall.
+     - ``test=backpressure``, the skid buffer's overflow assertion, and the
+       beat-by-beat comparison.
+   * - DR-02
+     - serious
+     - A core reset while ``out_ready`` is low never reaches the gated flops,
+       because every tile clock gate is closed.
+     - The synchronized reset is pipelined on ungated registers, forces every
+       clock-gate enable on and overrides the advance enable. It is held for
+       at least eight core cycles.
+     - ``test=core_reset`` (reset with ``out_ready`` low), the four-state
+       Icarus run.
+   * - DR-03
+     - serious
+     - A lookup between the two AHB writes of an entry, or at the same moment
+       as one, reads a mixed entry.
+     - The low half waits in a fabric register, and the high-half write
+       commits all 64 bits in one write after the core has stopped lookups.
+     - ``test=rewrite``: every block equals the model with the old or the new
+       entry.
+   * - DR-04
+     - serious
+     - A two-flop release synchronizer on HRESETn keeps the slave in reset
+       when the master's first transfer arrives, and the transfer is lost.
+     - ``fab_rst_n`` releases the fabric logic on its own edge; only its copy
+       into ``core_clk`` is synchronized.
+     - ``test=fab_reset``: a write and a read-back in the first cycle after
+       the release.
+   * - DR-05
+     - moderate
+     - ``k1 = 130`` reads the reciprocal table outside 1 to 128, and the model
+       and RTL disagree.
+     - Entries are cleaned at lookup in the RTL and the model alike, and
+       counted.
+     - ``test=dirty``, with ``STAT_CLEANED`` checked.
+   * - DR-06
+     - serious
+     - If the branches took the preload at the group start, they would spend
+       the old block's position 127 on the new block's state.
+     - Level-1 takes the preload at visit 0 and the branches at visit 1; the
+       next load waits until after visit 1.
+     - ``test=varied`` and every model comparison.
+   * - DR-07
+     - serious
+     - A read issued just before a freeze is captured on a gated edge and
+       replaced on resume by whatever the SRAM then shows.
+     - Ungated capture registers with valid bits, as for DR-01.
+     - ``test=pulses``: single-cycle ready pulses at every phase.
+   * - DR-08
+     - moderate
+     - With block state moving through the stages, one clock gate cannot hold
+       one slot's branch state.
+     - Per-slot banks, read in S1 and written in S5, each behind its own clock
+       gate.
+     - Model comparison in every run, and mutants.
+   * - DR-09
+     - moderate
+     - A receiver that waits for ``out_valid`` before raising ``out_ready``
+       deadlocks at start-up.
+     - The interface document states that ``out_ready`` must not depend on
+       ``out_valid``.
+     - ``test=ahb`` holds ``out_ready`` low for a long time after reset, then
+       raises it.
+   * - DR-10
+     - serious
+     - Side columns of 20 um do not fit a 16.7 um SRAM with its halo, hold
+       buffers, pin-side logic and the clock trunk.
+     - The side columns are sized from their contents and the tile aspect is
+       solved for the 1.6:1 die.
+     - The first floorplan of both levels and the floorplan check in CI.
+   * - DR-11
+     - moderate
+     - The tile's flops alone take most of the first area estimate.
+     - The estimate starts from the flop count, and the tile outline follows
+       from the cell area after scan insertion.
+     - The first synthesis (``runs/``).
+   * - DR-12
+     - moderate
+     - The size limit allows twice the planned cells, so a large error passes
+       unseen.
+     - None needed: the limit is a ceiling. The cell report tracks each level
+       against 21,000 and 14,000, and W is set to bring the total nearest
+       182,000.
+     - Cell counts in ``runs/`` at each synthesis.
+   * - DR-13
+     - moderate
+     - A branch S1 with the select, the table lookup and the multiply takes
+       860 to 925 ps.
+     - The branch reciprocal is looked up in S5 of the previous visit and
+       kept in the bank.
+     - Placed timing of ``dm_tile`` at SS.
+   * - DR-14
+     - minor
+     - The reset synchronizers need an asynchronous clear, which no ASAP7 scan
+       flop has.
+     - They are the only flops outside the chains.
+     - The scan chain report and the shift simulation.
+   * - DR-15
+     - minor
+     - A core reset during a status read's acknowledge can return a counter
+       being cleared with OKAY.
+     - The fabric side returns ERROR if the core was seen in reset at any
+       point of the handshake.
+     - ``test=status_reset``.
+   * - R2-1
+     - serious
+     - With ``out_ready`` low the whole core is frozen. A table write, status
+       read or read-back that waits on the frozen core hangs the bus, and
+       software may need that bus to bring up the receiver.
+     - The core side of the handshake runs on ungated ``core_clk``, grants a
+       commit once no lookup is outstanding, and reads back through its own
+       capture register.
+     - ``test=ahb``: every access kind while ``out_ready`` is held low.
+   * - R2-2
+     - serious
+     - Port budgets taken from the clock pin leave almost nothing for an
+       output after 400 to 500 ps of insertion; taken from a balanced clock,
+       they put a latency requirement on the neighbours that nobody states.
+     - Port budgets count from the mean clock arrival at the port registers,
+       and the integration notes give that latency per corner as a
+       requirement on the framer and encoder clocks.
+     - Sign-off timing of ``dm_top`` (port budgets against the mean arrival)
+       and ``doc/integration.rst``.
+   * - R2-3
+     - serious
+     - A core reset in mid-frame flushes the partial frame; a framer that
+       carries on with the next beat shifts every later frame.
+     - The first beat taken after a core reset is beat 0 of a frame, and the
+       framer must abandon its partial frame when ``core_rst_n`` is asserted.
+     - ``test=core_reset`` (reset in mid-frame).
+   * - R2-4
+     - serious
+     - HRESETn asserted asynchronously inside the setup window of a granted
+       table write can leave a partly cleared entry.
+     - The fabric's internal reset asserts through a two-flop synchronized
+       copy and releases on the pin.
+     - ``test=fab_reset`` (assertion at a random phase, mid-transfer).
+   * - R2-5
+     - serious
+     - Fields longer than 128 bits pass cleaning while the field buffers hold
+       128, so the model and RTL part from bit 128 on.
+     - Each field length is clamped to 128 before the 250-bit frame limit, in
+       the RTL and the model, and counted as cleaned.
+     - ``test=dirty`` and the model's cleaning tests.

@@ -1,0 +1,119 @@
+Lacebark-DM interface
+=====================
+
+The block has three interfaces on ``core_clk`` and ``fab_clk``: the payload
+input, the amplitude output and the AHB-Lite register port. Times are at the SS
+corner unless stated. The arithmetic, frame and entry formats are given in the
+specification.
+
+Top-level ports
+---------------
+
+================= === ===== ============ ========= =====================================
+Port              Dir Width Edge         Clock     Meaning
+================= === ===== ============ ========= =====================================
+core_clk          in  1     south-west   \         core clock, 909 ps
+core_rst_n        in  1     south-west   async     core reset, active low
+in_valid          in  1     west         core_clk  input beat valid
+in_data           in  32    west         core_clk  input beat
+in_ready          out 1     west         core_clk  input beat accepted when valid
+out_valid         out 1     east         core_clk  output beat valid
+out_data          out 16    east         core_clk  eight amplitude indices
+out_ready         in  1     east         core_clk  receiver ready
+fab_clk           in  1     south        \         AHB clock (HCLK), 2.5 ns
+fab_rst_n         in  1     south        fab_clk   HRESETn
+ahb_hsel          in  1     south        fab_clk   HSELx
+ahb_haddr         in  12    south        fab_clk   HADDR[11:0]
+ahb_htrans        in  2     south        fab_clk   HTRANS
+ahb_hwrite        in  1     south        fab_clk   HWRITE
+ahb_hsize         in  3     south        fab_clk   HSIZE
+ahb_hburst        in  3     south        fab_clk   HBURST, not used
+ahb_hprot         in  4     south        fab_clk   HPROT, not used
+ahb_hwdata        in  32    south        fab_clk   HWDATA
+ahb_hready        in  1     south        fab_clk   HREADY
+ahb_hreadyout     out 1     south        fab_clk   HREADYOUT
+ahb_hresp         out 1     south        fab_clk   HRESP
+ahb_hrdata        out 32    south        fab_clk   HRDATA
+scan_en           in  1     south        both      scan shift enable
+scan_in           in  9     south        both      chain inputs
+scan_out          out 9     south        both      chain outputs
+================= === ===== ============ ========= =====================================
+
+Payload input
+-------------
+
+A beat is taken on a rising ``core_clk`` edge where ``in_valid`` and
+``in_ready`` are both 1. ``in_ready`` is 1 when ``CTRL.ENABLE`` is set, neither
+reset is active and the feeder has room for another frame, and it does not
+depend on ``in_valid``. Eight beats make a frame. After a core reset the first
+beat taken is beat 0 of a frame: the framer must abandon a partial frame
+whenever ``core_rst_n`` is asserted. Clearing ``CTRL.ENABLE`` in mid-frame stops
+the input between beats, and the frame continues when it is set again.
+
+Amplitude output
+----------------
+
+A beat leaves on a rising edge where ``out_valid`` and ``out_ready`` are both 1.
+``out_valid`` never falls without a transfer. ``out_ready`` must not depend on
+``out_valid``, since the core advances only while ``out_ready`` has been high:
+a receiver that waits for ``out_valid`` deadlocks. When ``out_ready`` falls the
+block delivers no more beats until it rises, and resumes with the next beat in
+order. Amplitudes are never lost or repeated.
+
+AHB-Lite registers
+------------------
+
+Only word transfers (``HSIZE`` = 2) to a listed address are accepted. Any other
+transfer, a write to a read-only register included, gets the two-cycle ERROR
+response and has no effect. ``HBURST`` and ``HPROT`` are ignored. Registers
+marked *core* are reached through the handshake with the core and insert wait
+states (at most about 20 ``fab_clk`` cycles). They return ERROR when the core
+is in reset, or was in reset at any point of the handshake.
+
+======= =================== ==== ===== ============================================
+Offset  Name                Type Reset Meaning
+======= =================== ==== ===== ============================================
+0x000   CTRL                RW   0     bit 0 ENABLE: accept input frames
+0x004   STATUS              RO   \     bit 0 CORE_RESET: the core is in reset
+0x010   STAT_FRAMES         core 0     frames accepted
+0x014   STAT_BLOCKS         core 0     blocks whose last beat has left
+0x018   STAT_CLEANED        core 0     lookups of an entry that cleaning changed
+0x01C   STAT_EMPTY          core 0     empty blocks started, group 0 left out
+0x800   TABLE_LO[i]         RW   \     entry ``i`` bits 31:0, at 0x800 + 8 i
+0x804   TABLE_HI[i]         RW   \     entry ``i`` bits 63:32, at 0x804 + 8 i
+======= =================== ==== ===== ============================================
+
+The counters have 32 bits, wrap, and are cleared by a core reset. A fabric reset
+leaves them.
+
+A write to ``TABLE_LO[i]`` goes to a holding register on the fabric side and
+completes at once. A write to ``TABLE_HI[i]`` is a *core* access: it commits
+``{TABLE_HI data, holding register}`` to entry ``i`` in one 64-bit write. The
+holding register is shared by all entries, so software writes the low half and
+then the high half of the same entry. A read of either half returns the stored
+entry, not the holding register. The table is not cleared by either reset, and
+an entry that was never written reads as unknown.
+
+Requests that meet
+------------------
+
+========================================== ====================================================
+Case                                       Outcome
+========================================== ====================================================
+table commit against a feeder lookup       the commit waits until no lookup is outstanding and
+                                           holds lookups until it lands; the lookup sees the
+                                           whole old or the whole new entry
+table read-back against a feeder lookup    the order is free; neither changes the other
+AHB access while ``out_ready`` is low      completes; the handshake runs on ungated core_clk
+status read against a core reset           ERROR if the reset was seen during the handshake
+core-side access during a core reset       ERROR
+any transfer during a fabric reset         not accepted; ``ahb_hreadyout`` is 1
+input beat during either reset             not accepted; ``in_ready`` is 0
+output during a core reset                 ``out_valid`` is 0; staged frames and blocks in
+                                           flight are flushed
+fabric reset alone                         ``CTRL`` clears, input stops, the core drains what it
+                                           holds; table and counters are kept
+core reset alone                           core flushed, counters cleared; table, ``CTRL`` and
+                                           the holding register kept
+access in the first cycle after a reset    served as in normal operation
+========================================== ====================================================
