@@ -29,13 +29,15 @@ TileWord = namedtuple("TileWord", "step slot quarter data group")
 QUARTERS = 4
 QUARTER_POSITIONS = 32
 VISIT_STEPS = dm_model.SLOTS
+PACK_STAGE = 4
 
 
 def word_step(group, quarter):
     # branches make position v - 1 at visit v, so quarter q is complete at
-    # visit 32 (q + 1); the quarter-3 visit is visit 0 of group g + 5
+    # visit 32 (q + 1); the quarter-3 visit is visit 0 of group g + 5, and the
+    # index is packed in S5, four steps after that visit's S1
     visit = QUARTER_POSITIONS * (quarter + 1)
-    return dm_model.GROUP_STEPS * group + VISIT_STEPS * visit
+    return dm_model.GROUP_STEPS * group + VISIT_STEPS * visit + PACK_STAGE
 
 
 def tile_trace(loads, width, steps=None):

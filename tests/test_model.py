@@ -306,7 +306,7 @@ class TileTraceTest(unittest.TestCase):
         for word in trace:
             self.assertEqual(word.slot, 3 * word.group % 5)
             quarter_visit = 32 * (word.quarter + 1)
-            self.assertEqual(word.step, 128 * word.group + 5 * quarter_visit)
+            self.assertEqual(word.step, 128 * word.group + 5 * quarter_visit + 4)
             if word.group > 0 and word.group < len(loads):
                 indices = dm_model.encode_block(frames[word.group - 1], table, 16)
                 self.assertEqual(word.data, dm_model.tile_words(indices)[word.quarter])
@@ -314,14 +314,14 @@ class TileTraceTest(unittest.TestCase):
                 self.assertEqual(word.data, 0)
 
         first_words = [(word.step, word.slot, word.quarter) for word in trace[:4]]
-        self.assertEqual(first_words, [(160, 0, 0), (288, 3, 0), (320, 0, 1), (416, 1, 0)])
+        self.assertEqual(first_words, [(164, 0, 0), (292, 3, 0), (324, 0, 1), (420, 1, 0)])
         quarter3 = [word for word in trace if word.quarter == 3]
-        self.assertEqual((quarter3[0].step, quarter3[0].slot, quarter3[0].group), (640, 0, 0))
+        self.assertEqual((quarter3[0].step, quarter3[0].slot, quarter3[0].group), (644, 0, 0))
 
     def test_cut_trace(self):
-        trace = tile_trace.tile_trace([None], 16, steps=641)
+        trace = tile_trace.tile_trace([None], 16, steps=645)
         self.assertEqual(len(trace), 4 + 3 + 2 + 1)
-        self.assertEqual(trace[-1].step, 640)
+        self.assertEqual(trace[-1].step, 644)
 
 
 class CaseFilesTest(unittest.TestCase):
