@@ -53,10 +53,19 @@ module dm_tile (
   assign reset = ~rst_n_q;
   assign step = adv_q | reset;
 
-  // slot ring, one-hot slot in S1
+  // slot rings, one-hot slot in S1 and in S5
+  // Every user gets its own copy of the ring. One ring alone drives about 600
+  // loads, and its buffer tree took most of the S1 cycle after placement.
+  localparam int RINGS = 5;
+  localparam int RING_LEVEL1 = 0;
+  localparam int RING_INNER = 1;
+  localparam int RING_OUTER = 2;
+  localparam int RING_STATE = 3;
+  localparam int RING_PACKER = 4;
+
   logic             ring_clk;
-  logic [SLOTS-1:0] slot_first;
-  logic [SLOTS-1:0] slot_last;
+  logic [SLOTS-1:0] slot_first [0:RINGS-1];
+  logic [SLOTS-1:0] slot_last  [0:RINGS-1];
 
   dm_clock_gate u_ring_gate (
     .clk         (core_clk),
@@ -65,16 +74,18 @@ module dm_tile (
     .gated_clk   (ring_clk)
   );
 
+  // S5 holds the slot that was in S1 four steps ago, (t + 1) mod 5
   always_ff @(posedge ring_clk) begin
-    if (reset) begin
-      slot_first <= SLOTS'(1);
-    end else begin
-      slot_first <= {slot_first[SLOTS-2:0], slot_first[SLOTS-1]};
+    for (int ring = 0; ring < RINGS; ring++) begin
+      if (reset) begin
+        slot_first[ring] <= SLOTS'(1);
+        slot_last[ring] <= SLOTS'(2);
+      end else begin
+        slot_first[ring] <= {slot_first[ring][SLOTS-2:0], slot_first[ring][SLOTS-1]};
+        slot_last[ring] <= {slot_last[ring][SLOTS-2:0], slot_last[ring][SLOTS-1]};
+      end
     end
   end
-
-  // S5 holds the slot that was in S1 four steps ago, (t + 1) mod 5
-  assign slot_last = {slot_first[SLOTS-2:0], slot_first[SLOTS-1]};
 
   // preload buffer
   logic [127:0] level1_field;
@@ -119,8 +130,8 @@ module dm_tile (
     .reset         (reset),
     .step          (step),
     .scan_en       (scan_en),
-    .slot_first    (slot_first),
-    .slot_last     (slot_last),
+    .slot_first    (slot_first[RING_LEVEL1]),
+    .slot_last     (slot_last[RING_LEVEL1]),
     .request       (1'b1),
     .start         (bc_start_q),
     .recip         (bc_recip_q[W-1:0]),
@@ -142,8 +153,8 @@ module dm_tile (
     .reset         (reset),
     .step          (step),
     .scan_en       (scan_en),
-    .slot_first    (slot_first),
-    .slot_last     (slot_last),
+    .slot_first    (slot_first[RING_INNER]),
+    .slot_last     (slot_last[RING_INNER]),
     .request       (~select_first),
     .start         (branch_start_first),
     .recip         (branch_recip_first),
@@ -165,8 +176,8 @@ module dm_tile (
     .reset         (reset),
     .step          (step),
     .scan_en       (scan_en),
-    .slot_first    (slot_first),
-    .slot_last     (slot_last),
+    .slot_first    (slot_first[RING_OUTER]),
+    .slot_last     (slot_last[RING_OUTER]),
     .request       (select_first),
     .start         (branch_start_first),
     .recip         (branch_recip_first),
@@ -205,8 +216,8 @@ module dm_tile (
     .reset              (reset),
     .step               (step),
     .scan_en            (scan_en),
-    .slot_first         (slot_first),
-    .slot_last          (slot_last),
+    .slot_first         (slot_first[RING_STATE]),
+    .slot_last          (slot_last[RING_STATE]),
     .start_last         (level1_start_last),
     .decision_last      (level1_decision_last),
     .recip_last         (branch_recip_last),
@@ -226,7 +237,7 @@ module dm_tile (
     .reset               (reset),
     .step                (step),
     .scan_en             (scan_en),
-    .slot_last           (slot_last),
+    .slot_last           (slot_last[RING_PACKER]),
     .live_first          (live_first),
     .level1_count_first  (level1_count_first),
     .select_first        (select_first),
