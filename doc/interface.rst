@@ -45,7 +45,10 @@ Payload input
 A beat is taken on a rising ``core_clk`` edge where ``in_valid`` and
 ``in_ready`` are both 1. ``in_ready`` is 1 when ``CTRL.ENABLE`` is set, neither
 reset is active and the feeder has room for another frame, and it does not
-depend on ``in_valid``. Eight beats make a frame. After a core reset the first
+depend on ``in_valid``. The feeder holds 65 frames: 64 in its SRAMs and one in
+the register that feeds the field extraction. When ``core_rst_n`` is asserted,
+``in_ready`` and ``out_valid`` fall within four core cycles, and a beat taken
+in those cycles is discarded with the partial frame. Eight beats make a frame. After a core reset the first
 beat taken is beat 0 of a frame: the framer must abandon a partial frame
 whenever ``core_rst_n`` is asserted. Clearing ``CTRL.ENABLE`` in mid-frame stops
 the input between beats, and the frame continues when it is set again.

@@ -26,7 +26,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "dm_tile"
 lef = "build/dm_tile/dm_tile.lef"
 gds = "build/dm_tile/6_final.gds"
-lib = { slow = "build/dm_tile/dm_tile_ss.lib", fast = "build/dm_tile/dm_tile_ff.lib" }
+lib = { slow = "build/dm_tile/dm_tile_ss.lib", typical = "build/dm_tile/dm_tile_tt.lib", fast = "build/dm_tile/dm_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

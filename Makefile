@@ -1,0 +1,98 @@
+# Lacebark-DM build
+
+LEVEL ?= dm_tile
+SET ?=
+VARIANT ?=
+export LEVEL SET VARIANT
+
+BUILD := build/$(LEVEL)$(VARIANT:%=/%)
+LOGS := $(BUILD)/logs
+STAMP := flow/common/stamp.sh
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place image views check ci-flow ci-check FORCE
+
+all: place image
+
+#
+# Physical flow. Each stage runs again only when the hash of its inputs
+# changes: scripts, settings, constraints, the previous stage's output and SET.
+#
+
+SETUP := flow/common/setup.tcl flow/$(LEVEL)/setup.tcl
+OPEN := $(SETUP) flow/common/open.tcl flow/common/checks.tcl $(wildcard constraints/$(LEVEL).*.sdc)
+RTL := $(wildcard rtl/*.sv)
+
+# The top places the tile's views
+TILE_VIEWS := $(if $(filter dm_top,$(LEVEL)),build/dm_tile/dm_tile.lef build/dm_tile/dm_tile_ss.lib)
+
+# $(call run,LOG,COMMAND)
+run = mkdir -p $(LOGS) && ($(2)) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+image: $(BUILD)/3_place.png
+
+$(BUILD)/1_synth.hash: FORCE
+	@$(STAMP) $@ $(SETUP) flow/common/synth.tcl $(RTL) "SET=$(SET)" "$$(yosys -V)"
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
+	$(call run,1_synth,yosys -c flow/common/synth.tcl)
+
+$(BUILD)/2_floorplan.hash: $(BUILD)/1_synth.v $(TILE_VIEWS) FORCE
+	@$(STAMP) $@ $< $(OPEN) flow/common/floorplan.tcl flow/common/scan_replace.tcl \
+	  flow/common/pins.tcl flow/common/power.tcl flow/$(LEVEL)/floorplan.tcl $(TILE_VIEWS) \
+	  "SET=$(SET)" "$$(openroad -version)"
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.hash
+	$(call run,2_floorplan,openroad -no_init -no_splash -exit flow/common/floorplan.tcl)
+
+$(BUILD)/3_place.hash: $(BUILD)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(OPEN) flow/common/place.tcl flow/common/scan_stitch.tcl \
+	  "SET=$(SET)" "$$(openroad -version)"
+
+$(BUILD)/3_place.odb: $(BUILD)/3_place.hash
+	$(call run,3_place,openroad -no_init -no_splash -exit flow/common/place.tcl)
+
+$(BUILD)/3_image.hash: $(BUILD)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(SETUP) flow/common/image.tcl flow/common/image.py "$$(klayout -v)"
+
+$(BUILD)/3_place.png: $(BUILD)/3_image.hash
+	$(call run,3_image,openroad -no_init -no_splash -exit flow/common/image.tcl)
+
+# Abstract and timing view of a hardened level, for the level above
+views: $(BUILD)/$(LEVEL).lef
+
+ifeq ($(LEVEL),dm_top)
+$(TILE_VIEWS): FORCE
+	$(MAKE) views LEVEL=dm_tile VARIANT= SET=
+endif
+
+$(BUILD)/4_views.hash: $(BUILD)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(OPEN) flow/common/abstract.tcl "$$(openroad -version)"
+
+$(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_ss.lib $(BUILD)/$(LEVEL)_tt.lib $(BUILD)/$(LEVEL)_ff.lib &: \
+  $(BUILD)/4_views.hash
+	$(call run,4_views_ss,CORNER=SS openroad -no_init -no_splash -exit flow/common/abstract.tcl)
+	$(call run,4_views_tt,CORNER=TT openroad -no_init -no_splash -exit flow/common/abstract.tcl)
+	$(call run,4_views_ff,CORNER=FF openroad -no_init -no_splash -exit flow/common/abstract.tcl)
+
+#
+# Continuous integration
+#
+
+# Floorplan and scan targets of a placed level
+check: place
+	$(call run,check,openroad -no_init -no_splash -exit scripts/check_targets.tcl)
+	@grep -E '^(PASS|FAIL)' $(LOGS)/check.log
+
+ci-flow:
+	$(MAKE) place LEVEL=dm_tile
+
+ci-check: ci-flow
+	$(MAKE) check LEVEL=dm_tile
+
+#
+# Tests and sign-off
+#

@@ -1,0 +1,189 @@
+# Checks and reports shared by the stages
+
+proc microns2 {area} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double($area) / $dbu / $dbu}]
+}
+
+proc cell_class {master} {
+  set name [$master getName]
+  if {[$master isBlock]} {
+    return macro
+  }
+  switch -glob $name {
+    SDF* - DFF* { return flop }
+    ICG* { return icg }
+    BUF* - HB* { return buffer }
+    TIE* { return tie }
+    TAPCELL* - FILL* - DECAP* { return physical }
+  }
+  return logic
+}
+
+# The port (clock) that drives a clock pin, through clock gates and buffers
+proc clock_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      ICG* { set net [[$inst findITerm CLK] getNet] }
+      BUF* - INV* - HB* { set net [[$inst findITerm A] getNet] }
+      default { return "" }
+    }
+  }
+  return ""
+}
+
+# A first stage of a synchronizer, by the level's name patterns
+proc first_stage {inst} {
+  foreach pattern $::sync_first_stages {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Area of every cell but taps and fill
+proc logic_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[cell_class $master] ne "physical"} {
+      set area [expr {$area + [microns2 [expr {[$master getWidth] * [$master getHeight]}]]}]
+    }
+  }
+  return $area
+}
+
+# Cell counts by class and Vt, area and utilization
+proc report_cells {stage} {
+  global report_dir
+  set block [ord::get_db_block]
+  set counts [dict create macro 0 flop 0 icg 0 buffer 0 tie 0 logic 0 physical 0]
+  set areas $counts
+  set slvt 0
+  set logical 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set class [cell_class $master]
+    set area [microns2 [expr {[$master getWidth] * [$master getHeight]}]]
+    dict incr counts $class
+    dict set areas $class [expr {[dict get $areas $class] + $area}]
+    if {$class ni {macro physical}} {
+      incr logical
+      if {[string match *_SL [$master getName]]} {
+        incr slvt
+      }
+    }
+  }
+  set core_area [microns2 [[$block getCoreArea] area]]
+  set used 0.0
+  foreach class {macro flop icg buffer tie logic} {
+    set used [expr {$used + [dict get $areas $class]}]
+  }
+
+  set handle [open $report_dir/${stage}_cells.rpt w]
+  puts $handle [format "%-10s %8s %12s" class cells area_um2]
+  dict for {class count} $counts {
+    puts $handle [format "%-10s %8d %12.1f" $class $count [dict get $areas $class]]
+  }
+  puts $handle [format "%-10s %8d %12.1f" total $logical $used]
+  puts $handle [format "slvt_pct %.1f" [expr {$logical ? 100.0 * $slvt / $logical : 0}]]
+  if {$core_area > 0} {
+    puts $handle [format "core_area_um2 %.1f" $core_area]
+    puts $handle [format "utilization_pct %.1f" [expr {100.0 * $used / $core_area}]]
+  }
+  close $handle
+  puts [exec cat $report_dir/${stage}_cells.rpt]
+}
+
+# Worst paths, slack and electrical violations
+proc report_timing_stage {stage} {
+  global report_dir
+  set file $report_dir/${stage}_timing.rpt
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $file
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+
+  set summary $report_dir/${stage}_slack.rpt
+  report_worst_slack -max -digits 1 > $summary
+  report_tns -digits 1 >> $summary
+  report_worst_slack -min -digits 1 >> $summary
+  puts [exec cat $summary]
+}
+
+# Every check_setup item, unconstrained endpoints included
+proc check_constraints {} {
+  if {![check_setup -verbose]} {
+    error "check_setup is not clean"
+  }
+}
+
+# Macros: placed and fixed, inside the core, on the manufacturing grid, apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+      error "macro $name is not fixed ([$inst getPlacementStatus])"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+      error "macro $name is off the manufacturing grid"
+    }
+    foreach other $boxes {
+      lassign $other other_name x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        error "macro $name overlaps $other_name"
+      }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Every supply pin on a net of its kind, and each supply net a connected grid
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [$iterm getSigType]
+      if {$kind ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins are not on a supply net of their kind"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}

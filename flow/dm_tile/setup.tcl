@@ -1,0 +1,28 @@
+# dm_tile settings
+
+set top dm_tile
+set rtl_files {rtl/dm_pkg.sv rtl/dm_tile.sv}
+set rtl_search rtl
+set blackboxes {}
+
+# Synthesis
+set clock_period 909
+
+# Constraints: the flow times the functional mode
+set sdc_file constraints/dm_tile.func.sdc
+
+# Floorplan: the outline follows from this utilization and the array frame
+set core_utilization 0.60
+set pin_layer M5
+set power_pin_layer M5
+set min_routing_layer M2
+set max_routing_layer M5
+
+# Placement
+set place_density 0.70
+
+# Scan chains: clock, first chain, chains
+set scan_plan {{core_clk 0 2}}
+set sync_first_stages {}
+
+set threads 8
