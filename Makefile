@@ -96,3 +96,17 @@ ci-check: ci-flow
 #
 # Tests and sign-off
 #
+
+.PHONY: ci model-test cases
+
+# Every landing: model tests, bench and mutants at both levels, the tile
+# through placement with its target check, and the early sign-off runs
+ci:
+	bash scripts/ci.sh
+
+model-test:
+	python3 -m unittest discover -s tests -p 'test_*.py'
+
+# Test vectors from the reference model (tests/cases is committed)
+cases:
+	python3 -m model.gen_cases --out tests/cases

@@ -296,3 +296,23 @@ the advance enable, so every AHB access completes while ``out_ready`` is low. A
 table-entry commit is granted once the feeder has no lookup outstanding, and
 lookups stay stopped until the write has landed, so a lookup sees the whole old
 entry or the whole new one.
+
+Size
+----
+
+The interval width ``W`` is the sizing parameter. It was set from the first
+synthesis of each level (``runs/sizing.rst``) to bring eight tiles and the top's
+own logic nearest the planned 182,000 cells:
+
+=== ============== ============ =============================
+W   dm_tile cells  dm_top cells eight tiles and the top
+=== ============== ============ =============================
+16  21,272         9,520        179,696
+17  22,484         \            189,392 (top taken as at 16)
+18  23,190         \            195,040 (top taken as at 16)
+=== ============== ============ =============================
+
+``W = 16`` is nearest. The tile is within 2% of its planned 21,000 cells. The
+top's own logic came out at about 9,500 cells against the 14,000 first
+estimated, so the planned size of the top is now 9,500 cells and the block's
+about 180,000. The top's counts exclude its 13 macros (eight tiles, five SRAMs).
