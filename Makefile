@@ -10,7 +10,7 @@ LOGS := $(BUILD)/logs
 STAMP := flow/common/stamp.sh
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place image views check ci-flow ci-check FORCE
+.PHONY: all synth floorplan place image cts route eco finish views check ci-flow ci-check FORCE
 
 all: place image
 
@@ -23,8 +23,9 @@ SETUP := flow/common/setup.tcl flow/$(LEVEL)/setup.tcl
 OPEN := $(SETUP) flow/common/open.tcl flow/common/checks.tcl $(wildcard constraints/$(LEVEL).*.sdc)
 RTL := $(wildcard rtl/*.sv)
 
-# The top places the tile's views
+# The top places the tile's views, and streams the tile's GDS into its own
 TILE_VIEWS := $(if $(filter dm_top,$(LEVEL)),build/dm_tile/dm_tile.lef build/dm_tile/dm_tile_ss.lib)
+BLOCK_GDS := $(if $(filter dm_top,$(LEVEL)),build/dm_tile/6_final.gds)
 
 # $(call run,LOG,COMMAND)
 run = mkdir -p $(LOGS) && ($(2)) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }
@@ -61,6 +62,47 @@ $(BUILD)/3_image.hash: $(BUILD)/3_place.odb FORCE
 $(BUILD)/3_place.png: $(BUILD)/3_image.hash
 	$(call run,3_image,openroad -no_init -no_splash -exit flow/common/image.tcl)
 
+# Clock tree, routing and the ECO stage repair at both corners
+REPAIR := CORNERS="SS FF"
+
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+
+$(BUILD)/4_cts.hash: $(BUILD)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(OPEN) flow/common/cts.tcl flow/common/scan_reorder.tcl \
+	  flow/$(LEVEL)/clock.tcl "SET=$(SET)" "$$(openroad -version)"
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash
+	$(call run,4_cts,$(REPAIR) openroad -no_init -no_splash -exit flow/common/cts.tcl)
+
+$(BUILD)/5_route.hash: $(BUILD)/4_cts.odb FORCE
+	@$(STAMP) $@ $< $(OPEN) flow/common/route.tcl flow/common/reroute.tcl \
+	  $(wildcard flow/$(LEVEL)/route.tcl) "SET=$(SET)" "$$(openroad -version)"
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.hash
+	$(call run,5_route,$(REPAIR) openroad -no_init -no_splash -exit flow/common/route.tcl)
+
+# The ECO stage sits between routing and finishing, so that the finished
+# files are always the released ones. With nothing open it passes the
+# routed database on unchanged.
+eco: $(BUILD)/7_eco.odb
+finish: $(BUILD)/6_final.gds
+
+$(BUILD)/7_eco.hash: $(BUILD)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(OPEN) flow/common/eco.tcl flow/common/reroute.tcl \
+	  flow/$(LEVEL)/eco.tcl "SET=$(SET)" "$$(openroad -version)"
+
+$(BUILD)/7_eco.odb: $(BUILD)/7_eco.hash
+	$(call run,7_eco,$(REPAIR) openroad -no_init -no_splash -exit flow/common/eco.tcl)
+
+$(BUILD)/6_final.hash: $(BUILD)/7_eco.odb FORCE
+	@$(STAMP) $@ $< $(OPEN) flow/common/finish.tcl flow/common/reroute.tcl \
+	  flow/common/stream.py $(BLOCK_GDS) "SET=$(SET)" "$$(openroad -version)" "$$(klayout -v)"
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef \
+  $(BUILD)/6_final.gds &: $(BUILD)/6_final.hash
+	$(call run,6_final,openroad -no_init -no_splash -exit flow/common/finish.tcl)
+
 # Abstract and timing view of a hardened level, for the level above
 views: $(BUILD)/$(LEVEL).lef
 
@@ -69,14 +111,15 @@ $(TILE_VIEWS): FORCE
 	$(MAKE) views LEVEL=dm_tile VARIANT= SET=
 endif
 
-$(BUILD)/4_views.hash: $(BUILD)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(OPEN) flow/common/abstract.tcl "$$(openroad -version)"
+$(BUILD)/6_views.hash: $(BUILD)/6_final.gds FORCE
+	@$(STAMP) $@ $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(OPEN) flow/common/abstract.tcl \
+	  "$$(openroad -version)"
 
 $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_ss.lib $(BUILD)/$(LEVEL)_tt.lib $(BUILD)/$(LEVEL)_ff.lib &: \
-  $(BUILD)/4_views.hash
-	$(call run,4_views_ss,CORNER=SS openroad -no_init -no_splash -exit flow/common/abstract.tcl)
-	$(call run,4_views_tt,CORNER=TT openroad -no_init -no_splash -exit flow/common/abstract.tcl)
-	$(call run,4_views_ff,CORNER=FF openroad -no_init -no_splash -exit flow/common/abstract.tcl)
+  $(BUILD)/6_views.hash
+	$(call run,6_views_ss,CORNER=SS openroad -no_init -no_splash -exit flow/common/abstract.tcl)
+	$(call run,6_views_tt,CORNER=TT openroad -no_init -no_splash -exit flow/common/abstract.tcl)
+	$(call run,6_views_ff,CORNER=FF openroad -no_init -no_splash -exit flow/common/abstract.tcl)
 
 #
 # Continuous integration
@@ -110,3 +153,34 @@ model-test:
 # Test vectors from the reference model (tests/cases is committed)
 cases:
 	python3 -m model.gen_cases --out tests/cases
+
+#
+# The project's own sign-off scripts (doc/signoff.rst). SOURCE selects the
+# netlists and parasitics: signoff (default, the sign-off runs' own), final,
+# or a stage such as 3_place.
+#
+
+.PHONY: flat-export flat-timing check-clock-tree check-slvt sim-reset-x sim-scan own-checks
+
+STAGE ?= 6_final
+
+flat-export:
+	LEVEL=dm_tile STAGE=$(STAGE) openroad -no_init -no_splash -exit scripts/flat_export.tcl
+	LEVEL=dm_top STAGE=$(STAGE) openroad -no_init -no_splash -exit scripts/flat_export.tcl
+
+flat-timing:
+	tclsh scripts/flat_timing.tcl
+
+check-clock-tree:
+	tclsh scripts/check_clock_tree.tcl
+
+check-slvt:
+	openroad -no_init -no_splash -exit scripts/check_slvt.tcl
+
+sim-reset-x:
+	bash scripts/sim_reset_x.sh
+
+sim-scan:
+	bash scripts/sim_scan_shift.sh
+
+own-checks: flat-timing check-clock-tree check-slvt sim-reset-x sim-scan
