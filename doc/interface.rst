@@ -48,7 +48,10 @@ reset is active and the feeder has room for another frame, and it does not
 depend on ``in_valid``. The feeder holds 65 frames: 64 in its SRAMs and one in
 the register that feeds the field extraction. When ``core_rst_n`` is asserted,
 ``in_ready`` and ``out_valid`` fall within four core cycles, and a beat taken
-in those cycles is discarded with the partial frame. Eight beats make a frame. After a core reset the first
+in those cycles is discarded with the partial frame. With ``CTRL.ENABLE`` set, ``in_ready``
+rises on the sixth rising ``core_clk`` edge after ``core_rst_n`` is released,
+when the release is well clear of a rising edge (a release close to one may
+take one edge more in the synchronizer). Eight beats make a frame. After a core reset the first
 beat taken is beat 0 of a frame: the framer must abandon a partial frame
 whenever ``core_rst_n`` is asserted. Clearing ``CTRL.ENABLE`` in mid-frame stops
 the input between beats, and the frame continues when it is set again.

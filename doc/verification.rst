@@ -4,7 +4,9 @@ Verification
 The top-level testbench ``tb/dm_top_tb.sv`` drives ``dm_top`` through its ports
 alone and checks every output beat against the vectors that the reference model
 writes to ``tests/cases/``. It was written from the specification and the
-interface document, not from the RTL. The sign-off tool builds it with Verilator
+interface document, not from the RTL, except for two timing constants that
+pin down the reset release and the load deadlines (see "Reset release and
+load deadlines" below). The sign-off tool builds it with Verilator
 and runs it once per test from the repository root, with ``+test=NAME``, an
 optional ``+seed=N`` and ``+period_ns`` for the core clock added last. A run
 passes when its last line is ``BENCH PASS``. Every error prints a ``BENCH FAIL``
@@ -63,74 +65,241 @@ which is the number of steps to within the reset and enable pipelines. Group
 ``g`` starts at step ``128 g``, so for example 3,600 steps and 96 frames give 28
 groups and a ``STAT_EMPTY`` of 128.
 
+Some runs arm these checks for part of the run.
+
+==================================== ==========================================================
+Check                                Rule
+==================================== ==========================================================
+reset entry                          ``in_ready`` and ``out_valid`` are low from the fifth core
+                                     cycle after ``core_rst_n`` is asserted
+release latency                      with ``CTRL.ENABLE`` set, ``in_ready`` rises on the sixth
+                                     ``core_clk`` edge after ``core_rst_n`` is released
+closed input                         ``in_ready`` stays low while ``CTRL.ENABLE`` is clear, a
+                                     fabric reset lasts or the feeder is full
+fabric reset                         ``ahb_hreadyout`` stays high while ``fab_rst_n`` is low
+==================================== ==========================================================
+
 Runs
 ----
 
-====================== ================================================================ ===========
-Run                    What it does and what it shows                                   Review case
-====================== ================================================================ ===========
-``test=workload``      96 frames back to back after their entries are loaded, with      DR-06,
-                       ``out_ready`` high. No cycle inside the stream may lack a beat.  DR-08
-                       Prints ``FIGURE amplitudes_per_cycle``, eight times the beats
-                       over the cycles from the first beat to the last, and
-                       ``FIGURE cycles``.
-``test=backpressure``  48 frames with random input gaps. ``out_ready`` is low for 1,   DR-01,
-``+seed=1``            3, 4, 5 and 50 to 80 cycles, toggles at random and stays high    DR-09
-                       for up to 40 cycles; the run fails if one of these low runs
-                       never came. ``CTRL.ENABLE`` is cleared three times during
-                       traffic, and ``in_ready`` must stay low meanwhile.
-``test=pulses``        64 frames. Once the stream runs, ``out_ready`` is low except     DR-07
-                       for single-cycle pulses whose spacing sweeps 1 to 11 cycles,
-                       120 of them, then high except for 120 single-cycle drops. No
-                       cycle with ``out_ready`` high may lack a beat.
-``test=core_reset``    ``core_rst_n`` asserted alone in mid-frame, with ``out_ready``   DR-02,
-                       low, for 14 cycles. ``in_ready`` and ``out_valid`` must be low   R2-3
-                       from the sixth cycle of the reset. The beats before it must be
-                       a prefix of the stream and the beats after it exactly the 16
-                       frames sent after it. ``CTRL`` and a ``STAT_FRAMES`` read in
-                       the first fabric cycle after the release. ``out_ready`` stays
-                       low for 300 cycles after the release. Table and ``CTRL`` kept.
-``test=fab_reset``     ``fab_rst_n`` asserted at a random phase while a table commit    DR-04,
-                       to a spare entry waits. ``ahb_hreadyout`` must stay high and     R2-4
-                       ``in_ready`` low during the reset, a commit presented during
-                       it is ignored, and the core drains every frame it holds. The
-                       release carries a ``CTRL`` write and its read-back in the first
-                       cycle, and the partial frame then continues. The spare entry
-                       must read wholly old or wholly new; counters and table kept.
-``test=status_reset``  Three times, a ``STAT_FRAMES`` read with ``core_rst_n``          DR-15
-                       asserted in its first data cycle must get ERROR. During the
-                       reset, ``STATUS`` reads 1, the other counters and table
-                       read-back get ERROR, and a commit gets ERROR and changes
-                       nothing. The first counter reads after it return 0.
-``test=rewrite``       The four entries in use are rewritten with ``table2.hex`` after  DR-03
-                       32 frames. Each block must equal ``expect.hex`` or
-                       ``expect2.hex`` for its frame. A frame accepted after its
-                       entry's commit must use the new entry, one that left before the
-                       commit began the old, and an entry never goes back.
-``test=dirty``         All 80 frames, half with out-of-range entries; ``STAT_CLEANED``  DR-05,
-                       must equal line 1 of ``meta.hex``.                               R2-5
-``test=varied``        64 frames with extreme compositions that alternate between       DR-06
-                       neighbouring blocks and between blocks of one slot.
-``test=ahb``           ``out_ready`` low from power-up. Reset values, ERROR for every   DR-09,
-                       size but word, for unlisted and unaligned addresses and for      R2-1
-                       writes to read-only registers, with no effect; idle and
-                       unselected transfers ignored; table load and read-back; the
-                       shared holding register. Then the feeder must take exactly 64
-                       frames with the core frozen, and the stream is checked once
-                       ``out_ready`` rises.
-``test=starve``        12 frames with gaps of 10 to 80 cycles and two over 300. Every   \
-                       frame must leave within 1,400 cycles of its acceptance, so the
-                       end of the stream drains through partial groups.
-====================== ================================================================ ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Run
+     - What it does and what it shows
+     - Review case
+   * - ``test=workload``
+     - 96 frames back to back after their entries are loaded, with
+       ``out_ready`` high. No cycle inside the stream may lack a beat. Prints
+       ``FIGURE amplitudes_per_cycle``, eight times the beats over the cycles from
+       the first beat to the last, and ``FIGURE cycles``.
+     - DR-06, DR-08
+   * - ``test=backpressure +seed=1``
+     - 48 frames with random input gaps. ``out_ready`` is low for 1, 3, 4, 5 and
+       50 to 80 cycles, toggles at random and stays high for up to 40 cycles; the
+       run fails if one of these low runs never came. ``CTRL.ENABLE`` is cleared
+       three times during traffic, and ``in_ready`` must stay low meanwhile.
+       Entries in use are then committed again, with their own values, until
+       the last frames have been looked up.
+     - DR-01, DR-09
+   * - ``test=pulses``
+     - 64 frames. Once the stream runs, ``out_ready`` is low except for
+       single-cycle pulses whose spacing sweeps 1 to 11 cycles, 120 of them, then
+       high except for 120 single-cycle drops. No cycle with ``out_ready`` high
+       may lack a beat.
+     - DR-07
+   * - ``test=core_reset +seed=2``
+     - ``core_rst_n`` asserted alone in mid-frame, with ``out_ready`` low, for 14
+       cycles. ``in_ready`` and ``out_valid`` must be low from the fifth cycle of
+       the reset, and ``in_ready`` must rise on the sixth edge after the release.
+       The beats before the reset must be a prefix of the stream and the beats
+       after it exactly the 16 frames sent after it. ``CTRL`` and a
+       ``STAT_FRAMES`` read in the first fabric cycle after the release.
+       ``out_ready`` stays low for 300 cycles after the release. Table and
+       ``CTRL`` kept.
+     - DR-02, R2-3
+   * - ``test=fab_reset +seed=3``
+     - ``fab_rst_n`` asserted at a random phase while a table commit to a spare
+       entry waits. ``ahb_hreadyout`` must stay high and ``in_ready`` low during
+       the reset, a commit presented during it is ignored, and the core drains
+       every frame it holds. The release carries a ``CTRL`` write and its
+       read-back in the first cycle, and the partial frame then continues. The
+       spare entry must read wholly old or wholly new. Counters and table kept.
+       Then four short fabric resets, three ``fab_clk`` cycles at the pin,
+       fall in the address phase of a ``STAT_EMPTY`` read or one cycle later.
+       The core can acknowledge the cut read after the release, and the reads
+       that follow must still return their own counters and the spare entry.
+       ``CTRL`` reads 0.
+     - DR-04, R2-4
+   * - ``test=status_reset``
+     - Three times, a ``STAT_FRAMES`` read with ``core_rst_n`` asserted in its
+       first data cycle must get ERROR. During the reset, ``STATUS`` reads 1, the
+       other counters and table read-back get ERROR, and a commit gets ERROR and
+       changes nothing. The first counter reads after it return 0, and
+       ``in_ready`` rises on the sixth edge after each release. A fourth core
+       reset comes while a ``STAT_FRAMES`` read, issued in the first cycle after
+       a short fabric reset, waits for the fabric side to settle. That read must
+       get ERROR too.
+     - DR-15
+   * - ``test=rewrite +seed=4``
+     - The four entries in use are rewritten with ``table2.hex`` after 32 frames.
+       Each block must equal ``expect.hex`` or ``expect2.hex`` for its frame. A
+       frame accepted after its entry's commit must use the new entry, one that
+       left before the commit began the old, and an entry never goes back. The
+       entries are then committed again until the last frames have been looked
+       up.
+     - DR-03
+   * - ``test=dirty``
+     - All 80 frames, half with out-of-range entries. ``STAT_CLEANED`` must equal
+       line 1 of ``meta.hex``.
+     - DR-05, R2-5
+   * - ``test=varied``
+     - 64 frames with extreme compositions that alternate between neighbouring
+       blocks and between blocks of one slot.
+     - DR-06
+   * - ``test=ahb``
+     - ``out_ready`` low from power-up. Reset values, ERROR for every size but
+       word, for unlisted and unaligned addresses and for writes to read-only
+       registers, with no effect. Idle and unselected transfers are ignored. Table
+       load and read-back, and the shared holding register. Then the feeder must
+       take exactly 65 frames with the core frozen (64 in its SRAMs and one in
+       the extraction register) and close its input for good, and the stream is
+       checked once ``out_ready`` rises.
+     - DR-09, R2-1
+   * - ``test=starve +seed=5``
+     - Four pairs of frames around the load deadlines, then 16 frames with gaps
+       of 10 to 80 cycles and three over 300. The first frame of a pair is
+       staged alone and waits at one deadline. The second is staged two to four
+       cycles before the next deadline while a table commit holds the lookups,
+       so the group takes both and the load of its second tile has to wait for
+       the entry. Every frame must leave within 1,400 cycles of its acceptance,
+       so the end of the stream drains through partial groups.
+     -
 
 The latency bound of ``test=starve`` follows from the schedule. A frame waits
 for at most two load deadlines (256 steps), its group starts 120 steps after
 the deadline, the block finishes 640 steps later and its beats follow within
 one group of 128 beats, which comes to about 1,150 steps.
 
+Reset release and load deadlines
+--------------------------------
+
+The documents do not give the latency of a core reset release, and the bench
+pins it to the value of the RTL. ``core_rst_n`` passes the two synchronizer
+flops, the three registers of the reset pipeline and the ``in_ready`` register,
+so ``in_ready`` rises on the sixth ``core_clk`` edge after the release when
+``CTRL.ENABLE`` is set. A change to the reset pipeline must change this number.
+
+The deadline pairs of ``test=starve`` need the schedule's phase. With
+``out_ready`` high from the release on, the load deadline of group 1 (step 8)
+falls in the 13th cycle after the release, and the deadline of group ``g``
+128 (``g`` - 1) cycles later. The second frame of a pair is offered 11 to 13
+cycles before a deadline and the commit 6 cycles before the frame, because
+the commit reaches the core through the ``TABLE_LO`` write and the request
+synchronizer. Every pair made the load wait for its entry for two to five cycles
+when we checked it on the RTL with seeds 1 to 7. A shift of more than a few
+cycles in the feeder or the broadcast would make the pairs miss, and the run
+would still pass, so these numbers must be checked again after such a change.
+
+Mutants
+-------
+
+``signoff run signoff/dm_top.toml --only mutants`` catches 30 of the 30
+mutants drawn over all modules and 17 of the 20 drawn in control logic. The
+same run on ``dm_tile``, whose bench is this one with the tile tested in place,
+catches 30 of 30 and 20 of 20. Five mutants survived the runs before the reset
+release check and the deadline pairs were added.
+
+====== ============================================= ==================================
+Mutant Change                                        Outcome
+====== ============================================= ==================================
+30     ``u_reset.u_sync.stage1`` stuck at 1, so the  caught by the release latency
+       core reset synchronizer has one stage         check, ``in_ready`` rises on the
+                                                     fifth edge
+99     ``entry_ready`` ignored when a load job       caught by the deadline pairs of
+       starts                                        ``test=starve``, the second tile
+                                                     is loaded from a stale entry
+103    ``frame_held`` set on the second half-read    no effect at the ports
+       of a frame instead of the first
+104    ``setup_valid`` not cleared when the job      no effect at the ports
+       register passes its job on
+110    the response register of ``dm_table_port``    no effect at the ports
+       loads in every idle cycle
+====== ============================================= ==================================
+
+The three that remain change internal state only, and we list why.
+
+Mutant 103. ``frame_held`` is used only in ``frame_read_want``, and there only
+while ``read_half`` is 0, that is between the second half-read of one frame and
+the first half-read of the next. Both versions hold 1 by then, because no
+``frame_release`` can come while a frame still waits for its second half-read:
+a release needs ``frame_ready``, and that needs the second half captured. The
+SRAM accesses are the same in every cycle.
+
+Mutant 104. The job register passes its job on without taking a new one only
+after the last job of a group and while a tile waits for its entry. The job
+it holds then is always word 6 (the counts) of the tile before, which needs no
+frame. The mutant issues that word again in every free step of the load window,
+with the value the preload already holds. Tile 7's counts are written once more
+at step 9 of the next window, after its block took the preload at visit 1, and
+then overwritten by the next group. With ``out_ready`` low the next group's
+first word can wait one extra step, and the window has room for it: in every
+run the last word of a group was issued at least 36 steps before the window
+closed.
+
+Mutant 110. The response register also loads the selected counter while the
+port is idle. The fabric side takes ``response_data`` only when the
+acknowledge reaches it, with the port in ``ANSWER``, and the register then holds
+the value that both versions load on entering ``ANSWER``.
+
+We checked these arguments with monitors on the internal signals in a scratch
+build, which is not part of the repository, over all eleven runs. No release
+met a second half-read, the job register passed on a job without a new one
+only for a counts word, and the fabric side took ``response_data`` only with
+the port in ``ANSWER``.
+
+Coverage
+--------
+
+``--only coverage`` over the eleven runs gives the figures below. The bar is 90 %
+of lines and of branches. No ``[[coverage.exclude]]`` entry is used.
+
+======== ================== ================== ======================================
+Design   Lines              Branches           Not reached
+======== ================== ================== ======================================
+dm_top   99.8 % (816/818)   99.7 % (340/341)   the ``default`` arm of the handshake
+                                               state in ``dm_table_port``
+dm_tile  100 % (206/206)    100 % (49/49)      none
+======== ================== ================== ======================================
+
+The ``default`` arm is taken only from the state codes 6 and 7, which no
+transition assigns. The short fabric resets of ``test=fab_reset`` and the
+fourth core reset of ``test=status_reset`` reach the two branches of
+``dm_ahb_slave`` that the earlier runs missed: an acknowledge that arrives
+while the slave settles after a fabric reset, and a core reset that comes
+before a request has started.
+
 What the bench does not cover
 -----------------------------
 
-Scan shift, X propagation after reset (the four-state Icarus run covers it) and
-any timing. The bench never reaches inside ``dut``, so a skid buffer overflow
-shows only as a lost or wrong beat.
+Scan shift, X propagation after reset and timing are left to their own runs.
+The bench never reaches inside ``dut``, so an overflow of the skid buffer shows
+only as a lost or wrong beat.
+
+The short fabric resets of ``test=fab_reset`` do not reach a case that needs
+the seven quiet cycles the slave waits after a fabric reset. In every round the
+acknowledge of the cut read reached the fabric side before the next request
+could start, so a slave without that wait still passed the run. A slave that
+also started a request under a high acknowledge returned stale words and
+failed it.
+
+With random initial values (``+verilator+rand+reset+2``) the assertions
+``error_response`` and ``commit_under_request`` in ``dm_ahb_slave`` and the step
+count check in ``dm_broadcast`` can fail in the first one to four clock edges,
+before the reset has reached their flops. The fabric reset acts through its
+synchronized copy, and the core reset through the synchronizer and the reset
+pipeline, so for those edges the flops that qualify the assertions are still
+random. No flop in the RTL records that a reset has been seen, and a qualifier
+would need one that only the assertions use, so the RTL is left as it is. The
+bench runs start from zeros, where the assertions hold.

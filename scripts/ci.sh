@@ -36,16 +36,16 @@ verdict() {
   fi
 }
 
-# Function: model tests, then bench and mutants at both levels
+# Function: model tests, then bench, coverage and mutants at both levels
 step model python3 -m unittest discover -s tests -p 'test_*.py'
-step top_function signoff run signoff/dm_top.toml --only lock,design,bench,mutants -j 4 --out "$out/top_function"
-step tile_function signoff run signoff/dm_tile.toml --only lock,design,bench,mutants -j 4 --out "$out/tile_function"
+step top_function signoff run signoff/dm_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/top_function"
+step tile_function signoff run signoff/dm_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/tile_function"
 
-# Flow: dm_tile through placement with its target check, the tile's views
-# for the top, the top's synthesis, and the early sign-off of both levels
+# Flow: dm_tile through placement with its target check, the top's
+# synthesis, and the early sign-off of both levels. The top's early run has
+# no tile Liberty in CI, so paths into the tiles are judged only by make signoff.
 flow_steps() {
   make ci-check &&
-  make views LEVEL=dm_tile &&
   make synth LEVEL=dm_top &&
   signoff run signoff/dm_tile.toml --early build/dm_tile/3_place.odb -j 2 --out "$out/tile_early" &&
   signoff run signoff/dm_top.toml --early build/dm_top/1_synth.v -j 2 --out "$out/top_early"
