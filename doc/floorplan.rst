@@ -152,6 +152,15 @@ VDD and VSS run on M1 rails with M2 followers under every cell row. Straps on M5
 through via stacks and are the tile's power pins. The top joins them from its
 M6 straps. No tile metal lies above M5.
 
+Top power grid
+--------------
+
+The top has the same rails, M5 straps every 5.4 um over its cell rows and every
+1.08 um over the SRAMs, and M6, M7, M8 and M9 straps every 5.4 um over the whole
+die. The M6 straps join each tile's M5 straps, and M8 and M9 form the mesh under
+the bumps, with no signal on either. The widths, the bump map and the drop they
+give are derived in "Clocking and power of dm_top".
+
 Tile port budgets
 -----------------
 

@@ -187,3 +187,148 @@ proc check_supplies {} {
     check_power_grid -net $net
   }
 }
+
+# Registers at the ports: the flops that an input reaches, or that drive an
+# output, through buffers only. Clock and scan ports are left out.
+proc port_registers {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[string match scan_* $name] || $name in $clock_ports || $net eq "NULL" ||
+        [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach inst [registers_after $net] {
+        dict set found [$inst getName] $inst
+      }
+    } else {
+      foreach inst [registers_before $net] {
+        dict set found [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc registers_after {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    switch [cell_class [$inst getMaster]] {
+      flop { lappend found $inst }
+      buffer { lappend found {*}[registers_after [[$inst findITerm Y] getNet]] }
+    }
+  }
+  return $found
+}
+
+proc registers_before {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set inst [$driver getInst]
+  switch [cell_class [$inst getMaster]] {
+    flop { return [list $inst] }
+    buffer { return [registers_before [[$inst findITerm A] getNet]] }
+  }
+  return {}
+}
+
+# Late clock arrival (ps) at each register's clock pin, by corner
+proc register_latencies {} {
+  sta::worst_slack_cmd max
+  set latencies {}
+  foreach pin [all_registers -clock_pins] {
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set corner [lindex [$path tag] 1]
+      dict set latencies $corner $name [expr {[$path arrival] * 1e12}]
+    }
+    $paths finish
+  }
+  return $latencies
+}
+
+# Insertion delay, skew and the spread of the port registers around the
+# mean arrival, at each loaded corner
+proc report_clock_tree {stage} {
+  global report_dir
+  set file $report_dir/${stage}_clock.rpt
+  report_clock_latency -digits 1 > $file
+  report_clock_skew -setup -digits 1 >> $file
+  report_clock_skew -hold -digits 1 >> $file
+
+  set ports [lmap inst [port_registers] {$inst getName}]
+  set handle [open $file a]
+  puts $handle [format "\n%-8s %9s %8s %8s %8s %8s %10s" corner registers min mean max spread port_offset]
+  dict for {corner arrivals} [register_latencies] {
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set offset 0.0
+    foreach name $ports {
+      if {[dict exists $arrivals $name]} {
+        set offset [expr {max($offset, abs([dict get $arrivals $name] - $mean))}]
+      }
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts $handle [format "%-8s %9d %8.1f %8.1f %8.1f %8.1f %10.1f" $corner [llength $values] \
+      $low $mean $high [expr {$high - $low}] $offset]
+  }
+  puts $handle "port registers: [llength $ports]"
+  close $handle
+  puts [exec tail -[expr {[llength [sta::scenes]] + 2}] $file]
+}
+
+# Row sites that no cell covers, once the placement is legal
+proc free_row_sites {} {
+  set block [ord::get_db_block]
+  set rows_area 0
+  set site_area 0
+  foreach row [$block getRows] {
+    set site [$row getSite]
+    set site_area [expr {[$site getWidth] * [$site getHeight]}]
+    set rows_area [expr {$rows_area + [$row getSiteCount] * $site_area}]
+  }
+  set cells_area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set cells_area [expr {$cells_area + [$master getWidth] * [$master getHeight]}]
+    }
+  }
+  return [expr {($rows_area - $cells_area) / $site_area}]
+}
+
+# No net may carry an instance's name: SPEF readers then take the net's
+# nodes for that instance's pins, and Verilog readers refuse the netlist
+proc check_names {} {
+  set block [ord::get_db_block]
+  set instances {}
+  foreach inst [$block getInsts] {
+    dict set instances [$inst getName] 1
+  }
+  set clashes {}
+  foreach net [$block getNets] {
+    if {[dict exists $instances [$net getName]]} {
+      lappend clashes [$net getName]
+    }
+  }
+  if {[llength $clashes]} {
+    error "[llength $clashes] nets are named like instances: [lrange $clashes 0 4]"
+  }
+}

@@ -27,6 +27,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 check_constraints
+check_names
 report_cells 3_place
 report_timing_stage 3_place
 write_db $build_dir/3_place.odb

@@ -185,7 +185,8 @@ proc split_loads {net loads size master prefix} {
     }
     set name ${prefix}_$index
     set buffer [odb::dbInst_create $block $master $name]
-    set branch [odb::dbNet_create $block $name]
+    # A net named like an instance makes SPEF readers take its nodes for pins
+    set branch [odb::dbNet_create $block ${name}_net]
     foreach iterm $members {
       $iterm disconnect
       $iterm connect $branch

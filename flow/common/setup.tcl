@@ -14,8 +14,10 @@ set lib_dir $platform_dir/lib/NLDM
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set site asap7sc7p5t
 
-# Corner of the openroad sessions: SS, except for the views at TT and FF
+# Corner of the openroad sessions: SS, except for the views at TT and FF.
+# CORNERS loads several at once for the repair stages.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
 
 # Vt flavors: the first gives the flops, ties and clock buffers
 set vt_flavors {L SL}
@@ -49,6 +51,13 @@ set synth_dont_use [concat $dont_use {SDF* ICG*}]
 # Scan replacement
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
+# Fillers of every flavor, so that each gap takes the implant of its
+# neighbours. No decap cells: added after routing they can break spacing to
+# the wires.
+set fill_cells {}
+foreach flavor $vt_flavors {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set base_buffer BUFx2_ASAP7_75t_L
@@ -67,6 +76,20 @@ set block_lefs {}
 set block_libs {}
 set macro_halo 1.08
 set macro_grids {}
+
+# Clock tree and routing. The tree's wires are estimated on the clock wire
+# layer and routed from the lowest clock layer up. Repair keeps these
+# margins (ps) at every loaded corner, with the case analysis on the free
+# ports lifted. Detailed routing starts only when setup at global route is
+# no worse than the start slack (ps).
+set clock_wire_layer M5
+set min_clock_layer M4
+set setup_margin 5
+set hold_margin 10
+set repair_free_ports {scan_en}
+set route_adjustment 0.25
+set route_start_slack 20
+
 source flow/$level/setup.tcl
 
 if {[info exists ::env(SET)]} {

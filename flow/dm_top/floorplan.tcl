@@ -1,5 +1,5 @@
-# dm_top outline, macros, pins and power straps. The frame around the tile
-# array is derived in the floorplan document.
+# dm_top outline, macros and pins. The frame around the tile array is
+# derived in the floorplan document.
 
 set tile [[ord::get_db] findMaster dm_tile]
 set tile_width [ord::dbu_to_microns [$tile getWidth]]
@@ -68,16 +68,3 @@ place_pin_row {in_valid in_data* in_ready} west \
 place_pin_row {out_ready out_valid out_data*} east 20.0 [expr {$below_channel - 8.0}] M4
 place_pin_row {scan_en scan_in* scan_out*} south \
   [expr {$die_width - $side_column + 2.0}] [expr {$die_width - 2.0}] M5
-
-# Power straps: M5 across the M2 rails, as in the tile, then M6 and M7 over
-# the whole die with the pins on M7. The M5 straps pass over the SRAMs and
-# join their M4 supply bars. Each tile's M5 straps join the M6 straps above.
-set power_straps {
-  {M5 0.120 0.072 5.400 2.700 M2}
-  {M6 0.288 0.096 5.400 0.513 M5}
-  {M7 0.288 0.096 10.800 2.000 M6}
-}
-set macro_grids {
-  {{fakeram7_128x64 fakeregfile_64x64} {{M4 M5}}}
-  {dm_tile {{M5 M6}}}
-}

@@ -1,0 +1,191 @@
+Clocking and power of dm_top
+============================
+
+The top has two clocks and one supply. ``core_clk`` clocks the eight tiles, the
+top's own core logic and the SRAMs, and ``fab_clk`` clocks the AHB-Lite slave
+and the write port of the composition table. Both trees are built by
+``flow/dm_top/clock.tcl`` and the power grid by ``flow/dm_top/power.tcl``. The
+numbers below are at the SS corner unless stated, and arrivals are the late
+ones, derates included, counted from the clock pin.
+
+core_clk tree
+-------------
+
+``core_clk`` enters on M5 at the south-west corner of the die. From there a
+trunk of clock buffers (BUFx12f) runs up the west column, between the west
+SRAMs and the first tile column, to the central channel, and east along the
+channel to the middle of the array. An H-tree then splits it in two and again
+in two, so that one buffer stands in the channel under each tile column. Each
+column buffer drives the clock pin of the lower tile and that of the upper
+tile, about 6 um away on either side of the channel.
+
+================= ============================= =================================
+Buffer            Place (um)                    Drives
+================= ============================= =================================
+``clock_pin``     (1.0, 1.1), at the pin        the trunk
+``clock_trunk1``  (28.3, 61.0)                  the next stage, the west region
+``clock_trunk2``  (75.2, 102.1)                 the next stage
+``clock_trunk3``  (163.3, 102.1), the middle    ``clock_west``, ``clock_east``
+``clock_west``    (100.2, 102.1)                columns 0 and 1
+``clock_east``    (226.4, 102.1)                columns 2 and 3
+``clock_column0`` (68.7, 102.1) to              tiles 0 and 4 to tiles 3 and 7,
+to ``3``          (257.9, 102.1)                and the channel regions
+================= ============================= =================================
+
+From the pin to the middle the trunk is 264 um long: 27 um east along the
+south edge to ``x = 28.3``, 102 um north to the channel and 135 um east along
+it. The script places its buffers evenly on that path, at most 100 um apart,
+which takes three stages 88 um apart. The places are derived from the tiles'
+clock pins and the SRAMs' outlines, so they follow the floorplan.
+
+The top's own flops and clock gates on ``core_clk`` are split into six
+regions: the west column (feeder, table port and counters), the stretch of
+central channel around each tile column, and the east column (reorder). A
+clock gate counts where its flops are, because the tree builder moves it
+there. Each region gets a root buffer at the middle of its sinks, fed from the
+nearest trunk or column buffer, and the stock builder
+(``clock_tree_synthesis -clk_nets``) builds a tree below each root and below
+every clock gate. The builder's own tree from the pin spread the top's flops
+over 102 ps (402 to 504 ps), because it put its first branches over the tiles
+and balanced the clock gates against the free flops only roughly.
+
+The SRAMs' clock pins are kept off the nets while the builder runs, since it
+would put them on a macro tree of their own. Each then joins the nearest net
+of its clock's register tree, through a buffer of its own where that net lies
+more than 20 um away (the upper reorder SRAM).
+
+Balance with the tiles
+~~~~~~~~~~~~~~~~~~~~~~
+
+A tile's flops see the clock a whole tile tree after its pin. The tile's
+Liberty view gives that insertion as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of its ``core_clk`` pin, and the script reads
+both at SS and takes their middle as the tile's insertion. The mean arrival at
+the tiles' flops is then the mean arrival at the eight tile pins plus that
+insertion. The view's clock-to-output and setup arcs already contain the same
+insertion, so the top's timing against the tile needs nothing more.
+
+The script then pads every early branch with chains of BUFx4 delay buffers,
+placed beside the branch's first cell. The target is the latest flop of the
+top or the mean arrival at the tiles' flops, whichever is later. The trunk and
+the H-tree are never padded, because the tiles hang on them; when the tiles
+are the early side, the chain goes between the column buffer and its two tile
+pins. A delay buffer was first taken at 26 ps and then measured in the chains
+of each round (29 to 30 ps), and every count is rounded down, so that no
+branch overshoots the target. Three rounds take up what the new loads shift.
+
+fab_clk tree
+------------
+
+``fab_clk`` enters on M5 on the south edge under the west column, next to the
+AHB-Lite slave. The stock builder makes its tree from the pin, with the nets
+behind the slave's two clock gates listed, and the table's write clock
+(``wclk``) joins it afterwards like the SRAMs on ``core_clk``. The padding
+evens out its 103 flops against their own latest one.
+
+Measured tree
+-------------
+
+.. _measured-tree:
+
+The figures come from the tree stage, with placement parasitics. The limits
+are a skew of 100 ps over every flop on ``core_clk``, the tiles' included, and
+an insertion delay of at most 595 ps from the clock pin to any of them.
+
+=================================== =============== ===============
+Figure                              SS              limit
+=================================== =============== ===============
+top's flops on core_clk             TBD             \
+tile pins                           TBD             \
+tiles' flops (pin + insertion)      TBD             \
+skew over every core_clk flop       TBD             100 ps
+insertion to the latest flop        TBD             595 ps
+fab_clk flops                       TBD             \
+delay buffers                       TBD             \
+=================================== =============== ===============
+
+Power grid
+----------
+
+The grid runs from the M1 rails to a mesh on M8 and M9 under the bumps. M8 and
+M9 carry power only: signals route on M2 to M7.
+
+====== ========== ========= ======== ====================================
+Layer  Width (um) Spacing   Pitch    Joins and covers
+====== ========== ========= ======== ====================================
+M1, M2 0.018      \         0.54     followers on every row's rails
+M5     0.120      0.072     5.40     M2, over the cell rows and SRAMs
+M5     0.120      0.072     1.08     M4 supply bars of each SRAM, and M6
+M6     0.288      0.096     5.40     M5, and every tile's M5 straps
+M7     0.544      0.096     5.40     M6, with cuts 78 nm apart
+M8     1.600      1.000     5.40     M7
+M9     1.600      1.000     5.40     M8, with cuts 114 nm apart
+====== ========== ========= ======== ====================================
+
+The tiles' power pins are their M5 straps, one VDD and one VSS every 5.4 um.
+The top reaches them from its M6 straps through a macro grid that only joins
+M5 to M6, so that nothing of the top lies on M5 over a tile. Over the SRAMs the
+top's own M5 straps every 1.08 um cross the SRAMs' M4 supply bars: those bars
+are only 0.096 um wide, and with the 5.4 um straps of the core a bar's current
+ran over a micron of it to the nearest strap.
+
+With pdngen's own via arrays, the kit's DRC deck marked the V6 cuts of the
+M6 to M7 join as too close (V6.S.1-2-3, 45 nm) in 52 via cells of the top.
+That join therefore sets a cut pitch of 78 nm, and the M8 to M9 join one of
+114 nm, twice the V8 spacing. With both, the deck finds nothing on M4 to M9
+but the via enclosure markers (V4.M5.AUX.2 to V7.M8.AUX.2) that every stock
+grid of the kit shows. The M8 and M9 straps keep
+1 um from each other, which the rules ask for beside any wire longer than
+1 um, and cover 59% of each layer. The M7 straps take 22% of the M7 tracks.
+
+The core grid keeps half a macro halo (0.54 um) from every macro. With the
+full 1.08 um the first rail beyond a macro's row halo lay under the grid's own
+halo, so no M5 strap reached it: in the central channel the VSS rail on each
+side was then fed only from the side columns, and dropped 42 mV.
+
+Bumps and drop
+~~~~~~~~~~~~~~
+
+The package is assumed to feed each rail through bumps 50 um apart in x and
+y, as 16 um pads, with the VSS lattice offset by 25 um in both directions from
+the VDD lattice and both centered on the die:
+
+.. code-block:: text
+
+   bump sites  x = 13.296 + 25 i   (i = 0 .. 12)
+               y = 14.560 + 25 j   (j = 0 .. 7)
+   VDD         i and j even        7 x 4 = 28 bumps
+   VSS         i and j odd         6 x 4 = 24 bumps
+
+Each bump feeds its net at points 3.2 um apart along every M9 strap of that
+net under its pad, five points on each strap. ``flow/dm_top/bumps.tcl``
+computes them from the floorplan database and prints the ``power.sources``
+lists of ``signoff/dm_top.toml``; with the grid above there are 80 VDD and 72
+VSS strap crossings. A single point per bump reads about twice the drop, since
+the whole bump current then enters one node.
+
+The static drop limit at the top is 2% of the 0.70 V typical supply (14 mV);
+the tile holds its own 1%. We sized the grid for about 99 mW: 10 mW for each
+tile (OpenROAD's power report of the placed tile at 10% activity, 9.6 mW), the
+limits file's 3 mW for each SRAM and 1 mW for the table, and 6 mW of the top's
+own cells. That is 141 mA on each rail, 5.0 mA for each VDD bump and 5.9 mA
+for each VSS bump. OpenROAD's solver, with the sign-off tool's resistances
+(0.4 ohm a square from M6 to M9, 8.2 ohm a V6 or V7 cut, 6.3 ohm a V8 cut) and
+every macro's power at its own pins, gave these drops on the placed top:
+
+========================================================== ====== ======
+Grid                                                       VDD    VSS
+========================================================== ====== ======
+M7 and M8/M9 every 10.8 um, macro halo 1.08 um             2.31%  5.97%
+the same with half the halo and SRAM straps every 2.16 um  1.97%  2.35%
+M8 and M9 every 5.4 um                                     1.64%  1.60%
+and SRAM straps every 1.08 um                              1.64%  1.53%
+and M7 every 5.4 um (the grid above)                       1.43%  1.33%
+the grid above with 0.288 um M7 straps                     1.52%  1.49%
+========================================================== ====== ======
+
+The worst points are the macros: the solver puts a macro's whole current into
+its pin node nearest its center, so a tile's 14 mA leaves through the vias of
+one M5 and M6 crossing. The cells' own drop is about 1.5 mV. The grid above
+keeps 0.6% in hand for a tile that draws up to about 40% more than the
+estimate.
