@@ -184,3 +184,13 @@ sim-scan:
 	bash scripts/sim_scan_shift.sh
 
 own-checks: flat-timing check-clock-tree check-slvt sim-reset-x sim-scan
+
+#
+# Release: both levels from a clean checkout to GDS, the sign-off runs and the
+# project's own scripts (scripts/signoff.sh runs every step and fails if any did)
+#
+
+.PHONY: signoff
+
+signoff:
+	bash scripts/signoff.sh

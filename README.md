@@ -75,7 +75,7 @@ the installed `signoff` command; only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,mutants` at both levels, `dm_tile` through placement with its floorplan and scan target check, and `signoff run --early` at both levels |
-| `make place LEVEL=dm_tile` | one level through a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `final`) |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off runs and the project's own checks |
+| `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, `dm_tile` through placement with its floorplan and scan target check, and `signoff run --early` at both levels |
+| `make place LEVEL=dm_tile` | one level through a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `views`) |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off runs and the project's own checks (`make own-checks`) |
 | `make cases` | regenerates `tests/cases/` from the model |
