@@ -15,12 +15,12 @@ Of the 2,794 endpoints, 2,609 were scan inputs. The chains had been stitched
 by location at placement, before the tree existed, so 3,514 of the 4,180
 shift hops joined two different clock leaves. Every hop within one leaf had at
 least 10 ps of hold slack at both corners, and most hops between leaves had
-less (672 were negative).
+less (680 were negative).
 
 The fix is ``flow/common/scan_reorder.tcl``, run right after the tree: each
 chain keeps its flops, its ends and the flops' relative order, but the flops
 are grouped by the leaf net that clocks them, in the order in which the chain
-first meets each leaf. The two chains now cross 228 and 234 leaves.
+first meets each leaf. The two chains' flops hang on 228 and 234 leaves.
 
 =============================== ============== ==============
 Figure (after repair, SS + FF)  stitched order by clock leaf

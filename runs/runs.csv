@@ -3,8 +3,14 @@ sizing-w16,dm_tile,synth,,,,,,2941.6,0a70335,21272 cells; W = 16 kept (runs/sizi
 sizing-w17,dm_tile,synth,,,,,,,0a70335,22484 cells
 sizing-w18,dm_tile,synth,,,,,,,0a70335,23190 cells
 place-1,dm_tile,place,-2.7,-12.1,8.3,,,3183.8,0a70335,one slot ring drove 600 loads (runs/dm_tile-place-ring.rst)
-place-2,dm_tile,place,9.4,0.0,8.6,,,,4c61d23,a slot ring for each user
-cts-1,dm_tile,cts,9.5,0.0,8.3,,,,4c61d23,placement parasitics
-groute-1,dm_tile,global route,4.8,0.0,10.0,0,,,4c61d23,
-signoff-1,dm_tile,final,28.8,0.0,8.9,0,0,3451.4,4c61d23,whole sign-off run; netlist checks failed on net names (runs/dm_tile-signoff-names.rst)
+dm_tile-place-ring,dm_tile,3_place,9.4,0.0,8.6,,,3200.9,0a70335,one slot ring per user; -2.7 ps with the single ring
+dm_tile-cts-stitched,dm_tile,4_cts,5.8,0.0,7.8,,,3651.4,7b4293b-dirty,chains in placement order; 3568 hold buffers
+dm_tile-cts-scan-order,dm_tile,4_cts,9.5,0.0,8.3,,,3446.8,8f356f1-dirty,chains reordered by clock leaf; 761 hold buffers
+dm_tile-route,dm_tile,5_global,4.8,0.0,10.0,0,,,8f356f1-dirty,global route after repair; -16.4 ps before
+dm_tile-route,dm_tile,5_route,28.8,0.0,8.9,0,0,3451.4,8f356f1-dirty,one post-route repair round; its detailed route took 33 min
+dm_tile-signoff-names,dm_tile,signoff,28.8,0.0,8.9,0,0,3451.4,34b1b97-dirty,scan enable nets named like their buffers: equiv and parasitics fail
+dm_tile-release,dm_tile,4_cts,9.5,0.0,8.3,,,3446.8,34b1b97-dirty,rebuilt with the scan enable nets renamed
+dm_tile-release,dm_tile,5_route,28.8,0.0,8.9,0,0,3451.4,34b1b97-dirty,same figures as the first routing
+dm_tile-release,dm_tile,7_eco,28.8,0.0,8.9,0,0,3451.4,34b1b97-dirty,nothing open; database passed on unchanged
+dm_tile-release,dm_tile,signoff,28.8,0.0,8.9,0,0,3451.4,34b1b97-dirty,open: gatesim on the top's RTL assertions; unread bc_recip[16]
 place-1,dm_top,place,61.9,0.0,-40.2,,,1361.2,0a70335,ideal clocks; hold from the placed tile's view

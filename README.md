@@ -12,10 +12,11 @@ SRAMs.
 
 **Status: not signed off.** The RTL, the testbench, the model and the
 constraints are complete, and both levels are placed on their designed
-floorplans at 909 ps. `dm_tile` has been routed and run through the whole
-sign-off: timing, clocks, routing, DRC and LVS pass, and the checks that read
-its final netlist failed on one naming fault of the scan-enable tree, which is
-fixed in the flow but not yet re-run. `dm_top` has its clock tree and power
+floorplans at 909 ps. `dm_tile` is built to a released GDS and its whole
+sign-off run ends SIGNOFF OPEN: 24 checks pass (timing, clocks, routing, DRC,
+LVS, power, IR drop 0.26%), and gatesim (the top's RTL assertions fire before
+reset from two of the random starts) and structure (`bc_recip[16]` unread) are
+open (`runs/dm_tile-release.rst`). `dm_top` has its clock tree and power
 grid and is not routed yet. What is open is listed in `signoff/pending` and
 below. The RTL is frozen at commit `4c61d23`; a later RTL change needs a reason
 from a report, a review or a failing test.
@@ -42,7 +43,7 @@ at commit `9496893` and later, *place* is `make place` at commit `0a70335`
 | tile utilization | 60% | 59.9% after scan replacement, 64.3% routed | place, sign-off tile |
 | top outline | 1.6:1, channels <= 12 um | 326.592 x 204.120 um (1.600), channels 11.88 and 4.32 um | place |
 | routing layers | tile M1-M5, top to M7 | tile: 0 nets above M5 | sign-off tile |
-| static IR drop | tile 1%, top 2% | not measured yet (power and ir did not run) | sign-off tile |
+| static IR drop | tile 1%, top 2% | dm_tile 0.26%; top not measured yet | sign-off tile (release run) |
 | DRC, LVS | clean | dm_tile 0 DRC markers beyond a stock block's, LVS clean | sign-off tile |
 | throughput | 8 amplitudes per cycle | 8.0 | bench |
 | coverage | 90% lines and branches | 99.8% / 99.7% (dm_top), 100% / 100% (dm_tile) | bench |
