@@ -43,7 +43,8 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
 
 $(BUILD)/2_floorplan.hash: $(BUILD)/1_synth.v $(TILE_VIEWS) FORCE
 	@$(STAMP) $@ $< $(OPEN) flow/common/floorplan.tcl flow/common/scan_replace.tcl \
-	  flow/common/pins.tcl flow/common/power.tcl flow/$(LEVEL)/floorplan.tcl $(TILE_VIEWS) \
+	  flow/common/pins.tcl flow/common/power.tcl flow/$(LEVEL)/floorplan.tcl \
+	  $(wildcard flow/$(LEVEL)/power.tcl) $(TILE_VIEWS) \
 	  "SET=$(SET)" "$$(openroad -version)"
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.hash

@@ -243,8 +243,13 @@ module dm_ahb_slave (
   assign table_write_data = {ahb_hwdata, holding};
 
   // Protocol checks
-  error_response : assert property (@(posedge fab_clk) !fabric_reset_n || (state == ERROR) == (hresp_q && !hreadyout_q));
+  // Simulation only, armed once a reset has reached every register (dm_pkg)
+  // synthesis translate_off
+  error_response : assert property (@(posedge fab_clk) !dm_pkg::fabric_checks_armed || !fabric_reset_n || (state == ERROR) == (hresp_q && !hreadyout_q));
+  // synthesis translate_on
 
-  commit_under_request : assert property (@(posedge fab_clk) !table_write_enable || request && acknowledge);
+  // synthesis translate_off
+  commit_under_request : assert property (@(posedge fab_clk) !dm_pkg::fabric_checks_armed || !table_write_enable || request && acknowledge);
+  // synthesis translate_on
 
 endmodule

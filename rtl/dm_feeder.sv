@@ -368,10 +368,13 @@ module dm_feeder (
   );
 
   // Every earlier group must be loaded by the next deadline
+  // Simulation only, armed once a reset has reached every register (dm_pkg)
+  // synthesis translate_off
   always_ff @(posedge core_clk) begin
-    if (deadline) begin
+    if (dm_pkg::core_checks_armed && deadline) begin
       assert (emit_frame == assigned_frame);
     end
   end
+  // synthesis translate_on
 
 endmodule

@@ -234,10 +234,13 @@ module dm_feeder_loader (
   end
 
   // A group must be issued completely inside its own window
+  // Simulation only, armed once a reset has reached every register (dm_pkg)
+  // synthesis translate_off
   always_ff @(posedge core_clk) begin
-    if (core_step & ~core_reset & (sched_count == WINDOW_LAST + 7'd1)) begin
+    if (dm_pkg::core_checks_armed && core_step & ~core_reset & (sched_count == WINDOW_LAST + 7'd1)) begin
       assert (~job_active & ~setup_valid & ~stage_valid);
     end
   end
+  // synthesis translate_on
 
 endmodule

@@ -48,6 +48,25 @@ module dm_regs (
 
   assign fabric_reset_n = fab_rst_n | fab_rst_sync_n;
 
+  // synthesis translate_off
+  // Arms the fab_clk checks (dm_pkg) once the pin has been low at three
+  // edges: two for the synchronizer and one for the registers' own reset.
+  int unsigned pin_low_edges;
+  initial begin
+    pin_low_edges = 0;
+    dm_pkg::fabric_checks_armed = 1'b0;
+  end
+  always @(posedge fab_clk) begin
+    if (fab_rst_n) begin
+      pin_low_edges <= 0;
+    end else if (pin_low_edges < 3) begin
+      pin_low_edges <= pin_low_edges + 1;
+    end else begin
+      dm_pkg::fabric_checks_armed <= 1'b1;
+    end
+  end
+  // synthesis translate_on
+
   // Fabric side
   logic ctrl_enable;
   logic core_in_reset;

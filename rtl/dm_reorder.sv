@@ -92,12 +92,15 @@ module dm_reorder (
   );
 
   // Check: a read never reaches a word of the event still being written
+  // Simulation only, armed once a reset has reached every register (dm_pkg)
+  // synthesis translate_off
   always_ff @(posedge clk) begin
-    if (!core_reset && read_issue && write_pending) begin
+    if (dm_pkg::core_checks_armed && !core_reset && read_issue && write_pending) begin
       assert (!(read_addr[6:4] == write_addr[6:4] && read_addr[1:0] == write_addr[1:0]
                 && read_addr[3:2] >= write_addr[3:2]));
     end
   end
+  // synthesis translate_on
 
   dm_skid_buffer u_skid (
     .clk        (clk),

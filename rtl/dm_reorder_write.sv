@@ -139,8 +139,10 @@ module dm_reorder_write (
   assign group_complete = event_valid && (event_quarter == 2'd3) && lap_done;
 
   // Checks: lockstep tiles, and a whole event written before the next
+  // Simulation only, armed once a reset has reached every register (dm_pkg)
+  // synthesis translate_off
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (dm_pkg::core_checks_armed && !core_reset) begin
       for (int tile = 1; tile < 8; tile++) begin
         assert (amp_valid[tile] == amp_valid[0]);
         assert (!amp_valid[0] || amp_tag[tile] == amp_tag[0]);
@@ -149,5 +151,6 @@ module dm_reorder_write (
       assert (!event_valid || event_slot < 3'(SLOTS));
     end
   end
+  // synthesis translate_on
 
 endmodule

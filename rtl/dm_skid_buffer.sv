@@ -107,11 +107,14 @@ module dm_skid_buffer (
 
   // Checks: no beat pushed into a full buffer, and no beat waiting behind
   // an empty port register
+  // Simulation only, armed once a reset has reached every register (dm_pkg)
+  // synthesis translate_off
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (dm_pkg::core_checks_armed && !core_reset) begin
       assert (!(entry_write && entry_count == 2'(ENTRIES) && !entry_read));
       assert (out_valid || entry_count == 2'd0);
     end
   end
+  // synthesis translate_on
 
 endmodule

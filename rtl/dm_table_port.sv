@@ -156,8 +156,13 @@ module dm_table_port (
   end
 
   // Protocol checks
-  lookup_when_ready : assert property (@(posedge core_clk) core_reset || !lookup_req || lookup_ready);
+  // Simulation only, armed once a reset has reached every register (dm_pkg)
+  // synthesis translate_off
+  lookup_when_ready : assert property (@(posedge core_clk) !dm_pkg::core_checks_armed || core_reset || !lookup_req || lookup_ready);
+  // synthesis translate_on
 
-  no_lookup_in_commit : assert property (@(posedge core_clk) core_reset || state != COMMIT || !lookup_req && !lookup_issued);
+  // synthesis translate_off
+  no_lookup_in_commit : assert property (@(posedge core_clk) !dm_pkg::core_checks_armed || core_reset || state != COMMIT || !lookup_req && !lookup_issued);
+  // synthesis translate_on
 
 endmodule

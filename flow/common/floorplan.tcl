@@ -24,7 +24,12 @@ remove_buffers
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-source flow/common/power.tcl
+# The level's own grid where it has one, else the rails and the level's straps
+if {[file exists flow/$level/power.tcl]} {
+  source flow/$level/power.tcl
+} else {
+  source flow/common/power.tcl
+}
 
 check_macros
 check_supplies

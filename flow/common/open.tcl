@@ -72,4 +72,11 @@ proc free_scan_enable {} {
   foreach port $::repair_free_ports {
     unset_case_analysis [get_ports $port]
   }
+  # Setup paths of a freed port that sign-off never times, where the level
+  # lists them as port and capturing clock (flow/LEVEL/setup.tcl)
+  if {[info exists ::free_port_setup_false]} {
+    foreach {port clock} $::free_port_setup_false {
+      set_false_path -setup -from [get_ports $port] -to [get_clocks $clock]
+    }
+  }
 }

@@ -13,7 +13,13 @@ read_constraints
 free_scan_enable
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 
-# Layer adjustments of the level
+# Repairs on the extracted parasitics after detailed routing, which the
+# level may change
+set route_repairs [list \
+  [list repair_timing -setup -setup_margin $setup_margin] \
+  [list repair_timing -hold -hold_margin $hold_margin]]
+
+# Layer adjustments and repairs of the level
 if {[file exists flow/$level/route.tcl]} {
   source flow/$level/route.tcl
 }
@@ -58,9 +64,9 @@ extract_corners $spef
 read_constraints
 free_scan_enable
 report_timing_stage 5_detailed
-repair_round [list \
-  [list repair_timing -setup -setup_margin $setup_margin] \
-  [list repair_timing -hold -hold_margin $hold_margin]] $route_args
+if {[llength $route_repairs]} {
+  repair_round $route_repairs $route_args
+}
 
 check_antennas
 set violations [route_violations $report_dir/5_route_drc.rpt]

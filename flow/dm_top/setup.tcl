@@ -33,11 +33,13 @@ set scan_plan {
 }
 set sync_first_stages {*_sync.stage1*}
 
-set threads 6
+set threads 8
 
-# Routing. The repair sessions leave scan_en free, and its paths into the
-# fab_clk flops' SE pins then fall under the 909 ps bound between the clocks,
-# counted from the core_clk mean arrival: they miss it by about 360 ps, while
-# the functional paths meet timing. Detailed routing therefore starts from a
-# worst slack of -400 ps at global route.
-set route_start_slack 400
+# Repair sessions leave scan_en free (flow/common/open.tcl). Its own paths
+# into the fab_clk flops' SE pins then fall under the 909 ps bound between
+# the clocks, counted from the core_clk mean arrival, and miss it by about
+# 400 ps. Sign-off never times them: scan_en is held at 0 in the functional
+# mode and at 1 in the shift mode, and it is a static test signal. The flow
+# sets them false for setup, so that neither the repairs nor the start of
+# detailed routing judge them.
+set free_port_setup_false {scan_en fab_clk}
