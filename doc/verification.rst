@@ -294,12 +294,17 @@ could start, so a slave without that wait still passed the run. A slave that
 also started a request under a high acknowledge returned stale words and
 failed it.
 
-With random initial values (``+verilator+rand+reset+2``) the assertions
-``error_response`` and ``commit_under_request`` in ``dm_ahb_slave`` and the step
-count check in ``dm_broadcast`` can fail in the first one to four clock edges,
-before the reset has reached their flops. The fabric reset acts through its
-synchronized copy, and the core reset through the synchronizer and the reset
-pipeline, so for those edges the flops that qualify the assertions are still
-random. No flop in the RTL records that a reset has been seen, and a qualifier
-would need one that only the assertions use, so the RTL is left as it is. The
-bench runs start from zeros, where the assertions hold.
+With random initial values (``+verilator+rand+reset+2``, or all ones) the
+assertions ``error_response`` and ``commit_under_request`` in ``dm_ahb_slave``
+and the step count check in ``dm_broadcast`` failed in the first one to four
+clock edges of the gate-level runs of the tile's sign-off, before the reset
+had reached their flops: the fabric reset acts through its synchronized copy,
+and the core reset through the synchronizer and the three-stage reset
+pipeline, so for those edges the flops that qualify the assertions were still
+random. Every RTL check is therefore also qualified by ``checks_on``, which is
+high only while the reset pin (``core_rst_n``, or ``fab_rst_n`` for the AHB
+slave's checks) is high at this edge and was at the one before. The pin is
+the one signal defined from the first edge, and the bench holds it low from
+time 0. Only assertions read the qualifier, so synthesis drops it and its
+two flops. A first version kept the qualifier in simulation-only code under
+``translate_off``, which sign-off's design check refuses (``rtl/tool_switches``).

@@ -6,6 +6,7 @@
 module dm_ahb_slave (
   input  logic        fab_clk,
   input  logic        fabric_reset_n,
+  input  logic        checks_on,       // read by the RTL checks alone
   input  logic        scan_en,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -243,13 +244,8 @@ module dm_ahb_slave (
   assign table_write_data = {ahb_hwdata, holding};
 
   // Protocol checks
-  // Simulation only, armed once a reset has reached every register (dm_pkg)
-  // synthesis translate_off
-  error_response : assert property (@(posedge fab_clk) !dm_pkg::fabric_checks_armed || !fabric_reset_n || (state == ERROR) == (hresp_q && !hreadyout_q));
-  // synthesis translate_on
+  error_response : assert property (@(posedge fab_clk) !checks_on || !fabric_reset_n || (state == ERROR) == (hresp_q && !hreadyout_q));
 
-  // synthesis translate_off
-  commit_under_request : assert property (@(posedge fab_clk) !dm_pkg::fabric_checks_armed || !table_write_enable || request && acknowledge);
-  // synthesis translate_on
+  commit_under_request : assert property (@(posedge fab_clk) !checks_on || !table_write_enable || request && acknowledge);
 
 endmodule

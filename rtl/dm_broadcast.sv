@@ -9,6 +9,7 @@ module dm_broadcast (
   input  logic                clk,
   input  logic                schedule_reset,
   input  logic                core_reset,
+  input  logic                checks_on,  // read by the RTL checks alone
   input  logic                out_ready,
   input  logic                scan_en,
   output logic                adv,
@@ -107,16 +108,13 @@ module dm_broadcast (
 
   // Checks: bc_start comes exactly when the slot in S1 wraps to p = 0, and
   // the units' count moves by one in each of their steps
-  // Simulation only, armed once a reset has reached every register (dm_pkg)
-  // synthesis translate_off
   always_ff @(posedge clk) begin
-    if (dm_pkg::core_checks_armed && !schedule_reset && port_ready && !slot_idle[0]) begin
+    if (checks_on && !schedule_reset && port_ready && !slot_idle[0]) begin
       assert ((slot_remaining[0] == 7'd0) == group_start);
     end
-    if (dm_pkg::core_checks_armed && !core_reset) begin
+    if (checks_on && !core_reset) begin
       assert (count_dist == sched_count + 7'(step_q));
     end
   end
-  // synthesis translate_on
 
 endmodule

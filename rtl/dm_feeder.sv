@@ -6,6 +6,7 @@
 module dm_feeder (
   input  logic        core_clk,
   input  logic        core_reset,
+  input  logic        checks_on,  // read by the RTL checks alone
   input  logic        core_step,
   input  logic [6:0]  sched_count,
   input  logic        core_enable,
@@ -351,6 +352,7 @@ module dm_feeder (
   dm_feeder_loader u_loader (
     .core_clk      (core_clk),
     .core_reset    (core_reset),
+    .checks_on     (checks_on),
     .core_step     (core_step),
     .sched_count   (sched_count),
     .scan_en       (scan_en),
@@ -368,13 +370,10 @@ module dm_feeder (
   );
 
   // Every earlier group must be loaded by the next deadline
-  // Simulation only, armed once a reset has reached every register (dm_pkg)
-  // synthesis translate_off
   always_ff @(posedge core_clk) begin
-    if (dm_pkg::core_checks_armed && deadline) begin
+    if (checks_on && deadline) begin
       assert (emit_frame == assigned_frame);
     end
   end
-  // synthesis translate_on
 
 endmodule

@@ -5,6 +5,7 @@
 module dm_feeder_loader (
   input  logic         core_clk,
   input  logic         core_reset,
+  input  logic         checks_on,  // read by the RTL checks alone
   input  logic         core_step,
   input  logic [6:0]   sched_count,
   input  logic         scan_en,
@@ -234,13 +235,10 @@ module dm_feeder_loader (
   end
 
   // A group must be issued completely inside its own window
-  // Simulation only, armed once a reset has reached every register (dm_pkg)
-  // synthesis translate_off
   always_ff @(posedge core_clk) begin
-    if (dm_pkg::core_checks_armed && core_step & ~core_reset & (sched_count == WINDOW_LAST + 7'd1)) begin
+    if (checks_on & core_step & ~core_reset & (sched_count == WINDOW_LAST + 7'd1)) begin
       assert (~job_active & ~setup_valid & ~stage_valid);
     end
   end
-  // synthesis translate_on
 
 endmodule

@@ -19,6 +19,7 @@ module dm_regs (
   output logic [31:0] ahb_hrdata,
   input  logic        core_clk,
   input  logic        core_reset,
+  input  logic        core_checks_on,  // read by the RTL checks alone
   output logic        core_enable,
   input  logic        lookup_req,
   input  logic [5:0]  lookup_index,
@@ -48,24 +49,19 @@ module dm_regs (
 
   assign fabric_reset_n = fab_rst_n | fab_rst_sync_n;
 
-  // synthesis translate_off
-  // Arms the fab_clk checks (dm_pkg) once the pin has been low at three
-  // edges: two for the synchronizer and one for the registers' own reset.
-  int unsigned pin_low_edges;
-  initial begin
-    pin_low_edges = 0;
-    dm_pkg::fabric_checks_armed = 1'b0;
+  // Qualifier of the fab_clk checks, read by assertions alone (synthesis
+  // drops it). Gate-level runs start every register at random, so the
+  // checks run only while HRESETn is high at this edge and was at the one
+  // before: the pin is the one signal defined from the first edge, and the
+  // bench holds it low from time 0.
+  logic fab_rst_seen_n;
+  logic fabric_checks_on;
+
+  always_ff @(posedge fab_clk) begin
+    fab_rst_seen_n <= fab_rst_n;
   end
-  always @(posedge fab_clk) begin
-    if (fab_rst_n) begin
-      pin_low_edges <= 0;
-    end else if (pin_low_edges < 3) begin
-      pin_low_edges <= pin_low_edges + 1;
-    end else begin
-      dm_pkg::fabric_checks_armed <= 1'b1;
-    end
-  end
-  // synthesis translate_on
+
+  assign fabric_checks_on = fab_rst_n && fab_rst_seen_n;
 
   // Fabric side
   logic ctrl_enable;
@@ -85,6 +81,7 @@ module dm_regs (
   dm_ahb_slave u_ahb (
     .fab_clk             (fab_clk),
     .fabric_reset_n      (fabric_reset_n),
+    .checks_on           (fabric_checks_on),
     .scan_en             (scan_en),
     .ahb_hsel            (ahb_hsel),
     .ahb_haddr           (ahb_haddr),
@@ -156,6 +153,7 @@ module dm_regs (
   dm_table_port u_port (
     .core_clk       (core_clk),
     .core_reset     (core_reset),
+    .checks_on      (core_checks_on),
     .scan_en        (scan_en),
     .request        (request_sync),
     .request_commit (request_commit),

@@ -5,6 +5,7 @@
 module dm_reorder (
   input  logic              clk,
   input  logic              core_reset,
+  input  logic              checks_on,  // read by the RTL checks alone
   input  logic              core_step,
   input  logic [6:0]        sched_count,
   input  logic              scan_en,
@@ -37,6 +38,7 @@ module dm_reorder (
   dm_reorder_write u_write (
     .clk            (clk),
     .core_reset     (core_reset),
+    .checks_on      (checks_on),
     .core_step      (core_step),
     .sched_count    (sched_count),
     .scan_en        (scan_en),
@@ -54,6 +56,7 @@ module dm_reorder (
   dm_reorder_read u_read (
     .clk            (clk),
     .core_reset     (core_reset),
+    .checks_on      (checks_on),
     .core_step      (core_step),
     .scan_en        (scan_en),
     .group_decided  (group_decided),
@@ -92,19 +95,17 @@ module dm_reorder (
   );
 
   // Check: a read never reaches a word of the event still being written
-  // Simulation only, armed once a reset has reached every register (dm_pkg)
-  // synthesis translate_off
   always_ff @(posedge clk) begin
-    if (dm_pkg::core_checks_armed && !core_reset && read_issue && write_pending) begin
+    if (checks_on && !core_reset && read_issue && write_pending) begin
       assert (!(read_addr[6:4] == write_addr[6:4] && read_addr[1:0] == write_addr[1:0]
                 && read_addr[3:2] >= write_addr[3:2]));
     end
   end
-  // synthesis translate_on
 
   dm_skid_buffer u_skid (
     .clk        (clk),
     .core_reset (core_reset),
+    .checks_on  (checks_on),
     .scan_en    (scan_en),
     .push       (push),
     .push_data  (push_data),

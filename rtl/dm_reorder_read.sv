@@ -7,6 +7,7 @@
 module dm_reorder_read (
   input  logic              clk,
   input  logic              core_reset,
+  input  logic              checks_on,  // read by the RTL checks alone
   input  logic              core_step,
   input  logic              scan_en,
   input  logic              group_decided,
@@ -175,16 +176,13 @@ module dm_reorder_read (
   assign push_last = word_last && (word_beat == 2'd3);
 
   // Checks: no lost completion, and no decision overwritten before use
-  // Simulation only, armed once a reset has reached every register (dm_pkg)
-  // synthesis translate_off
   always_ff @(posedge clk) begin
-    if (dm_pkg::core_checks_armed && !core_reset) begin
+    if (checks_on && !core_reset) begin
       assert (!(group_complete && groups_ready == 3'd7));
       if (group_decided && decide_group == read_group) begin
         assert (!read_active && groups_ready == 3'd0);
       end
     end
   end
-  // synthesis translate_on
 
 endmodule

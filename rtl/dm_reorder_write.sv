@@ -10,6 +10,7 @@
 module dm_reorder_write (
   input  logic              clk,
   input  logic              core_reset,
+  input  logic              checks_on,  // read by the RTL checks alone
   input  logic              core_step,
   input  logic [6:0]        sched_count,
   input  logic              scan_en,
@@ -139,10 +140,8 @@ module dm_reorder_write (
   assign group_complete = event_valid && (event_quarter == 2'd3) && lap_done;
 
   // Checks: lockstep tiles, and a whole event written before the next
-  // Simulation only, armed once a reset has reached every register (dm_pkg)
-  // synthesis translate_off
   always_ff @(posedge clk) begin
-    if (dm_pkg::core_checks_armed && !core_reset) begin
+    if (checks_on && !core_reset) begin
       for (int tile = 1; tile < 8; tile++) begin
         assert (amp_valid[tile] == amp_valid[0]);
         assert (!amp_valid[0] || amp_tag[tile] == amp_tag[0]);
@@ -151,6 +150,5 @@ module dm_reorder_write (
       assert (!event_valid || event_slot < 3'(SLOTS));
     end
   end
-  // synthesis translate_on
 
 endmodule

@@ -24,24 +24,4 @@ module dm_reset_pipeline (
     core_reset <= !tile_rst_n;
   end
 
-  // synthesis translate_off
-  // Arms the core_clk checks (dm_pkg) once the pin has been low at six
-  // edges: two for the synchronizer, three for the stages above, and one
-  // for the units' own reset.
-  int unsigned pin_low_edges;
-  initial begin
-    pin_low_edges = 0;
-    dm_pkg::core_checks_armed = 1'b0;
-  end
-  always @(posedge clk) begin
-    if (rst_in_n) begin
-      pin_low_edges <= 0;
-    end else if (pin_low_edges < 6) begin
-      pin_low_edges <= pin_low_edges + 1;
-    end else begin
-      dm_pkg::core_checks_armed <= 1'b1;
-    end
-  end
-  // synthesis translate_on
-
 endmodule

@@ -6,6 +6,7 @@
 module dm_skid_buffer (
   input  logic        clk,
   input  logic        core_reset,
+  input  logic        checks_on,  // read by the RTL checks alone
   input  logic        scan_en,
   input  logic        push,
   input  logic [15:0] push_data,
@@ -107,14 +108,11 @@ module dm_skid_buffer (
 
   // Checks: no beat pushed into a full buffer, and no beat waiting behind
   // an empty port register
-  // Simulation only, armed once a reset has reached every register (dm_pkg)
-  // synthesis translate_off
   always_ff @(posedge clk) begin
-    if (dm_pkg::core_checks_armed && !core_reset) begin
+    if (checks_on && !core_reset) begin
       assert (!(entry_write && entry_count == 2'(ENTRIES) && !entry_read));
       assert (out_valid || entry_count == 2'd0);
     end
   end
-  // synthesis translate_on
 
 endmodule

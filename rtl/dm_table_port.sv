@@ -7,6 +7,7 @@
 module dm_table_port (
   input  logic        core_clk,
   input  logic        core_reset,
+  input  logic        checks_on,  // read by the RTL checks alone
   input  logic        scan_en,
   input  logic        request,
   input  logic        request_commit,
@@ -156,13 +157,8 @@ module dm_table_port (
   end
 
   // Protocol checks
-  // Simulation only, armed once a reset has reached every register (dm_pkg)
-  // synthesis translate_off
-  lookup_when_ready : assert property (@(posedge core_clk) !dm_pkg::core_checks_armed || core_reset || !lookup_req || lookup_ready);
-  // synthesis translate_on
+  lookup_when_ready : assert property (@(posedge core_clk) !checks_on || core_reset || !lookup_req || lookup_ready);
 
-  // synthesis translate_off
-  no_lookup_in_commit : assert property (@(posedge core_clk) !dm_pkg::core_checks_armed || core_reset || state != COMMIT || !lookup_req && !lookup_issued);
-  // synthesis translate_on
+  no_lookup_in_commit : assert property (@(posedge core_clk) !checks_on || core_reset || state != COMMIT || !lookup_req && !lookup_issued);
 
 endmodule

@@ -65,6 +65,20 @@ module dm_top (
   // Chains are stitched in the netlist
   assign scan_out = 9'd0;
 
+  // Qualifier of the core_clk checks, read by assertions alone (synthesis
+  // drops it). Gate-level runs start every register at random, so the
+  // checks run only while core_rst_n is high at this edge and was at the one
+  // before: the pin is the one signal defined from the first edge, and the
+  // bench holds it low from time 0.
+  logic core_rst_seen_n;
+  logic core_checks_on;
+
+  always_ff @(posedge core_clk) begin
+    core_rst_seen_n <= core_rst_n;
+  end
+
+  assign core_checks_on = core_rst_n && core_rst_seen_n;
+
   dm_reset_pipeline u_reset (
     .clk            (core_clk),
     .rst_in_n       (core_rst_n),
@@ -77,6 +91,7 @@ module dm_top (
     .clk            (core_clk),
     .schedule_reset (schedule_reset),
     .core_reset     (core_reset),
+    .checks_on      (core_checks_on),
     .out_ready      (out_ready),
     .scan_en        (scan_en),
     .adv            (tile_adv),
@@ -89,6 +104,7 @@ module dm_top (
   dm_feeder u_feeder (
     .core_clk      (core_clk),
     .core_reset    (core_reset),
+    .checks_on     (core_checks_on),
     .core_step     (core_step),
     .sched_count   (sched_count),
     .core_enable   (core_enable),
@@ -114,6 +130,7 @@ module dm_top (
   dm_regs u_regs (
     .fab_clk       (fab_clk),
     .fab_rst_n     (fab_rst_n),
+    .core_checks_on (core_checks_on),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -287,6 +304,7 @@ module dm_top (
   dm_reorder u_reorder (
     .clk           (core_clk),
     .core_reset    (core_reset),
+    .checks_on     (core_checks_on),
     .core_step     (core_step),
     .sched_count   (sched_count),
     .scan_en       (scan_en),
