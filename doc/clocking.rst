@@ -29,7 +29,7 @@ Buffer            Place (um)                    Drives
 ``clock_west``    (100.2, 102.1)                columns 0 and 1
 ``clock_east``    (226.4, 102.1)                columns 2 and 3
 ``clock_column0`` (68.7, 102.1) to              tiles 0 and 4 to tiles 3 and 7,
-to ``3``          (257.9, 102.1)                and the channel regions
+to ``3``          (257.9, 102.1)                the channel and east regions
 ================= ============================= =================================
 
 From the pin to the middle the trunk is 264 um long: 27 um east along the
@@ -45,9 +45,8 @@ clock gate counts where its flops are, because the tree builder moves it
 there. Each region gets a root buffer at the middle of its sinks, fed from the
 nearest trunk or column buffer, and the stock builder
 (``clock_tree_synthesis -clk_nets``) builds a tree below each root and below
-every clock gate. The builder's own tree from the pin spread the top's flops
-over 102 ps (402 to 504 ps), because it put its first branches over the tiles
-and balanced the clock gates against the free flops only roughly.
+every clock gate. The builder's own tree from the pin, tried first, spread
+the top's flops over 102 ps (402 to 504 ps).
 
 The SRAMs' clock pins are kept off the nets while the builder runs, since it
 would put them on a macro tree of their own. Each then joins the nearest net
@@ -62,8 +61,8 @@ Liberty view gives that insertion as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of its ``core_clk`` pin, and the script reads
 both at SS and takes their middle as the tile's insertion. The mean arrival at
 the tiles' flops is then the mean arrival at the eight tile pins plus that
-insertion. The view's clock-to-output and setup arcs already contain the same
-insertion, so the top's timing against the tile needs nothing more.
+insertion. The view's clock-to-output, setup and hold arcs already contain
+the same insertion, so the top's timing against the tile needs nothing more.
 
 The script then pads every early branch with chains of BUFx4 delay buffers,
 placed beside the branch's first cell. The target is the latest flop of the
@@ -86,23 +85,29 @@ evens out its 103 flops against their own latest one.
 Measured tree
 -------------
 
-.. _measured-tree:
+The limits are a skew of 100 ps over every flop on ``core_clk``, the tiles'
+included, and an insertion delay of at most 595 ps from the clock pin to any
+of them. The table gives the tree stage of the release run, with placement
+parasitics and the views of the routed tile, whose insertion is 158.5 to
+210.3 ps at SS and 94.7 to 130.0 ps at FF. A tile flop's arrival is the
+arrival at its tile's pin plus that range.
 
-The figures come from the tree stage, with placement parasitics. The limits
-are a skew of 100 ps over every flop on ``core_clk``, the tiles' included, and
-an insertion delay of at most 595 ps from the clock pin to any of them.
+=================================== =================== ===================
+Figure                              SS                  FF
+=================================== =================== ===================
+top's 2,362 flops on core_clk       468.9 to 500.7 ps   281.6 to 320.2 ps
+SRAM clock pins on core_clk         475.4 to 500.0 ps   294.4 to 307.3 ps
+tile pins                           313.5 to 327.0 ps   199.5 to 208.3 ps
+tiles' flops                        472.0 to 537.3 ps   294.2 to 338.3 ps
+skew over every core_clk flop       68.4 ps             56.7 ps
+insertion to the latest flop        537.3 ps            338.3 ps
+fab_clk's 103 flops                 126.2 to 141.7 ps   74.5 to 85.2 ps
+=================================== =================== ===================
 
-=================================== =============== ===============
-Figure                              SS              limit
-=================================== =============== ===============
-top's flops on core_clk             TBD             \
-tile pins                           TBD             \
-tiles' flops (pin + insertion)      TBD             \
-skew over every core_clk flop       TBD             100 ps
-insertion to the latest flop        TBD             595 ps
-fab_clk flops                       TBD             \
-delay buffers                       TBD             \
-=================================== =============== ===============
+Before padding the top's flops spread from 217.9 to 499.9 ps, the latest of
+them behind the reorder's channel gate, whose 517 flops line the whole
+channel. That set the target, and the tiles got two delay buffers at each
+column buffer. The padding added 145 delay buffers in all.
 
 Power grid
 ----------
@@ -114,7 +119,7 @@ M9 carry power only: signals route on M2 to M7.
 Layer  Width (um) Spacing   Pitch    Joins and covers
 ====== ========== ========= ======== ====================================
 M1, M2 0.018      \         0.54     followers on every row's rails
-M5     0.120      0.072     5.40     M2, over the cell rows and SRAMs
+M5     0.120      0.072     5.40     M2, over the cell rows
 M5     0.120      0.072     1.08     M4 supply bars of each SRAM, and M6
 M6     0.288      0.096     5.40     M5, and every tile's M5 straps
 M7     0.544      0.096     5.40     M6, with cuts 78 nm apart
@@ -124,19 +129,20 @@ M9     1.600      1.000     5.40     M8, with cuts 114 nm apart
 
 The tiles' power pins are their M5 straps, one VDD and one VSS every 5.4 um.
 The top reaches them from its M6 straps through a macro grid that only joins
-M5 to M6, so that nothing of the top lies on M5 over a tile. Over the SRAMs the
-top's own M5 straps every 1.08 um cross the SRAMs' M4 supply bars: those bars
-are only 0.096 um wide, and with the 5.4 um straps of the core a bar's current
-ran over a micron of it to the nearest strap.
+M5 to M6, so that nothing of the top lies on M5 over a tile. Over the SRAMs,
+straps every 1.08 um replace the core's M5 straps and cross the SRAMs' M4
+supply bars, which are only 0.096 um wide. With the core's straps every 5.4 um
+a bar met a strap of its net about every 5 um, and the table's last VDD strap
+missed the end of its bars.
 
 With pdngen's own via arrays, the kit's DRC deck marked the V6 cuts of the
 M6 to M7 join as too close (V6.S.1-2-3, 45 nm) in 52 via cells of the top.
 That join therefore sets a cut pitch of 78 nm, and the M8 to M9 join one of
 114 nm, twice the V8 spacing. With both, the deck finds nothing on M4 to M9
-but the via enclosure markers (V4.M5.AUX.2 to V7.M8.AUX.2) that every stock
-grid of the kit shows. The M8 and M9 straps keep
-1 um from each other, which the rules ask for beside any wire longer than
-1 um, and cover 59% of each layer. The M7 straps take 22% of the M7 tracks.
+but the via enclosure markers (V4.M5.AUX.2 to V7.M8.AUX.2) that the kit's own
+grids show too. The M8 and M9 straps keep 1 um from each other, which the
+rules ask for beside any wire longer than 1 um, and cover 59% of each layer.
+The M7 straps take 22% of the M7 tracks.
 
 The core grid keeps half a macro halo (0.54 um) from every macro. With the
 full 1.08 um the first rail beyond a macro's row halo lay under the grid's own
@@ -161,8 +167,7 @@ Each bump feeds its net at points 3.2 um apart along every M9 strap of that
 net under its pad, five points on each strap. ``flow/dm_top/bumps.tcl``
 computes them from the floorplan database and prints the ``power.sources``
 lists of ``signoff/dm_top.toml``; with the grid above there are 80 VDD and 72
-VSS strap crossings. A single point per bump reads about twice the drop, since
-the whole bump current then enters one node.
+VSS strap crossings.
 
 The static drop limit at the top is 2% of the 0.70 V typical supply (14 mV);
 the tile holds its own 1%. We sized the grid for about 99 mW: 10 mW for each
@@ -184,8 +189,7 @@ and M7 every 5.4 um (the grid above)                       1.43%  1.33%
 the grid above with 0.288 um M7 straps                     1.52%  1.49%
 ========================================================== ====== ======
 
-The worst points are the macros: the solver puts a macro's whole current into
-its pin node nearest its center, so a tile's 14 mA leaves through the vias of
-one M5 and M6 crossing. The cells' own drop is about 1.5 mV. The grid above
-keeps 0.6% in hand for a tile that draws up to about 40% more than the
-estimate.
+The worst points are the macros. The solver reports one node for each macro,
+near its center, and a tile's 14 mA is the largest current on the grid. The
+drop grows with the current, so the grid above leaves room for about 40% more
+power than the estimate.

@@ -36,10 +36,11 @@ set sync_first_stages {*_sync.stage1*}
 set threads 8
 
 # Repair sessions leave scan_en free (flow/common/open.tcl). Its own paths
-# into the fab_clk flops' SE pins then fall under the 909 ps bound between
-# the clocks, counted from the core_clk mean arrival, and miss it by about
-# 400 ps. Sign-off never times them: scan_en is held at 0 in the functional
-# mode and at 1 in the shift mode, and it is a static test signal. The flow
-# sets them false for setup, so that neither the repairs nor the start of
-# detailed routing judge them.
-set free_port_setup_false {scan_en fab_clk}
+# into the flops' SE pins and the tiles' scan_en pins then count from the
+# port's budget at the core_clk mean arrival, through the scan enable tree,
+# and miss the functional period by up to 300 ps (core_clk) and 400 ps (the
+# 909 ps bound into fab_clk). Sign-off never times them: scan_en is held at 0
+# in the functional mode and at 1 in the shift mode, and it is a static test
+# signal. The flow sets them false for setup, so that neither the repairs
+# nor the start of detailed routing judge them; their hold stays timed.
+set free_port_setup_false {scan_en core_clk scan_en fab_clk}
