@@ -57,3 +57,22 @@ ld_valid hold (ps)             90.0     73.2     64.5
 
 Not checked here: flat timing of the tile inside the top, and the top's use
 of these views.
+
+Second release run
+------------------
+
+Two items of the first release run were answered without a new tile layout:
+the top's RTL checks are now qualified by the reset pins (commit
+``5c2a53b``, doc/verification.rst), and ``bc_recip[16]`` is listed under
+``[[allow]]`` in ``signoff/dm_tile.toml`` with its reason. The tile's
+netlist is byte-identical to the one before, so every stage of the tile
+stood. The whole run, ``signoff run signoff/dm_tile.toml -j 4 --record``
+(22 minutes, commit ``5c2a53b``), ended with::
+
+    SIGNOFF PASS dm_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+gatesim passed 22 of 22 (both netlists, eleven tests, three random starts
+and all ones), structure 7 of 7 with the one listed unread input, and
+every figure of the table above is unchanged. Coverage 100% of lines and
+branches, mutants 30 of 30 and 20 of 20 (``build/signoff/dm_tile/report.json``).
+

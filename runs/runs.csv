@@ -14,3 +14,4 @@ dm_tile-release,dm_tile,5_route,28.8,0.0,8.9,0,0,3451.4,34b1b97-dirty,same figur
 dm_tile-release,dm_tile,7_eco,28.8,0.0,8.9,0,0,3451.4,34b1b97-dirty,nothing open; database passed on unchanged
 dm_tile-release,dm_tile,signoff,28.8,0.0,8.9,0,0,3451.4,34b1b97-dirty,open: gatesim on the top's RTL assertions; unread bc_recip[16]
 place-1,dm_top,place,61.9,0.0,-40.2,,,1361.2,0a70335,ideal clocks; hold from the placed tile's view
+dm_tile-release-2,dm_tile,signoff,28.8,0.0,8.9,0,0,3451.4,5c2a53b,SIGNOFF PASS: 26 passed; gatesim 22/22 with the checks qualified by the reset pins
