@@ -1,8 +1,104 @@
-# dm_top ECO: one round of electrical and hold repair, and no setup repair.
-# The functional setup paths met timing at the end of routing in every run so
-# far, and repair_timing -setup on the routed top crashed (UnbufferMove) or
-# stopped on the scan_en tree's global routes (RSZ-0074).
+# dm_top ECO: one round of clock leaf splitting, electrical and hold repair,
+# and no setup repair. The functional setup paths met timing at the end of
+# routing in every run so far, and repair_timing -setup on the routed top
+# crashed (UnbufferMove) or stopped on the scan_en tree's global routes
+# (RSZ-0074).
+#
+# Sign-off holds clock pins to a slew of 60 ps at TT. The routed top broke it
+# at 24 register clock pins (up to 81.5 ps), on three leaf nets whose far
+# loads lay 15 to 30 um from their driver: the feeder's input registers, the
+# AHB request word and the reorder's read capture, whose delay buffer
+# (BUFx4) also drives an SRAM. The round first gives each such group of far
+# loads a buffer of its own. The nets are found at SS, where those pins read
+# 73 to 117 ps: a bound of 60 ps there takes them with margin, and one more
+# net (the core reset synchronizer's, at 60.0 ps).
+
+# Clock leaf nets whose register clock pins see more than max_slew_ps at the
+# first loaded corner get a buffer for each group of their far loads: loads
+# more than radius_um from the driver, grouped when within radius_um of each
+# other, each group driven from a BUFx12f at its centre.
+proc split_clock_leaves {max_slew_ps radius_um} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $max_slew_ps} {
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {$net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  set count 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      set place [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      if {[$iterm isOutputSignal]} {
+        set driver $place
+      } else {
+        lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName] {*}$place]
+      }
+    }
+    lassign $driver dx dy
+    set far {}
+    foreach load $loads {
+      lassign $load inst pin x y
+      if {abs($x - $dx) + abs($y - $dy) > $radius_um} {
+        lappend far $load
+      }
+    }
+    # Groups by single linkage within the radius
+    set groups {}
+    foreach load $far {
+      lassign $load inst pin x y
+      set joined {}
+      set rest {}
+      foreach group $groups {
+        set near 0
+        foreach member $group {
+          lassign $member - - mx my
+          if {abs($x - $mx) + abs($y - $my) <= $radius_um} {
+            set near 1
+          }
+        }
+        if {$near} {
+          set joined [concat $joined $group]
+        } else {
+          lappend rest $group
+        }
+      }
+      set groups [concat $rest [list [concat $joined [list $load]]]]
+    }
+    foreach group $groups {
+      set pins {}
+      set sx 0.0
+      set sy 0.0
+      foreach member $group {
+        lassign $member inst pin x y
+        lappend pins [get_pins [$inst getName]/$pin]
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set n [llength $group]
+      set location [list [expr {$sx / $n}] [expr {$sy / $n}]]
+      set buffer clock_split_$count
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $name] -load_pins $pins \
+        -location $location -buffer_name $buffer -net_name ${buffer}_net
+      puts [format "clock split: %s, %d loads from %.1f um away to %s at (%.1f, %.1f)" \
+        $name $n [expr {abs([lindex $location 0] - $dx) + abs([lindex $location 1] - $dy)}] \
+        $buffer {*}$location]
+      incr count
+    }
+  }
+  puts "clock split: $count buffers on [llength $nets] nets"
+}
+
 set eco_rounds 1
 set eco_repairs [list \
+  [list split_clock_leaves 60.0 10.0] \
   repair_design \
   [list repair_timing -hold -hold_margin $hold_margin]]
