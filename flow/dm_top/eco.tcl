@@ -11,7 +11,9 @@
 # (BUFx4) also drives an SRAM. The round first gives each such group of far
 # loads a buffer of its own. The nets are found at SS, where those pins read
 # 73 to 117 ps: a bound of 60 ps there takes them with margin, and one more
-# net (the core reset synchronizer's, at 60.0 ps).
+# net (the core reset synchronizer's, at 60.0 ps). With the split alone, the
+# delay buffer kept the near flop at 68.2 ps (TT), since it still drove the
+# 15 um of wire to the new buffer; such a driver is now raised to a BUFx12f.
 
 # Clock leaf nets whose register clock pins see more than max_slew_ps at the
 # first loaded corner get a buffer for each group of their far loads: loads
@@ -39,6 +41,7 @@ proc split_clock_leaves {max_slew_ps radius_um} {
       set place [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       if {[$iterm isOutputSignal]} {
         set driver $place
+        set driver_inst [$iterm getInst]
       } else {
         lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName] {*}$place]
       }
@@ -93,12 +96,23 @@ proc split_clock_leaves {max_slew_ps radius_um} {
         $buffer {*}$location]
       incr count
     }
+    # A delay buffer (BUFx4) that now drives a long wire to a split buffer
+    # becomes a BUFx12f like the rest of the tree
+    set master [[$driver_inst getMaster] getName]
+    if {[llength $groups] && [string match BUFx4_* $master]} {
+      replace_cell [$driver_inst getName] BUFx12f_ASAP7_75t_L
+      puts "clock split: [$driver_inst getName] from $master to BUFx12f_ASAP7_75t_L"
+    }
   }
   puts "clock split: $count buffers on [llength $nets] nets"
 }
 
+# repair_design works on the global routes' estimate, and the first round
+# at 0 margin left the broadcast reciprocal's bit 15 (an INVx2 driving the
+# eight tiles along the 200 um channel) at 337.7 ps against the 320 ps limit
+# once routed. It repairs with a margin of 20% of the limits.
 set eco_rounds 1
 set eco_repairs [list \
   [list split_clock_leaves 60.0 10.0] \
-  repair_design \
+  [list repair_design -slew_margin 20 -cap_margin 20] \
   [list repair_timing -hold -hold_margin $hold_margin]]
