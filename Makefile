@@ -104,11 +104,11 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sp
   $(BUILD)/6_final.gds &: $(BUILD)/6_final.hash
 	$(call run,6_final,openroad -no_init -no_splash -exit flow/common/finish.tcl)
 
-# Picture of the finished layout (metals M1 to M7), for the documents
+# Picture of the finished layout (metals M3 to M7), for the documents
 final-image: $(BUILD)/6_final.png
 
 $(BUILD)/6_final.png: $(BUILD)/6_final.gds flow/common/gds_image.py
-	$(call run,6_image,klayout -zz -r flow/common/gds_image.py -rd gds=$(BUILD)/6_final.gds -rd png=$@ -rd width=2400)
+	$(call run,6_image,klayout -zz -r flow/common/gds_image.py -rd gds=$(BUILD)/6_final.gds -rd png=$@ -rd width=2400 -rd lowest=3)
 
 # Abstract and timing view of a hardened level, for the level above
 views: $(BUILD)/$(LEVEL).lef

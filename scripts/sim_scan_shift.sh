@@ -38,9 +38,13 @@ def chains(path):
             current = int(match.group(1))
             lengths[current] = int(match.group(2))
             continue
-        match = re.match(r"\s+then (\S+) scan_in\[(\d+)\] to scan_out\[(\d+)\]", line)
+        # The placement's stitching names the hardened block's first and last
+        # chain; the tree stage's reorder keeps that tail and names only its
+        # entry, so the chain then runs through to the block's last chain
+        match = re.match(r"\s+then (\S+) scan_in\[(\d+)\](?: to scan_out\[(\d+)\])?", line)
         if match and current is not None:
-            through[current] = (int(match.group(2)), int(match.group(3)))
+            last = int(match.group(3)) if match.group(3) is not None else None
+            through[current] = (int(match.group(2)), last)
     return lengths, through
 
 lengths, through = chains(sys.argv[1])
@@ -51,6 +55,8 @@ for chain in sorted(lengths):
     total = lengths[chain]
     if chain in through:
         first, last = through[chain]
+        if last is None:
+            last = max(tile_lengths)
         total += sum(tile_lengths[index] for index in range(first, last + 1))
     print(f"+length{chain}={total}")
 EOF
