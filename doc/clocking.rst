@@ -87,27 +87,35 @@ Measured tree
 
 The limits are a skew of 100 ps over every flop on ``core_clk``, the tiles'
 included, and an insertion delay of at most 595 ps from the clock pin to any
-of them. The table gives the tree stage of the release run, with placement
-parasitics and the views of the routed tile, whose insertion is 158.5 to
-210.3 ps at SS and 94.7 to 130.0 ps at FF. A tile flop's arrival is the
-arrival at its tile's pin plus that range.
+of them. The tile's views give its insertion as 158.5 to 210.3 ps at SS and
+94.7 to 130.0 ps at FF, so a tile flop's arrival is the arrival at its tile's
+pin plus that range.
+
+At the tree stage of the release database (commit ``283cbe6``, placement
+parasitics, ``logs/4_cts.log``) the top's 2,367 sinks on ``core_clk`` read
+218.2 to 483.6 ps before padding and 454.6 to 491.7 ps after three rounds,
+with the tiles' latest flops at 477.7 ps (pin plus 184.4 ps, the middle of
+the view's range); ``fab_clk``'s 104 sinks read 126.0 to 160.1 ps. The
+padding added 167 delay buffers.
+
+The flat measurement of the routed release databases (``make own-checks``,
+doc/signoff.rst) reads:
 
 =================================== =================== ===================
 Figure                              SS                  FF
 =================================== =================== ===================
-top's 2,362 flops on core_clk       468.9 to 500.7 ps   281.6 to 320.2 ps
-SRAM clock pins on core_clk         475.4 to 500.0 ps   294.4 to 307.3 ps
-tile pins                           313.5 to 327.0 ps   199.5 to 208.3 ps
-tiles' flops                        472.0 to 537.3 ps   294.2 to 338.3 ps
-skew over every core_clk flop       68.4 ps             56.7 ps
-insertion to the latest flop        537.3 ps            338.3 ps
-fab_clk's 103 flops                 126.2 to 141.7 ps   74.5 to 85.2 ps
+top's 2,367 flops on core_clk       426.1 to 499.0 ps   \
+SRAM clock pins on core_clk         444.3 to 482.2 ps   265.9 to 307.7 ps
+tiles' flops                        484.2 to 536.6 ps   \
+all 35,823 flops                    426.1 to 536.6 ps   255.1 to 340.0 ps
+skew over every core_clk flop       110.6 ps (fails)    84.9 ps
+insertion to the latest flop        536.6 ps            340.0 ps
 =================================== =================== ===================
 
-Before padding the top's flops spread from 217.9 to 499.9 ps, the latest of
-them behind the reorder's channel gate, whose 517 flops line the whole
-channel. That set the target, and the tiles got two delay buffers at each
-column buffer. The padding added 145 delay buffers in all.
+Routed, the top's early branches came out about 28 ps ahead of the
+placement estimate that the padding aimed at, and the skew at SS misses the
+limit by 10.6 ps. Padding again on the routed parasitics, in the ECO stage,
+is the fix; it is not done.
 
 Power grid
 ----------

@@ -78,39 +78,46 @@ pin is chosen among all 35,823 flops. In a trial that paired the tile after
 clock tree synthesis with the placed top, each functional session took about
 8 minutes.
 
-The latest run read the placed databases of both levels
-(``SOURCE=3_place SPEF=estimated``). The top's database was placed against
-the views of an earlier tile placement.
+The latest run (``make own-checks`` with the default ``SOURCE=signoff``) read
+the final netlists and extracted SPEF of the two release runs: the tile's
+(commit ``5c2a53b``) and the top's (database of commit ``45760bc``). Each
+session took about three minutes.
 
 ========== ============= =========== ================================================
-Session    Setup (ps)    Hold (ps)   Worst hold endpoint
+Session    Setup (ps)    Hold (ps)   Worst endpoint (setup; hold)
 ========== ============= =========== ================================================
-func SS    9.4           -6.0        ``u_regs.u_table.u_macro/wdata_in[33]``
-func FF    264.5         -28.2       ``u_regs.u_table.u_macro/wdata_in[33]``
-shift SS   312.3         -6.0        ``u_regs.u_table.u_macro/wdata_in[33]``
-shift FF   533.6         -28.2       ``u_regs.u_table.u_macro/wdata_in[33]``
+func SS    23.8          18.9        ``u_reorder.u_skid.entry_count[1]_reg/D``;
+                                     ``u_reorder.u_read.capture_data[58]_reg/SI``
+func FF    207.9         4.7         the same; ``u_regs.u_table.u_macro/ren_in``
+shift SS   391.6         30.3        ``u_reset.sync_rst_n_reg/RESETN``;
+                                     ``load_data[55]_reg/SI``
+shift FF   590.2         4.7         ``u_reset.u_sync.stage1_reg/RESETN``;
+                                     ``u_regs.u_table.u_macro/ren_in``
 ========== ============= =========== ================================================
 
-The check fails on hold at the composition table's write data (27 endpoints at
-SS, 165 at FF), which the top has not repaired yet. The worst setup path lies
-inside ``u_tile0`` and equals the tile's own 9.4 ps.
+All 16 checks passed. Flat setup at SS (+23.8 ps) is below the top's own
+sign-off figure (+62.4 ps, with the tiles as views) and the tile's (+28.8 ps):
+the worst flat path ends at a top register that the view-based run does not
+reach as closely.
 
 ============================================ ========== ========= =================
 Broadcast at SS                              Setup (ps) Hold (ps) Latest arrival
                                                                   over tiles (ps)
 ============================================ ========== ========= =================
-``adv``, distribution register to tiles      515.3      149.6     196.1 to 338.0
-``adv``, tile edge register to clock gates   461.8      133.0     378.1
-``bc_recip``, distribution registers to      494.8      108.7     192.8 to 357.9
+``adv``, distribution register to tiles      401.5      174.4     784.7 to 924.8
+``adv``, tile edge register to clock gates   253.2      202.5     948.4 to 962.3
+``bc_recip``, distribution registers to      400.6      124.7     795.0 to 934.5
 tiles
-``bc_start``, distribution register to tiles 515.9      124.6     162.0 to 334.7
+``bc_start``, distribution register to tiles 395.6      126.8     710.6 to 939.8
 ============================================ ========== ========= =================
 
-The distribution register of the advance enable is ``tile_adv_reg``. It
-reaches the farthest tile's edge register at 338 ps, so the tile's pin is
-reached well within the 455 ps that the tile's budget leaves the top. No tile
-reads ``bc_recip[16]``, because the tile uses only the low ``W`` bits of the
-reciprocal, so that bit has no path to time.
+At FF the same four read setup 620.9, 529.4, 606.7 and 596.0 ps and hold 73.2,
+112.5, 48.6 and 51.9 ps. Arrivals count from the clock edge at the port with
+the tree included, so the spread over the eight tiles (140.1 ps for the
+advance enable at SS, 97.0 ps at FF) holds the clock's arrival at each tile as
+well as the wire. The distribution register of the advance enable is
+``tile_adv_reg``. No tile reads ``bc_recip[16]``, because the tile uses only
+the low ``W`` bits of the reciprocal, so that bit has no path to time.
 
 SLVT share
 ----------
@@ -123,9 +130,9 @@ It also prints the share over the whole block with eight tiles, which is not
 judged. Run it with ``openroad -exit scripts/check_slvt.tcl``, and name
 another database with ``TILE_DB`` or ``TOP_DB``.
 
-In the latest run (``SOURCE=3_place``) 674 of the tile's 20,296 cells (3.3%)
-and 329 of the top's 10,025 cells (3.3%) were SLVT, with 1,046 and 8,026 tap
-cells left out.
+In the latest run (the final databases) 859 of the tile's 22,001 cells (3.9%)
+and 378 of the top's 12,801 cells (3.0%) were SLVT; over the whole block with
+eight tiles 7,250 of 188,809 cells (3.8%).
 
 Clock tree
 ----------
@@ -139,10 +146,27 @@ on ``core_clk`` are listed apart and not judged, and the report also breaks
 the flops down by tile. The SDC's derates apply, so the early arrivals are
 about 10% below the late ones, and the report gives them too.
 
-The latest run read the placed databases, where neither level has a tree yet,
-so the check failed as it must. At SS the 35,823 flops saw 1,622 to 16,868 ps,
-which is only the delay of the unbuffered clock nets. The figures mean
-something from ``SOURCE=4_cts`` of both levels onwards.
+The latest run read the release runs' netlists and SPEF (``SOURCE=signoff``):
+
+============================== ===================== =====================
+Figure                         SS                    FF
+============================== ===================== =====================
+top's 2,367 flops              426.1 to 499.0 ps     (not broken down)
+each tile's 4,182 flops        484.2 to 536.6 ps     \
+SRAM clock pins                444.3 to 482.2 ps     265.9 to 307.7 ps
+all 35,823 flops               426.1 to 536.6 ps     255.1 to 340.0 ps
+skew (limit 100 ps)            **110.6 ps, fails**   84.9 ps
+insertion (limit 595 ps)       536.6 ps              340.0 ps
+============================== ===================== =====================
+
+The skew at SS fails by 10.6 ps: the earliest top flop
+(``lookup_entry[41]_reg``, 426.1 ps) against the latest tile flop
+(``u_tile7``, 536.6 ps). The tree stage padded the top's branches towards the
+tiles with placement parasitics, where the top's flops read 454.6 to 491.7 ps;
+routed, the top's early branches came out about 28 ps earlier. Each tile adds
+38.6 ps of its own spread, and the tiles' pins differ by 13.9 ps. A padding
+step on the routed parasitics in the ECO stage would close it; it is not
+done, and the miss stands in the README.
 
 Four-state reset
 ----------------
@@ -164,8 +188,8 @@ The clock gate, and every cell of the gate-level run, is modelled by
 platform's own models cover RVT alone and use UDP tables that Verilator cannot
 read.
 
-In the latest run both the RTL and the ``3_place`` netlists passed, with 558
-samples each and no X or Z. The gate-level run takes about a minute.
+In the latest run both the RTL and the release runs' final netlists passed,
+with 558 samples each and no X or Z.
 
 Scan shift
 ----------
@@ -183,7 +207,10 @@ testbench searches for the length and polarity at which the output does follow
 the input, and prints it. Both clocks run together in the top, so chain 8 on
 ``fab_clk`` shifts too. The top takes about four minutes to build.
 
-In the latest run (``SOURCE=3_place``) every chain passed:
+The chain report of the tree stage names a tile by its entry alone (``then
+u_tile0 scan_in[0]``); the chain then runs through the tile's chains to the
+last, as the placement's stitching builds it, and the script counts it so.
+In the latest run (the release runs' netlists) every chain passed:
 
 ======= ======= ==================================== ====================
 Level   Chains  Flops                                Result

@@ -15,3 +15,11 @@ dm_tile-release,dm_tile,7_eco,28.8,0.0,8.9,0,0,3451.4,34b1b97-dirty,nothing open
 dm_tile-release,dm_tile,signoff,28.8,0.0,8.9,0,0,3451.4,34b1b97-dirty,open: gatesim on the top's RTL assertions; unread bc_recip[16]
 place-1,dm_top,place,61.9,0.0,-40.2,,,1361.2,0a70335,ideal clocks; hold from the placed tile's view
 dm_tile-release-2,dm_tile,signoff,28.8,0.0,8.9,0,0,3451.4,5c2a53b,SIGNOFF PASS: 26 passed; gatesim 22/22 with the checks qualified by the reset pins
+dm_top-route,dm_top,5_global,-409.0,,,0,,,9d9b888,the free scan enable's paths into fab_clk before repair; route stopped
+dm_top-route,dm_top,5_global,-297.5,,,0,,,af69981,the free scan enable's paths into the tiles (core_clk); route stopped
+dm_top-route,dm_top,4_cts,22.6,0.0,9.2,,,,283cbe6,scan enable setup false in the flow; 1761 hold buffers at the tree
+dm_top-route,dm_top,5_global,38.3,0.0,7.1,0,,,283cbe6,-29.2 ps before repair
+dm_top-route,dm_top,5_route,62.6,0.0,-13.9,0,0,,283cbe6,detailed route 45.6 min to 0 violations
+dm_top-release,dm_top,7_eco,62.4,0.0,4.7,0,0,,45760bc,4 clock leaves split; one data slew pin left
+dm_top-release,dm_top,signoff,62.4,0.0,4.7,0,0,1901.3,45760bc,SIGNOFF FAIL 25 passed: equiv/rtl (config: fixed fe9841e); clocks 68.2 ps; electrical 337.7 ps
+dm_top-release,dm_top,own-checks,23.8,0.0,4.7,,,,45760bc,flat timing passes; flat skew 110.6 ps at SS fails

@@ -8,47 +8,91 @@ an ASAP7 hard macro for 1.1 GHz at SS: eight copies of the hardened tile
 with the feeder, broadcast, reorder, composition table, AHB-Lite slave and five
 SRAMs.
 
-![dm_top after placement](doc/images/dm_top_place.png)
+![dm_top, finished layout, metals M3 to M7](doc/images/dm_top_final.png)
 
-**Status: not signed off.** The RTL, the testbench, the model and the
-constraints are complete, and both levels are placed on their designed
-floorplans at 909 ps. `dm_tile` is built to a released GDS and its whole
-sign-off run ends SIGNOFF OPEN: 24 checks pass (timing, clocks, routing, DRC,
-LVS, power, IR drop 0.26%), and gatesim (the top's RTL assertions fire before
-reset from two of the random starts) and structure (`bc_recip[16]` unread) are
-open (`runs/dm_tile-release.rst`). `dm_top` has its clock tree and power
-grid and is not routed yet. What is open is listed in `signoff/pending` and
-below. The RTL is frozen at commit `4c61d23`; a later RTL change needs a reason
-from a report, a review or a failing test.
+*The finished `dm_top` of the release run, drawn by `flow/common/gds_image.py` as `make final-image LEVEL=dm_top` does (here 1,600 pixels wide):
+the eight tiles in two rows, the feeder's SRAMs and the composition table on
+the west edge, the reorder's SRAMs on the east edge, the top's logic in the
+central channel and the side columns. M1, M2 (the rails) and M8, M9 (power only) are not drawn.*
+
+**Status: not signed off.** `dm_tile` is signed off: its whole release run
+ends `SIGNOFF PASS dm_tile: 26 passed` (`runs/dm_tile-release.rst`). `dm_top`
+is routed, filled and streamed to GDS, and its whole release run ended
+`SIGNOFF FAIL dm_top: 25 passed; failed: equiv, rtl, clocks, electrical`
+(`runs/dm_top-release.rst`). Two of those misses were in the configuration
+and pass since (the tiles' scan inputs, which the RTL ties and the stitching
+chains, are now held at 0 in the functional comparisons). Two stay open in
+`signoff/pending`, one pin each: a register clock pin at 68.2 ps against the
+60 ps clock slew at TT, and one data pin at 337.7 ps against 320 ps at SS.
+The ECO stage was changed for both (commit `c400e44`); its rebuild and a new
+whole run of `dm_top` had not finished when this was committed. Of the
+project's own checks on the two release runs, flat timing, SLVT share, the
+four-state reset run and the scan shift pass, and the flat clock skew at SS
+fails: 110.6 ps against 100 ps. The RTL is frozen (see below).
 
 ## Targets and results
 
-Figures name the run that made them: *sign-off tile* is `signoff run
-signoff/dm_tile.toml` on the first routed tile (`runs/dm_tile-signoff-names.rst`),
-*bench* is `signoff run signoff/dm_top.toml --only lock,design,bench,coverage,mutants`
-at commit `9496893` and later, *place* is `make place` at commit `0a70335`
-(`build/LEVEL/reports/3_place_*.rpt`), *sizing* is `runs/sizing.rst`.
+Figures name the run that made them: *tile release* is the whole `signoff run
+signoff/dm_tile.toml --record` at commit `5c2a53b` (`runs/dm_tile-release.rst`),
+*top release* the whole `signoff run signoff/dm_top.toml --record` on the
+database that the flow built at commit `45760bc` (`runs/dm_top-release.rst`),
+*own checks* is `make own-checks` on the two release runs' netlists and
+parasitics (`runs/dm_top-release.rst`), *sizing* is `runs/sizing.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, dm_tile, SS, func | 909 ps, slack >= 0 | +28.8 ps | sign-off tile |
-| hold, dm_tile, FF | slack >= 0 | +8.9 ps | sign-off tile |
-| core_clk setup, dm_top, SS | slack >= 0 | +61.9 ps (placed, ideal clocks) | place |
-| fab_clk | 2.5 ns | timed in the top's func mode; not routed yet | place |
-| shift mode setup, dm_tile | 10 ns | +6,775 ps | sign-off tile |
-| port budgets (in 364 ps, out 455 ps, AHB 1.1 ns, others 30%) | against the mean clock arrival | `sdc` passes at both levels | `--early` |
-| clock skew | 100 ps | dm_tile 37.5 ps; flat not yet measured | sign-off tile |
-| clock insertion, corner pin to any flop | 595 ps | dm_tile 203 ps inside the tile; flat not yet measured | sign-off tile |
-| SLVT share | 25% of cells | 3.4% (dm_tile), 3.3% (dm_top) | sign-off tile, place |
-| tile utilization | 60% | 59.9% after scan replacement, 64.3% routed | place, sign-off tile |
+| core_clk setup, func, SS | 909 ps, slack >= 0 | dm_tile +28.8 ps, dm_top +62.4 ps (the tiles by their views) | tile release, top release |
+| hold, FF | slack >= 0 | dm_tile +8.9 ps, dm_top +4.7 ps | tile release, top release |
+| flat timing, both levels' netlists and SPEF | slack >= 0 | setup +23.8 ps (SS), hold +4.7 ps (FF); shift +391.6 / +4.7 ps; all 16 checks pass; the advance enable reaches the tiles within 140.1 ps of each other at SS, setup +401.5 ps, hold +174.4 ps | own checks |
+| fab_clk | 2.5 ns | met in the top's func mode (within the 62.4 ps above) | top release |
+| shift mode setup | 10 ns | dm_tile +6,775 ps, dm_top +394 ps at the 909 ps bound between the clocks | tile release, top release |
+| port budgets (in 364 ps, out 455 ps, AHB 1.1 ns, others 30%) | against the mean clock arrival | `sdc` and `constrained` pass at both levels | tile release, top release |
+| clock skew, flat | 100 ps | **110.6 ps at SS (fails by 10.6 ps)**, 84.9 ps at FF | own checks |
+| clock insertion, corner pin to any flop, flat | 595 ps | 536.6 ps (SS), 340.0 ps (FF) | own checks |
+| clock slew | 60 ps at TT | dm_tile 26.9 ps; dm_top 68.2 ps at one pin (open) | tile release, top release |
+| SLVT share | 25% of cells | 3.9% (dm_tile), 3.0% (dm_top), 3.8% over the whole block | own checks |
+| tile utilization | 60% | 59.9% after scan replacement (outline sized from it), 64.3% routed | place, tile release |
 | top outline | 1.6:1, channels <= 12 um | 326.592 x 204.120 um (1.600), channels 11.88 and 4.32 um | place |
-| routing layers | tile M1-M5, top to M7 | tile: 0 nets above M5 | sign-off tile |
-| static IR drop | tile 1%, top 2% | dm_tile 0.26%; top not measured yet | sign-off tile (release run) |
-| DRC, LVS | clean | dm_tile 0 DRC markers beyond a stock block's, LVS clean | sign-off tile |
-| throughput | 8 amplitudes per cycle | 8.0 | bench |
-| coverage | 90% lines and branches | 99.8% / 99.7% (dm_top), 100% / 100% (dm_tile) | bench |
-| mutants | 26 of 30, 14 of 20 | 30/30, 17/20 (dm_top); 30/30, 20/20 (dm_tile) | bench |
-| cells | about 182,000 | 179,696 at synthesis (8 x 21,272 + 9,520) | sizing |
+| routing layers | tile M1-M5, top to M7, M8/M9 power | `routing` passes at both levels | tile release, top release |
+| static IR drop | tile 1%, top 2% | dm_tile 0.26%, dm_top 1.23% (8.6 mV) | tile release, top release |
+| power (workload) | - | dm_tile 8.14 mW, dm_top 99.3 mW (eight tiles and the SRAMs' stated 3 mW and 1 mW included) | tile release, top release |
+| DRC, LVS | clean | 0 markers beyond those stock blocks carry, LVS clean, at both levels (top: 139 of 693 windows, as the command draws them) | tile release, top release |
+| reset: no unknown control output | DR-02 | no X or Z on in_ready, out_valid, ahb_hreadyout, ahb_hresp, RTL and final netlists (Icarus) | own checks |
+| scan shift through every chain | all chains | all 9 top chains (4,477 flops each for chains 0 to 7, 103 for chain 8) and both tile chains (2,091 each) return the stream | own checks |
+| throughput | 8 amplitudes per cycle | 8.0 | tile release, top release |
+| coverage | 90% lines and branches | 99.8% / 99.7% (dm_top), 100% / 100% (dm_tile) | top release, tile release |
+| mutants | 26 of 30, 14 of 20 | 30/30, 17/20 (dm_top); 30/30, 20/20 (dm_tile) | top release, tile release |
+| cells | about 182,000 | 180,608 at synthesis (8 x 21,386 + 9,520); 164,917 logic cells (8 x 19,501 + 8,909) | tile release, top release |
+
+## RTL freeze
+
+The RTL was declared frozen at commit `4c61d23`. Since then it changed once,
+for a failing check: the gate-level runs of the tile's sign-off start every
+register at random, and the top's RTL assertions fired in the first edges,
+before the reset had passed the synchronizers and the reset pipeline
+(gatesim, 11 of 11 tests from two starts). Each check is now qualified by
+the reset pin of its clock (commits `9d9b888`, then `5c2a53b`, which replaced
+a simulation-only form that the design check refused); only assertions read
+the qualifier, so the synthesized netlists carry none of it
+(doc/verification.rst). A later RTL change needs a reason from a report, a
+review or a failing test.
+
+## Open items
+
+- `signoff/pending` lists the two open pins of the top's release run with
+  their figures and causes; the flow change for each is committed, and its
+  database and whole run are not.
+- The flat clock skew at SS is 110.6 ps against 100 ps (`make own-checks`,
+  doc/clocking.rst): the tree was padded on placement parasitics, and routed
+  the top's early branches came out about 28 ps earlier. Padding on the
+  routed parasitics in the ECO stage is not done.
+- Three mutant survivors of `dm_top` (103, 104, 110) are argued unobservable
+  at the ports in doc/verification.rst; no test reaches them.
+- The SRAM and register-file views are typical only: every top figure that
+  rests on them (paths into and out of the SRAMs, their power, the drop at
+  their pins) is an estimate, with 10% derates in the top's constraints.
+- The top's DRC ran on the 139 windows that the command draws, not on the
+  whole die.
 
 ## Layout of the repository
 
