@@ -98,23 +98,24 @@ with the tiles' latest flops at 477.7 ps (pin plus 184.4 ps, the middle of
 the view's range); ``fab_clk``'s 104 sinks read 126.0 to 160.1 ps. The
 padding added 167 delay buffers.
 
-The flat measurement of the routed release databases (``make own-checks``,
-doc/signoff.rst) reads:
+The flat measurement of the routed databases (``make own-checks``,
+doc/signoff.rst), on the first top release run's netlists (SS, broken down)
+and on the final databases (all flops):
 
 =================================== =================== ===================
 Figure                              SS                  FF
 =================================== =================== ===================
 top's 2,367 flops on core_clk       426.1 to 499.0 ps   \
-SRAM clock pins on core_clk         444.3 to 482.2 ps   265.9 to 307.7 ps
 tiles' flops                        484.2 to 536.6 ps   \
-all 35,823 flops                    426.1 to 536.6 ps   255.1 to 340.0 ps
-skew over every core_clk flop       110.6 ps (fails)    84.9 ps
-insertion to the latest flop        536.6 ps            340.0 ps
+all 35,823 flops, final             426.5 to 537.2 ps   255.4 to 340.4 ps
+SRAM clock pins, final              431.1 to 482.8 ps   266.1 to 308.2 ps
+skew over every core_clk flop       110.7 ps (fails)    85.0 ps
+insertion to the latest flop        537.2 ps            340.4 ps
 =================================== =================== ===================
 
 Routed, the top's early branches came out about 28 ps ahead of the
 placement estimate that the padding aimed at, and the skew at SS misses the
-limit by 10.6 ps. Padding again on the routed parasitics, in the ECO stage,
+limit by 10.7 ps. Padding again on the routed parasitics, in the ECO stage,
 is the fix; it is not done.
 
 Power grid

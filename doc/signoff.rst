@@ -78,43 +78,43 @@ pin is chosen among all 35,823 flops. In a trial that paired the tile after
 clock tree synthesis with the placed top, each functional session took about
 8 minutes.
 
-The latest run (``make own-checks`` with the default ``SOURCE=signoff``) read
-the final netlists and extracted SPEF of the two release runs: the tile's
-(commit ``5c2a53b``) and the top's (database of commit ``45760bc``). Each
-session took about three minutes.
+The latest run (``SOURCE=final make -k own-checks``) read the flow's final
+netlists and SPEF of both levels: the tile's release database (commit
+``5c2a53b``) and the top's second release database (ECO of commit
+``c400e44``). Each session took about three minutes. The same checks on the
+first top release run's own netlists and SPEF (``SOURCE=signoff``) read
+within 0.6 ps of these, with the same endpoints.
 
 ========== ============= =========== ================================================
 Session    Setup (ps)    Hold (ps)   Worst endpoint (setup; hold)
 ========== ============= =========== ================================================
-func SS    23.8          18.9        ``u_reorder.u_skid.entry_count[1]_reg/D``;
-                                     ``u_reorder.u_read.capture_data[58]_reg/SI``
-func FF    207.9         4.7         the same; ``u_regs.u_table.u_macro/ren_in``
-shift SS   391.6         30.3        ``u_reset.sync_rst_n_reg/RESETN``;
+func SS    23.9          27.7        ``u_reorder.u_skid.entry_count[1]_reg/D``;
+                                     ``u_tile3/u_inner.bank_field[163]_reg/SI``
+func FF    207.8         4.7         the same; ``u_regs.u_table.u_macro/ren_in``
+shift SS   391.0         30.3        ``u_reset.sync_rst_n_reg/RESETN``;
                                      ``load_data[55]_reg/SI``
-shift FF   590.2         4.7         ``u_reset.u_sync.stage1_reg/RESETN``;
+shift FF   589.7         4.7         ``u_reset.u_sync.stage1_reg/RESETN``;
                                      ``u_regs.u_table.u_macro/ren_in``
 ========== ============= =========== ================================================
 
-All 16 checks passed. Flat setup at SS (+23.8 ps) is below the top's own
-sign-off figure (+62.4 ps, with the tiles as views) and the tile's (+28.8 ps):
-the worst flat path ends at a top register that the view-based run does not
-reach as closely.
+All 16 checks passed. Flat setup at SS (+23.9 ps) is below the top's own
+sign-off figure (+62.4 ps, with the tiles as views) and the tile's (+28.8 ps).
 
 ============================================ ========== ========= =================
 Broadcast at SS                              Setup (ps) Hold (ps) Latest arrival
                                                                   over tiles (ps)
 ============================================ ========== ========= =================
-``adv``, distribution register to tiles      401.5      174.4     784.7 to 924.8
-``adv``, tile edge register to clock gates   253.2      202.5     948.4 to 962.3
-``bc_recip``, distribution registers to      400.6      124.7     795.0 to 934.5
+``adv``, distribution register to tiles      404.6      174.4     785.2 to 922.3
+``adv``, tile edge register to clock gates   253.2      202.5     948.9 to 962.8
+``bc_recip``, distribution registers to      399.8      124.6     765.5 to 935.9
 tiles
-``bc_start``, distribution register to tiles 395.6      126.8     710.6 to 939.8
+``bc_start``, distribution register to tiles 440.1      125.4     709.7 to 895.9
 ============================================ ========== ========= =================
 
-At FF the same four read setup 620.9, 529.4, 606.7 and 596.0 ps and hold 73.2,
-112.5, 48.6 and 51.9 ps. Arrivals count from the clock edge at the port with
-the tree included, so the spread over the eight tiles (140.1 ps for the
-advance enable at SS, 97.0 ps at FF) holds the clock's arrival at each tile as
+At FF the same four read setup 622.2, 529.4, 606.0 and 609.0 ps and hold 73.2,
+112.5, 48.5 and 51.2 ps. Arrivals count from the clock edge at the port with
+the tree included, so the spread over the eight tiles (137.1 ps for the
+advance enable at SS, 95.6 ps at FF) holds the clock's arrival at each tile as
 well as the wire. The distribution register of the advance enable is
 ``tile_adv_reg``. No tile reads ``bc_recip[16]``, because the tile uses only
 the low ``W`` bits of the reciprocal, so that bit has no path to time.
@@ -131,8 +131,8 @@ judged. Run it with ``openroad -exit scripts/check_slvt.tcl``, and name
 another database with ``TILE_DB`` or ``TOP_DB``.
 
 In the latest run (the final databases) 859 of the tile's 22,001 cells (3.9%)
-and 378 of the top's 12,801 cells (3.0%) were SLVT; over the whole block with
-eight tiles 7,250 of 188,809 cells (3.8%).
+and 383 of the top's 12,815 cells (3.0%) were SLVT; over the whole block with
+eight tiles 7,255 of 188,823 cells (3.8%).
 
 Clock tree
 ----------
@@ -146,27 +146,26 @@ on ``core_clk`` are listed apart and not judged, and the report also breaks
 the flops down by tile. The SDC's derates apply, so the early arrivals are
 about 10% below the late ones, and the report gives them too.
 
-The latest run read the release runs' netlists and SPEF (``SOURCE=signoff``):
+The latest run read the final databases (``SOURCE=final``):
 
 ============================== ===================== =====================
 Figure                         SS                    FF
 ============================== ===================== =====================
-top's 2,367 flops              426.1 to 499.0 ps     (not broken down)
-each tile's 4,182 flops        484.2 to 536.6 ps     \
-SRAM clock pins                444.3 to 482.2 ps     265.9 to 307.7 ps
-all 35,823 flops               426.1 to 536.6 ps     255.1 to 340.0 ps
-skew (limit 100 ps)            **110.6 ps, fails**   84.9 ps
-insertion (limit 595 ps)       536.6 ps              340.0 ps
+all 35,823 flops               426.5 to 537.2 ps     255.4 to 340.4 ps
+SRAM clock pins                431.1 to 482.8 ps     266.1 to 308.2 ps
+skew (limit 100 ps)            **110.7 ps, fails**   85.0 ps
+insertion (limit 595 ps)       537.2 ps              340.4 ps
 ============================== ===================== =====================
 
-The skew at SS fails by 10.6 ps: the earliest top flop
-(``lookup_entry[41]_reg``, 426.1 ps) against the latest tile flop
-(``u_tile7``, 536.6 ps). The tree stage padded the top's branches towards the
-tiles with placement parasitics, where the top's flops read 454.6 to 491.7 ps;
-routed, the top's early branches came out about 28 ps earlier. Each tile adds
-38.6 ps of its own spread, and the tiles' pins differ by 13.9 ps. A padding
-step on the routed parasitics in the ECO stage would close it; it is not
-done, and the miss stands in the README.
+On the first release run's netlists the top's 2,367 flops read 426.1 to
+499.0 ps at SS and the tiles' 484.2 to 536.6 ps (skew 110.6 ps). The skew at
+SS fails by about 10.7 ps: the earliest top flop (``lookup_entry[41]_reg``)
+against the latest tile flop (in ``u_tile7``). The tree stage padded the
+top's branches towards the tiles with placement parasitics, where the top's
+flops read 454.6 to 491.7 ps; routed, the top's early branches came out
+about 28 ps earlier. Each tile adds 38.6 ps of its own spread, and the
+tiles' pins differ by 13.9 ps. A padding step on the routed parasitics in the
+ECO stage would close it; it is not done, and the miss stands in the README.
 
 Four-state reset
 ----------------
@@ -188,7 +187,7 @@ The clock gate, and every cell of the gate-level run, is modelled by
 platform's own models cover RVT alone and use UDP tables that Verilator cannot
 read.
 
-In the latest run both the RTL and the release runs' final netlists passed,
+In the latest run both the RTL and the final netlists of both levels passed,
 with 558 samples each and no X or Z.
 
 Scan shift
@@ -210,7 +209,8 @@ the input, and prints it. Both clocks run together in the top, so chain 8 on
 The chain report of the tree stage names a tile by its entry alone (``then
 u_tile0 scan_in[0]``); the chain then runs through the tile's chains to the
 last, as the placement's stitching builds it, and the script counts it so.
-In the latest run (the release runs' netlists) every chain passed:
+In the latest runs (the first release run's netlists, and the final
+databases) every chain passed:
 
 ======= ======= ==================================== ====================
 Level   Chains  Flops                                Result

@@ -23,3 +23,6 @@ dm_top-route,dm_top,5_route,62.6,0.0,-13.9,0,0,,283cbe6,detailed route 45.6 min 
 dm_top-release,dm_top,7_eco,62.4,0.0,4.7,0,0,,45760bc,4 clock leaves split; one data slew pin left
 dm_top-release,dm_top,signoff,62.4,0.0,4.7,0,0,1901.3,45760bc,SIGNOFF FAIL 25 passed: equiv/rtl (config: fixed fe9841e); clocks 68.2 ps; electrical 337.7 ps
 dm_top-release,dm_top,own-checks,23.8,0.0,4.7,,,,45760bc,flat timing passes; flat skew 110.6 ps at SS fails
+dm_top-release-2,dm_top,7_eco,62.4,0.0,4.7,0,0,,c400e44,clock split with the delay buffer raised; repair_design at 20% margin; slew 0
+dm_top-release-2,dm_top,signoff,62.4,0.0,4.7,0,0,1903.1,af8aec6,SIGNOFF PASS: 29 passed
+dm_top-release-2,dm_top,own-checks,23.9,0.0,4.7,,,,af8aec6,flat timing 16/16; flat skew 110.7 ps at SS fails (limit 100)

@@ -15,41 +15,36 @@ the eight tiles in two rows, the feeder's SRAMs and the composition table on
 the west edge, the reorder's SRAMs on the east edge, the top's logic in the
 central channel and the side columns. M1, M2 (the rails) and M8, M9 (power only) are not drawn.*
 
-**Status: not signed off.** `dm_tile` is signed off: its whole release run
-ends `SIGNOFF PASS dm_tile: 26 passed` (`runs/dm_tile-release.rst`). `dm_top`
-is routed, filled and streamed to GDS, and its whole release run ended
-`SIGNOFF FAIL dm_top: 25 passed; failed: equiv, rtl, clocks, electrical`
-(`runs/dm_top-release.rst`). Two of those misses were in the configuration
-and pass since (the tiles' scan inputs, which the RTL ties and the stitching
-chains, are now held at 0 in the functional comparisons). Two stay open in
-`signoff/pending`, one pin each: a register clock pin at 68.2 ps against the
-60 ps clock slew at TT, and one data pin at 337.7 ps against 320 ps at SS.
-The ECO stage was changed for both (commit `c400e44`); its rebuild and a new
-whole run of `dm_top` had not finished when this was committed. Of the
-project's own checks on the two release runs, flat timing, SLVT share, the
-four-state reset run and the scan shift pass, and the flat clock skew at SS
-fails: 110.6 ps against 100 ps. The RTL is frozen (see below).
+**Status: both levels pass sign-off; one target of the project's own checks
+is missed.** `dm_tile`'s whole release run ends `SIGNOFF PASS dm_tile: 26
+passed` (`runs/dm_tile-release.rst`), and `dm_top`'s second whole release run
+ends `SIGNOFF PASS dm_top: 29 passed` (`runs/dm_top-release.rst`). `signoff/pending` is empty.
+Of the project's own checks on the final databases, flat timing (16 of 16),
+the SLVT share, the four-state reset run and the scan shift through all
+eleven chains pass, and the flat clock skew at SS fails: 110.7 ps against
+100 ps (doc/clocking.rst). The RTL is frozen (see below).
 
 ## Targets and results
 
 Figures name the run that made them: *tile release* is the whole `signoff run
 signoff/dm_tile.toml --record` at commit `5c2a53b` (`runs/dm_tile-release.rst`),
-*top release* the whole `signoff run signoff/dm_top.toml --record` on the
-database that the flow built at commit `45760bc` (`runs/dm_top-release.rst`),
-*own checks* is `make own-checks` on the two release runs' netlists and
-parasitics (`runs/dm_top-release.rst`), *sizing* is `runs/sizing.rst`.
+*top release* the second whole `signoff run signoff/dm_top.toml --record` at
+commit `af8aec6`, on the database of the ECO stage of commit `c400e44`
+(`runs/dm_top-release.rst`), *own checks* is `SOURCE=final make -k
+own-checks` on the same databases of both levels, *place* is `make place`
+at commit `0a70335`, *sizing* is `runs/sizing.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | core_clk setup, func, SS | 909 ps, slack >= 0 | dm_tile +28.8 ps, dm_top +62.4 ps (the tiles by their views) | tile release, top release |
 | hold, FF | slack >= 0 | dm_tile +8.9 ps, dm_top +4.7 ps | tile release, top release |
-| flat timing, both levels' netlists and SPEF | slack >= 0 | setup +23.8 ps (SS), hold +4.7 ps (FF); shift +391.6 / +4.7 ps; all 16 checks pass; the advance enable reaches the tiles within 140.1 ps of each other at SS, setup +401.5 ps, hold +174.4 ps | own checks |
+| flat timing, both levels' netlists and SPEF | slack >= 0 | setup +23.9 ps (SS), hold +4.7 ps (FF); shift +391.0 / +4.7 ps; all 16 checks pass; the advance enable reaches the tiles within 137.1 ps of each other at SS, setup +404.6 ps, hold +174.4 ps | own checks |
 | fab_clk | 2.5 ns | met in the top's func mode (within the 62.4 ps above) | top release |
 | shift mode setup | 10 ns | dm_tile +6,775 ps, dm_top +394 ps at the 909 ps bound between the clocks | tile release, top release |
 | port budgets (in 364 ps, out 455 ps, AHB 1.1 ns, others 30%) | against the mean clock arrival | `sdc` and `constrained` pass at both levels | tile release, top release |
-| clock skew, flat | 100 ps | **110.6 ps at SS (fails by 10.6 ps)**, 84.9 ps at FF | own checks |
-| clock insertion, corner pin to any flop, flat | 595 ps | 536.6 ps (SS), 340.0 ps (FF) | own checks |
-| clock slew | 60 ps at TT | dm_tile 26.9 ps; dm_top 68.2 ps at one pin (open) | tile release, top release |
+| clock skew, flat | 100 ps | **110.7 ps at SS (fails by 10.7 ps)**, 85.0 ps at FF | own checks |
+| clock insertion, corner pin to any flop, flat | 595 ps | 537.2 ps (SS), 340.4 ps (FF) | own checks |
+| clock slew | 60 ps at TT | dm_tile 26.9 ps, dm_top 36.6 ps | tile release, top release |
 | SLVT share | 25% of cells | 3.9% (dm_tile), 3.0% (dm_top), 3.8% over the whole block | own checks |
 | tile utilization | 60% | 59.9% after scan replacement (outline sized from it), 64.3% routed | place, tile release |
 | top outline | 1.6:1, channels <= 12 um | 326.592 x 204.120 um (1.600), channels 11.88 and 4.32 um | place |
@@ -79,20 +74,22 @@ review or a failing test.
 
 ## Open items
 
-- `signoff/pending` lists the two open pins of the top's release run with
-  their figures and causes; the flow change for each is committed, and its
-  database and whole run are not.
-- The flat clock skew at SS is 110.6 ps against 100 ps (`make own-checks`,
+- The flat clock skew at SS is 110.7 ps against 100 ps (`make own-checks`,
   doc/clocking.rst): the tree was padded on placement parasitics, and routed
   the top's early branches came out about 28 ps earlier. Padding on the
-  routed parasitics in the ECO stage is not done.
+  routed parasitics in the ECO stage is not done. Sign-off's own `clocks`
+  check, which counts the top's registers alone, passes.
 - Three mutant survivors of `dm_top` (103, 104, 110) are argued unobservable
   at the ports in doc/verification.rst; no test reaches them.
 - The SRAM and register-file views are typical only: every top figure that
   rests on them (paths into and out of the SRAMs, their power, the drop at
   their pins) is an estimate, with 10% derates in the top's constraints.
-- The top's DRC ran on the 139 windows that the command draws, not on the
-  whole die.
+- The top's DRC ran on the 139 of 693 windows that the command draws, not on
+  the whole die.
+- The second top database was built in a variant folder and installed into
+  `build/dm_top` by hand, with its stage hashes written for that folder; the
+  committed flow builds it directly (`make finish LEVEL=dm_top`), which was
+  not run again from a clean checkout.
 
 ## Layout of the repository
 
