@@ -240,5 +240,7 @@ reset          a copy of the RTL whose skid buffer holds ``out_valid`` in reset
                failed with 558 of 558 samples X
 scan shift     a copy of the tile's netlist with one flop bypassed in chain 0
                failed both levels, and the testbench found the output one
-               flop early (2,090 in the tile, 4,476 at the top)
+               flop early (2,090 in the tile, 4,476 at the top); that bad
+               input was not run again after the chain report's parser was
+               widened (commit ``1091f93``)
 ============== =================================================================
