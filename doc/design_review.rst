@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it, each working concrete cases through it. A
-second reading of the plan added R2-1 to R2-5. Each row gives the failing case,
+second reading of the plan added R2-1 to R2-5, and R3-1 was raised against
+the frozen RTL. Each row gives the failing case,
 its severity, the fix now in the specification or the reason for none, and the
 run or test that covers it. Bench runs are named by their plusargs
 (``doc/verification.rst``).
@@ -168,3 +169,15 @@ run or test that covers it. Bench runs are named by their plusargs
      - Each field length is clamped to 128 before the 250-bit frame limit, in
        the RTL and the model, and counted as cleaned.
      - ``test=dirty`` and the model's cleaning tests.
+   * - R3-1
+     - minor
+     - Raised against the frozen RTL. Bit ``W`` of the broadcast reciprocal
+       is set only in ``r(1)``, which only a forced step would use, and no
+       tile reads it. The top still keeps a distribution register for it and
+       a wire to eight tile pins, and the tile's sign-off carries an
+       unread-input allowance.
+     - ``bc_recip`` and the reciprocal table are ``W`` bits wide, and the
+       table's entry for ``n = 1`` holds 0 (specification, Binary matcher
+       arithmetic). The allowance is gone.
+     - The model's reciprocal tests, every bench run, and the tile's
+       sign-off with no unread input allowed.

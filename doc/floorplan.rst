@@ -141,7 +141,7 @@ Ports                                     Place on the north edge    Faces
 ``scan_out``                              evenly, in this order
 ========================================= ========================== ==============
 
-Buses run from bit 0 in the west. The 91 inputs stand about 0.27 um apart and the
+Buses run from bit 0 in the west. The 90 inputs stand about 0.27 um apart and the
 72 outputs about 0.36 um apart, every pin on an M5 track.
 
 Tile power grid

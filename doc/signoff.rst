@@ -116,8 +116,7 @@ At FF the same four read setup 622.2, 529.4, 606.0 and 609.0 ps and hold 73.2,
 the tree included, so the spread over the eight tiles (137.1 ps for the
 advance enable at SS, 95.6 ps at FF) holds the clock's arrival at each tile as
 well as the wire. The distribution register of the advance enable is
-``tile_adv_reg``. No tile reads ``bc_recip[16]``, because the tile uses only
-the low ``W`` bits of the reciprocal, so that bit has no path to time.
+``tile_adv_reg``.
 
 SLVT share
 ----------

@@ -44,11 +44,14 @@ the design's sizing parameter (``dm_pkg::W``), 16 as built, and any value from 1
 to 18 is supported by the RTL and the model. The reciprocal of a remaining
 length ``n`` is rounded half up::
 
-    r(n) = floor((2^(W+1) + n) / (2 n))        n = 1 .. 128
+    r(n) = floor((2^(W+1) + n) / (2 n))        n = 2 .. 128
 
-``r(1) = 2^W`` needs ``W + 1`` bits. For every ``n`` from 2 to 128 and every
-``W`` from 14 to 18, ``(n - 1) r(n) < 2^W`` (checked by the model's tests), so
-the product ``p`` below always fits in ``W`` bits.
+For every ``n`` from 2 to 128 and every ``W`` from 14 to 18,
+``(n - 1) r(n) < 2^W`` (checked by the model's tests), so the product ``p``
+below always fits in ``W`` bits. A step with ``n = 1`` is always forced
+(``k`` is 0 or 1), so ``r(1)``, which would need ``W + 1`` bits, is never
+used. The reciprocal table and the broadcast ``bc_recip`` are therefore ``W``
+bits wide, and the table's entry for ``n = 1`` holds 0.
 
 A matcher holds a range ``R`` and an offset ``O`` (``W`` bits each), the
 remaining length ``n`` and ones ``k`` (8 bits each) and a 128-bit field buffer
@@ -206,8 +209,8 @@ after its edge register, and a tile step is a cycle in which ``adv_q`` is 1.
 - ``rst_n`` is the synchronous reset. While ``rst_n_q`` is 0 the tile resets,
   every clock-gate enable in it is forced on and the advance enable is
   overridden. The first tile step after the reset is schedule step 0.
-- In a tile step, ``bc_recip_q`` is ``r(128 - p)`` and ``bc_start_q`` is 1 when
-  ``p = 0``, where ``p`` is the level-1 position of the slot entering S1. The top
+- In a tile step, ``bc_recip_q`` (``W`` bits) is ``r(128 - p)``, or 0 at
+  ``p = 127``, and ``bc_start_q`` is 1 when ``p = 0``, where ``p`` is the level-1 position of the slot entering S1. The top
   drives ``adv``, ``bc_recip`` and ``bc_start`` from one register stage, so the
   three are coherent at every cycle.
 - ``ld_valid_q`` writes ``ld_data_q`` into preload word ``ld_addr_q`` in any

@@ -20,7 +20,14 @@ FIELD_MASK = (1 << FIELD_BITS) - 1
 # reciprocal
 
 def recip(n, width):
+    if not 2 <= n <= BLOCK_LEN:
+        raise ValueError(f"r(n) is defined for n = 2 .. {BLOCK_LEN}, not {n}")
     return ((1 << (width + 1)) + n) // (2 * n)
+
+
+def table_recip(n, width):
+    """Entry n of the reciprocal ROM and the broadcast: r(n), or 0 for n = 1."""
+    return 0 if n == 1 else recip(n, width)
 
 
 # binary matcher

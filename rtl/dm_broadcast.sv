@@ -13,7 +13,7 @@ module dm_broadcast (
   input  logic                out_ready,
   input  logic                scan_en,
   output logic                adv,
-  output logic [dm_pkg::W:0]  bc_recip,
+  output logic [dm_pkg::W-1:0] bc_recip,
   output logic                bc_start,
   output logic                core_step,
   output logic [6:0]          sched_count
@@ -31,7 +31,7 @@ module dm_broadcast (
   logic        head_idle;
   logic [6:0]  head_remaining;
   logic        group_start;
-  logic [W:0]  head_recip;
+  logic [W-1:0] head_recip;
   logic [6:0]  count_dist;
   logic        step_q;
 

@@ -8,7 +8,7 @@ module dm_tile (
   input  logic                 core_clk,
   input  logic                 rst_n,
   input  logic                 adv,
-  input  logic [dm_pkg::W:0]   bc_recip,
+  input  logic [dm_pkg::W-1:0] bc_recip,
   input  logic                 bc_start,
   input  logic                 ld_valid,
   input  logic [2:0]           ld_addr,
@@ -31,7 +31,7 @@ module dm_tile (
   // input registers
   logic         rst_n_q;
   logic         adv_q;
-  logic [W:0]   bc_recip_q;
+  logic [W-1:0] bc_recip_q;
   logic         bc_start_q;
   logic         ld_valid_q;
   logic [2:0]   ld_addr_q;
@@ -134,7 +134,7 @@ module dm_tile (
     .slot_last     (slot_last[RING_LEVEL1]),
     .request       (1'b1),
     .start         (bc_start_q),
-    .recip         (bc_recip_q[W-1:0]),
+    .recip         (bc_recip_q),
     .count_init    (BLOCK_LEN),
     .ones_init     (level1_ones),
     .field_init    (level1_field),
@@ -194,7 +194,6 @@ module dm_tile (
   // At visit 0 the branches still hold the old block, so their first lengths
   // come from the preload counts, which stay valid until visit 1.
   logic [7:0] branch_count_next;
-  logic [W:0] branch_recip_full;
 
   always_comb begin
     if (level1_start_last) begin
@@ -206,10 +205,8 @@ module dm_tile (
 
   dm_recip_table u_branch_recip (
     .n     (branch_count_next),
-    .recip (branch_recip_full)
+    .recip (branch_recip_last)
   );
-
-  assign branch_recip_last = branch_recip_full[W-1:0];
 
   dm_slot_state u_slot_state (
     .clk                (core_clk),

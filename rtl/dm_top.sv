@@ -35,7 +35,7 @@ module dm_top (
   logic             core_step;
   logic [6:0]       sched_count;
   logic             tile_adv;
-  logic [W:0]       tile_recip;
+  logic [W-1:0]     tile_recip;
   logic             tile_start;
 
   logic             core_enable;

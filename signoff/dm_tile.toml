@@ -35,9 +35,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones and the chains are stitched after placement"
-
-# Unread inputs
-[[allow]]
-what = "unread_input"
-names = ["bc_recip[16]"]
-reason = "bit 16 of the broadcast reciprocal is set only in r(1) = 2^16, which only a forced step (n = 1) would use, so the tile reads bc_recip[15:0]; the port keeps the W + 1 bits of r(n) (doc/specification.rst, Binary matcher arithmetic)"

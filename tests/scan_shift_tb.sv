@@ -50,7 +50,7 @@ module scan_shift_tb;
       .core_clk (clk),
       .rst_n    (1'b1),
       .adv      (1'b0),
-      .bc_recip (17'd0),
+      .bc_recip (16'd0),
       .bc_start (1'b0),
       .ld_valid (1'b0),
       .ld_addr  (3'd0),

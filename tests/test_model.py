@@ -39,9 +39,22 @@ class TracingMatcher(dm_model.Matcher):
 class ReciprocalTest(unittest.TestCase):
     def test_products_fit_width(self):
         for width in WIDTHS:
-            self.assertEqual(dm_model.recip(1, width), 1 << width)
             for n in range(2, dm_model.BLOCK_LEN + 1):
                 self.assertLess((n - 1) * dm_model.recip(n, width), 1 << width, (width, n))
+
+    def test_table_fits_width(self):
+        for width in WIDTHS:
+            self.assertEqual(dm_model.table_recip(1, width), 0)
+            for n in range(1, dm_model.BLOCK_LEN + 1):
+                self.assertLess(dm_model.table_recip(n, width), 1 << width, (width, n))
+
+    def test_forced_at_one(self):
+        for k in (0, 1):
+            matcher = dm_model.Matcher(16)
+            matcher.start(k, 1, 0)
+            self.assertEqual(matcher.step(), k)
+        with self.assertRaises(ValueError):
+            dm_model.recip(1, 16)
 
     def test_rounding(self):
         # 2^16 / 3 = 21845.3, 2^14 / 6 = 2730.7, 2^16 / 128 = 512
