@@ -71,7 +71,7 @@ route: $(BUILD)/5_route.odb
 
 $(BUILD)/4_cts.hash: $(BUILD)/3_place.odb FORCE
 	@$(STAMP) $@ $< $(OPEN) flow/common/cts.tcl flow/common/scan_reorder.tcl \
-	  flow/$(LEVEL)/clock.tcl "SET=$(SET)" "$$(openroad -version)"
+	  flow/$(LEVEL)/clock.tcl $(wildcard flow/$(LEVEL)/clock_pad.tcl) "SET=$(SET)" "$$(openroad -version)"
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash
 	$(call run,4_cts,$(REPAIR) openroad -no_init -no_splash -exit flow/common/cts.tcl)
@@ -91,7 +91,7 @@ finish: $(BUILD)/6_final.gds
 
 $(BUILD)/7_eco.hash: $(BUILD)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(OPEN) flow/common/eco.tcl flow/common/reroute.tcl \
-	  flow/$(LEVEL)/eco.tcl "SET=$(SET)" "$$(openroad -version)"
+	  flow/$(LEVEL)/eco.tcl $(wildcard flow/$(LEVEL)/clock_pad.tcl) "SET=$(SET)" "$$(openroad -version)"
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.hash
 	$(call run,7_eco,$(REPAIR) openroad -no_init -no_splash -exit flow/common/eco.tcl)
@@ -201,3 +201,15 @@ own-checks: flat-timing check-clock-tree check-slvt sim-reset-x sim-scan
 
 signoff:
 	bash scripts/signoff.sh
+
+#
+# Hand-off views of both levels for the integration team, from the final
+# databases, and the integrator's load test of them (doc/integration.rst)
+#
+
+.PHONY: handoff
+
+HANDOFF_DIR ?= build/handoff
+
+handoff:
+	HANDOFF_DIR=$(HANDOFF_DIR) bash scripts/handoff.sh

@@ -65,6 +65,25 @@ each tile's ``adv_q`` edge register to the 40 clock gates it enables. The same
 tables are written for ``bc_recip`` and ``bc_start``. The summary, which is
 short enough to keep with a run record, is ``summary.txt`` in the run's folder.
 
+From the same two functional sessions the script writes the enable report,
+``enable.rpt``, for ``adv``, ``bc_recip`` and ``bc_start``. For each of
+``u_tile0`` to ``u_tile7`` it gives the worst setup and hold slack at SS and
+FF and the earliest and latest arrival at the tile's edge registers. These are
+the arrivals at the registers' D pins, as in the broadcast tables, not at the
+tile's input pins. Below each table stand the worst value over the eight tiles
+and the spread of each arrival (the latest tile minus the earliest). A top
+register that the same bit reaches, such as the one that ``adv`` feeds, is
+left out. The report then copies the worst setup and hold path of each signal
+at each corner, as ``report_checks -format full`` wrote it into the session's
+report. Each functional corner adds a ``flat_enable`` verdict line, and
+``make flat-timing`` prints a short table of the worst figures above the
+verdicts. The check fails when one of the 48 tile rows or 12 paths is
+missing or is not a number, or when a path's slack differs from its table,
+and the report then shows ``missing`` in place of the figure. The bus is found by its pins
+(``bc_recip[*]``), so the 16-bit port and the earlier 17-bit one read alike. A
+bit that no tile reads is noted and not timed. The check was run once on a
+copy of a session report whose enable paths had been removed, and failed.
+
 Two limits apply. The port delays of the SDC count from ``at_mean_arrival``,
 which in a flat session averages over the tiles' flops as well as the top's.
 Before the clock tree is built the clocks are ideal, so the spread of the
@@ -72,11 +91,15 @@ arrivals at the clock gates is 0 and the skew between tiles is missing.
 
 Run it with ``tclsh scripts/flat_timing.tcl`` from the project root, after
 ``LEVEL=dm_tile openroad -exit scripts/flat_export.tcl`` and the same for
-``dm_top`` when a stage is read. With ideal clocks a session takes about 90
-seconds and 1.4 GB. Propagated clocks are slower, because the SDC's reference
-pin is chosen among all 35,823 flops. In a trial that paired the tile after
-clock tree synthesis with the placed top, each functional session took about
-8 minutes.
+``dm_top`` when a stage is read. The output goes to
+``build/checks/flat_timing/SOURCE/``, and ``CHECKS_DIR`` moves
+``build/checks`` elsewhere (the exported netlists are then read from there
+too). ``tclsh scripts/enable_report.tcl`` rebuilds the enable report from the
+sessions already in that folder, without running sta. With ideal clocks a
+session takes about 90 seconds and 1.4 GB. Propagated clocks are slower,
+because the SDC's reference pin is chosen among all 35,823 flops. In a trial
+that paired the tile after clock tree synthesis with the placed top, each
+functional session took about 8 minutes.
 
 The latest run (``SOURCE=final make -k own-checks``) read the flow's final
 netlists and SPEF of both levels: the tile's release database (commit

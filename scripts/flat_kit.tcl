@@ -2,7 +2,7 @@
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
-set checks_dir build/checks
+set checks_dir [expr {[info exists ::env(CHECKS_DIR)] ? $::env(CHECKS_DIR) : "build/checks"}]
 file mkdir $checks_dir
 
 # A missing input ends the session with an error, never with a partial result

@@ -170,6 +170,22 @@ proc broadcast_report {} {
   foreach {signal pattern} {adv adv bc_recip {bc_recip[*]} bc_start bc_start} {
     broadcast_signal $signal $pattern
   }
+
+  # Worst paths into the tiles, which scripts/enable_report.tcl copies out
+  # by these headings
+  set handle [open $::report a]
+  puts $handle "\nEnable paths to the tiles' edge registers"
+  close $handle
+  dict for {signal pins} $::enable_ends {
+    lassign $pins from to
+    foreach {side check} {max setup min hold} {
+      set handle [open $::report a]
+      puts $handle "\nEnable path: $signal $check"
+      close $handle
+      report_checks -from $from -to $to -path_delay $side -format full \
+        -fields {slew capacitance fanout input_pin} -digits 1 >> $::report
+    }
+  }
 }
 
 proc broadcast_signal {signal pattern} {
@@ -207,14 +223,23 @@ proc broadcast_signal {signal pattern} {
   set rows [group_report $title [clock_pins $cells] $ends]
   tile_figures $signal $rows
 
+  # Tile rows and the tiles' edge registers for the enable report. A top
+  # register that the same bit reaches stays out of it.
+  result ${signal}_tiles [lsearch -all -inline -index 0 -glob $rows u_tile*]
+  set tile_ends {}
+  foreach pin $ends {
+    if {[tile_of [get_full_name $pin]] ne "top"} {
+      lappend tile_ends $pin
+    }
+  }
+  dict set ::enable_ends $signal [list [clock_pins $cells] $tile_ends]
+
   # The advance enable goes on from each tile's edge register to its clock
   # gates and flops
   if {$signal eq "adv"} {
     set edge_cells {}
-    foreach pin $ends {
-      if {[tile_of [get_full_name $pin]] ne "top"} {
-        lappend edge_cells [get_cells -of_objects $pin]
-      }
+    foreach pin $tile_ends {
+      lappend edge_cells [get_cells -of_objects $pin]
     }
     set gates {}
     set flops {}
@@ -237,6 +262,7 @@ proc broadcast_signal {signal pattern} {
   }
 }
 
+set enable_ends {}
 if {$mode eq "func"} {
   broadcast_report
 }

@@ -1,6 +1,6 @@
 # Parallel sta sessions and their results, for the tclsh drivers of the flat checks
 
-set checks_dir build/checks
+set checks_dir [expr {[info exists env(CHECKS_DIR)] ? $env(CHECKS_DIR) : "build/checks"}]
 set jobs [expr {[info exists env(JOBS)] ? $env(JOBS) : 4}]
 set source [expr {[info exists env(SOURCE)] ? $env(SOURCE) : "signoff"}]
 set lines {}

@@ -59,20 +59,31 @@ foreach corner {SS FF} {
   }
 }
 
-# Excerpt for the run record: the verdicts and the broadcast tables
+# Enable report, enable.rpt, from the functional sessions
+source [file join [file dirname [info script]] enable_report.tcl]
+
+# Excerpt for the run record: the verdicts, the enable summary and the
+# broadcast tables without the paths
 set handle [open $out_dir/summary.txt w]
 puts $handle "Flat timing of dm_top with eight dm_tile copies ($basis)"
-puts $handle "Reports: $out_dir/MODE_CORNER.rpt\n"
+puts $handle "Reports: $out_dir/MODE_CORNER.rpt, $out_dir/enable.rpt\n"
 puts $handle [join $lines \n]
+puts $handle "\n[join $enable_summary \n]"
 foreach corner {SS FF} {
   if {[dict exists $results func_$corner]} {
     set report [open $out_dir/func_$corner.rpt]
     set text [read $report]
     close $report
     set start [string first "\nBroadcast from" $text]
-    puts $handle "\nfunc $corner[string range $text $start end]"
+    set end [string first "\nEnable paths to" $text $start]
+    if {$end < 0} {
+      set end [string length $text]
+    }
+    puts $handle "\nfunc $corner[string range $text $start $end-1]"
   }
 }
 close $handle
 
+puts [join $enable_summary \n]
+puts ""
 conclude flat_timing

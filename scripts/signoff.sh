@@ -1,16 +1,45 @@
 #!/usr/bin/env bash
 # Release build: both levels to GDS, the sign-off runs and the own scripts.
-# Every step runs; the exit status is non-zero if any step failed.
+# Every step runs; the exit status is non-zero if any step failed. The
+# tile's sign-off run goes alongside the top's flow, and the own scripts
+# alongside the top's sign-off run, each with its own log under build/.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
 failed=0
+logs=build/release
+mkdir -p $logs
 
-make finish views LEVEL=dm_tile || failed=1
-signoff run signoff/dm_tile.toml -j 8 --out build/signoff/dm_tile --record || failed=1
-make finish LEVEL=dm_top || failed=1
-signoff run signoff/dm_top.toml -j 8 --out build/signoff/dm_top --record || failed=1
-make -k own-checks || failed=1
+stage() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@"
+  local status=$?
+  echo "release: $name exit $status, $(( (SECONDS - start) / 60 )) min" | tee -a $logs/times.txt
+  return $status
+}
 
+# Tile, then its sign-off run beside the top's flow
+stage tile_flow make finish views LEVEL=dm_tile || failed=1
+stage tile_signoff signoff run signoff/dm_tile.toml -j 4 --out build/signoff/dm_tile --record \
+  > $logs/dm_tile.signoff.log 2>&1 &
+tile_signoff=$!
+stage top_flow make finish LEVEL=dm_top || failed=1
+wait $tile_signoff || failed=1
+cat $logs/dm_tile.signoff.log
+
+# Top's sign-off run beside the own scripts on the final databases
+stage top_signoff signoff run signoff/dm_top.toml -j 10 --out build/signoff/dm_top --record \
+  > $logs/dm_top.signoff.log 2>&1 &
+top_signoff=$!
+stage own_checks env SOURCE=final JOBS=4 make -k own-checks > $logs/own-checks.log 2>&1 || failed=1
+stage targets_tile make check LEVEL=dm_tile >> $logs/own-checks.log 2>&1 || failed=1
+stage targets_top make check LEVEL=dm_top >> $logs/own-checks.log 2>&1 || failed=1
+wait $top_signoff || failed=1
+cat $logs/dm_top.signoff.log
+grep -E '^(PASS|FAIL|NOTE|FIGURE)' $logs/own-checks.log
+
+echo "release: exit $failed"
 exit $failed

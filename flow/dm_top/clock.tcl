@@ -1,36 +1,7 @@
 # dm_top clock trees: trunk and H-tree, regional register trees, padding
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+source flow/dm_top/clock_pad.tcl
 set clock_buffer BUFx12f_ASAP7_75t_L
-set delay_buffer BUFx4_ASAP7_75t_L
 set trunk_span 100.0
-
-set tiles {}
-foreach name [lsort -dictionary [lmap cell [get_cells -filter "ref_name == dm_tile" *] {get_full_name $cell}]] {
-  lappend tiles [$block findInst $name]
-}
-set clock_nets [dict create]
-foreach port {core_clk fab_clk} {
-  dict set clock_nets $port [[$block findBTerm $port] getNet]
-}
-set core_net [dict get $clock_nets core_clk]
-
-proc center {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# A buffer at (x, y) in dbu, driven by a net, driving a new net
-proc add_buffer {name master x y input} {
-  global block
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  return $output
-}
 
 proc clock_buffer {name x y input} {
   global clock_buffer dbu
@@ -191,7 +162,13 @@ dict for {region sinks} $region_sinks {
   foreach iterm $sinks {
     $iterm disconnect
   }
-  set root [add_buffer clock_region_$region $clock_buffer $x $y $best]
+
+  # The wire to the region's root hangs on a buffer of its own beside the
+  # tap. Hung on the column buffers directly, the east region's 45 um made
+  # the tiles of column 3 the latest by 10 ps.
+  lassign [[[$best getFirstOutput] getInst] getLocation] tap_x tap_y
+  set feed [add_buffer clock_feed_$region $clock_buffer $tap_x [expr {$tap_y + 0.27 * $dbu}] $best]
+  set root [add_buffer clock_region_$region $clock_buffer $x $y $feed]
   foreach iterm $sinks {
     $iterm connect $root
   }
@@ -212,8 +189,12 @@ foreach net $tree_nets {
     }
   }
 }
+# Leaf clusters at most 15 um across. The stock clusters of 15 sinks spread
+# over up to 30 um, and their far clock pins broke the 60 ps slew limit once
+# routed.
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] -root_buf $clock_buffer \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -repair_clock_nets
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -repair_clock_nets \
+  -sink_clustering_enable -sink_clustering_size 15 -sink_clustering_max_diameter 15
 detailed_placement
 
 # Nets of a tree, followed through buffers but not through clock gates
@@ -259,233 +240,28 @@ foreach entry $sram_pins {
     [format %.1f [expr {double($best_distance) / $dbu}]] um from the tree"
 }
 
-estimate_parasitics -placement
-
-# Late clock arrival (ps) at every sink of the register trees: flop clock
-# pins and the SRAMs' clock pins, by instance and pin name
-proc sink_arrivals {} {
-  set arrivals [dict create]
-  set pins [all_registers -clock_pins -edge_triggered]
-  foreach cell [get_cells -filter "ref_name =~ fake*" *] {
-    lappend pins {*}[get_pins -of_objects $cell -filter "is_clock == 1"]
-  }
-  foreach pin $pins {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] getName] ne "dm_tile"} {
-      dict set arrivals [$inst getName]/[get_property $pin lib_pin_name] \
-        [get_property $pin arrival_max_rise]
-    }
-  }
-  return $arrivals
+# Padding on global routes. Padded on placement parasitics, the top's early
+# branches came out about 28 ps earlier once routed, and the tiles about
+# 35 ps later. Three rounds take up what the new loads shift, and each
+# measures a delay buffer's own delay in the chains it added (about 26 ps at
+# SS) for the next.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+proc route_estimate {} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
 }
 
-proc sink_name {iterm} {
-  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
-# The clock input of a tree cell, and its output net
-proc tree_input {inst} {
-  return [$inst findITerm [expr {[cell_class [$inst getMaster]] eq "icg" ? "CLK" : "A"}]]
-}
-
-proc tree_output {inst} {
-  return [[$inst findITerm [expr {[cell_class [$inst getMaster]] eq "icg" ? "GCLK" : "Y"}]] getNet]
-}
-
-# A net's loads: the tree cells that it drives, and its sinks
-proc tree_loads {net} {
-  set cells {}
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[cell_class [$inst getMaster]] in {buffer icg}} {
-      if {[tree_output $inst] ne "NULL"} {
-        lappend cells $inst
-      }
-    } else {
-      lappend sinks $iterm
-    }
-  }
-  return [list $cells $sinks]
-}
-
-# Latest sink arrival below a net, and every arrival below it
-proc latest_below {net arrivals} {
-  set values [arrivals_below $net $arrivals]
-  return [expr {[llength $values] ? [tcl::mathfunc::max {*}$values] : ""}]
-}
-
-proc arrivals_below {net arrivals} {
-  lassign [tree_loads $net] cells sinks
-  set values {}
-  foreach sink $sinks {
-    if {[dict exists $arrivals [sink_name $sink]]} {
-      lappend values [dict get $arrivals [sink_name $sink]]
-    }
-  }
-  foreach inst $cells {
-    lappend values {*}[arrivals_below [tree_output $inst] $arrivals]
-  }
-  return $values
-}
-
-# A chain of delay buffers ahead of some loads of a net, beside the first.
-# Returns the chain's input.
-set delay_count 0
-proc delay_chain {net loads count} {
-  global block delay_buffer delay_count
-  lassign [center [[lindex $loads 0] getBBox]] x y
-  foreach load $loads {
-    $load disconnect
-  }
-  set first clock_delay[expr {$delay_count + 1}]
-  for {set index 0} {$index < $count} {incr index} {
-    set net [add_buffer clock_delay[incr delay_count] $delay_buffer $x $y $net]
-  }
-  foreach load $loads {
-    $load connect $net
-  }
-  lappend ::chains [list $first [[$net getFirstOutput] getInst] $count]
-  return [[$block findInst $first] findITerm A]
-}
-
-# Mean delay of one buffer in the chains added since the last call
-set chains {}
-proc chain_step {} {
-  global chains
-  set sum 0.0
-  set count 0
-  foreach chain $chains {
-    lassign $chain first last length
-    set input [get_property [get_pins $first/A] arrival_max_rise]
-    set output [get_property [get_pins [$last getName]/Y] arrival_max_rise]
-    set sum [expr {$sum + $output - $input}]
-    incr count $length
-  }
-  set chains {}
-  return [expr {$count ? $sum / $count : ""}]
-}
-
-# Delay buffers for a delay, rounded down
-proc stages {delay step} {
-  return [expr {int(floor($delay / $step))}]
-}
-
-# Pads every branch below a net until its latest sink reaches the target.
-# Sinks on a net that also drives tree cells are padded as one group. The
-# trunk and the H-tree are passed through but never padded, since the tiles
-# hang on them.
-proc pad_tree {net target arrivals step} {
-  global trunk
-  lassign [tree_loads $net] cells sinks
-  foreach inst $cells {
-    set output [tree_output $inst]
-    if {$inst in $trunk} {
-      pad_tree $output $target $arrivals $step
-      continue
-    }
-    set latest [latest_below $output $arrivals]
-    if {$latest eq ""} {
-      continue
-    }
-    set count [stages [expr {$target - $latest}] $step]
-    if {$count > 0} {
-      delay_chain $net [list [tree_input $inst]] $count
-    }
-    pad_tree $output [expr {$target - max($count, 0) * $step}] $arrivals $step
-  }
-  set values {}
-  foreach sink $sinks {
-    if {[dict exists $arrivals [sink_name $sink]]} {
-      lappend values [dict get $arrivals [sink_name $sink]]
-    }
-  }
-  if {[llength $cells] && [llength $values]} {
-    set count [stages [expr {$target - [tcl::mathfunc::max {*}$values]}] $step]
-    if {$count > 0} {
-      delay_chain $net $sinks $count
-    }
-  }
-}
-
-# The tile's flops see their clock a tree after the pin: we take the middle
-# of the Liberty's shortest and longest clock tree paths
-proc clock_tree_path {liberty kind} {
-  set handle [open $liberty]
-  set text [read $handle]
-  close $handle
-  set pin [string first {pin("core_clk")} $text]
-  set arc [string first "timing_type : ${kind}_clock_tree_path;" $text $pin]
-  regexp -start $arc {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $text -> value
-  return $value
-}
-set liberty [lindex $block_libs 0]
-set tile_insertion [expr {([clock_tree_path $liberty min] + [clock_tree_path $liberty max]) / 2}]
-set tile_pins [lmap tile $tiles {get_pins [$tile getName]/core_clk}]
-
-proc tile_arrival {} {
-  global tile_pins tile_insertion
-  set sum 0.0
-  foreach pin $tile_pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $tile_pins] + $tile_insertion}]
-}
-
-set trunk {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clock_(pin|trunk\d+|west|east|column\d)$} [$inst getName]]} {
-    lappend trunk $inst
-  }
-}
-
-# Padding. The target is the latest register sink or the mean arrival at the
-# tiles' flops, whichever is later, and the tiles are delayed at their column
-# buffers when the registers are later. Every round rounds down, so that no
-# branch overshoots the target, and measures a delay buffer's own delay
-# (about 26 ps at SS) in the chains it added for the next round.
+route_estimate
 set step 26.0
 foreach round {1 2 3} {
-  set arrivals [sink_arrivals]
-  set target [expr {max([latest_below $core_net $arrivals], [tile_arrival])}]
-  foreach port {core_clk fab_clk} {
-    set values [arrivals_below [dict get $clock_nets $port] $arrivals]
-    puts [format "%s before padding round %d: %d sinks, %.1f to %.1f ps" $port $round \
-      [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-  }
-  puts [format "tiles' flops: %.1f ps (pin + %.1f), delay buffer %.1f ps" [tile_arrival] \
-    $tile_insertion $step]
-
-  set count [stages [expr {$target - [tile_arrival]}] $step]
-  if {$count > 0} {
-    set pairs [dict create]
-    foreach tile $tiles {
-      set iterm [$tile findITerm core_clk]
-      dict lappend pairs [$iterm getNet] $iterm
-    }
-    dict for {net loads} $pairs {
-      delay_chain $net $loads $count
-    }
-  }
-  pad_tree $core_net $target $arrivals $step
-  set fab_net [dict get $clock_nets fab_clk]
-  pad_tree $fab_net [latest_below $fab_net $arrivals] $arrivals $step
+  pad_clocks "padding round $round" $step [expr {$round == 1}]
   detailed_placement
-  estimate_parasitics -placement
+  route_estimate
   set measured [chain_step]
   if {$measured ne ""} {
     set step $measured
   }
 }
-
-set arrivals [sink_arrivals]
-foreach port {core_clk fab_clk} {
-  set values [arrivals_below [dict get $clock_nets $port] $arrivals]
-  puts [format "%s after padding: %d sinks, %.1f to %.1f ps" $port [llength $values] \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-puts [format "tiles' flops: %.1f ps (pin + %.1f)" [tile_arrival] $tile_insertion]
+report_clock_sinks "after padding" [sink_arrivals]
 puts "delay buffers: $delay_count"
+estimate_parasitics -placement

@@ -116,3 +116,40 @@ set eco_repairs [list \
   [list split_clock_leaves 60.0 10.0] \
   [list repair_design -slew_margin 20 -cap_margin 20] \
   [list repair_timing -hold -hold_margin $hold_margin]]
+
+# Clock trim on the extracted parasitics. The tree stage padded the top's
+# branches on global routes; a branch whose latest sink still lies a delay
+# buffer or more below the target gets one more chain here, in a round of
+# its own ahead of the repairs.
+source flow/dm_top/clock_pad.tcl
+set delay_prefix clock_trim
+set delay_count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_trim*]]
+set sum 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_delay\d+$} [$inst getName]]} {
+    set sum [expr {$sum + [get_property [get_pins [$inst getName]/Y] arrival_max_rise] -
+      [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+    incr count
+  }
+}
+set step [expr {$count ? $sum / $count : 26.0}]
+
+set pad_dry 1
+set pad_needed 0
+pad_clocks "clock trim check" $step 0
+set pad_dry 0
+set trim_report [open $report_dir/7_eco_clock.rpt w]
+puts $trim_report [format "delay buffer %.1f ps over %d tree-stage buffers; %d buffers needed" \
+  $step $count $pad_needed]
+if {$pad_needed} {
+  repair_round [list [list pad_clocks "clock trim" $step 0]] $route_args
+  extract_corners $spef
+  read_constraints
+  free_scan_enable
+  report_clock_sinks "after the clock trim" [sink_arrivals]
+  puts $trim_report "trimmed: $delay_count buffers"
+} else {
+  puts $trim_report "nothing to trim"
+}
+close $trim_report
