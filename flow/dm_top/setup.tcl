@@ -33,7 +33,7 @@ set scan_plan {
 }
 set sync_first_stages {*_sync.stage1*}
 
-set threads 8
+set threads 12
 
 # Repair sessions leave scan_en free (flow/common/open.tcl). Its own paths
 # into the flops' SE pins and the tiles' scan_en pins then count from the
