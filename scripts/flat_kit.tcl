@@ -15,14 +15,18 @@ proc require_file {path what} {
 
 # Standard cells of every Vt flavor at a corner (SS or FF), then the SRAMs,
 # which have one view only
+# The clock gates' views as sign-off reads them (scripts/clock_gate_liberty.tcl)
+source [file join [file dirname [info script]] clock_gate_liberty.tcl]
+
 proc kit_liberty {corner} {
-  global lib_dir
+  global lib_dir checks_dir
   set files {}
   foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
       lappend files {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]]
     }
-    lappend files [require_file $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib "Liberty"]
+    lappend files [open_clock_gates \
+      [require_file $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib "Liberty"] $checks_dir/liberty]
   }
   foreach macro {fakeram7_128x64 fakeregfile_64x64} {
     lappend files [require_file $lib_dir/$macro.lib "Liberty"]
