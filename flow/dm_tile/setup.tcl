@@ -25,4 +25,4 @@ set place_density 0.70
 set scan_plan {{core_clk 0 2}}
 set sync_first_stages {}
 
-set threads 8
+set threads 12

@@ -264,4 +264,12 @@ foreach round {1 2 3} {
 }
 report_clock_sinks "after padding" [sink_arrivals]
 puts "delay buffers: $delay_count"
+
+# The global routes served the estimate only. Their guides would stay on the
+# nets that the scan reorder leaves with a single pin, and the route stage's
+# repair then buffered two such nets as long wires whose buffers drove
+# nothing (DRT-0222 in detailed routing).
+foreach net [$block getNets] {
+  $net clearGuides
+}
 estimate_parasitics -placement
