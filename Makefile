@@ -167,7 +167,7 @@ cases:
 # or a stage such as 3_place.
 #
 
-.PHONY: flat-export flat-timing check-clock-tree check-slvt sim-reset-x sim-scan own-checks
+.PHONY: flat-export flat-timing check-clock-tree check-slvt sim-reset-x sim-scan sim-backpressure own-checks
 
 STAGE ?= 6_final
 
@@ -190,7 +190,13 @@ sim-reset-x:
 sim-scan:
 	bash scripts/sim_scan_shift.sh
 
-own-checks: flat-timing check-clock-tree check-slvt sim-reset-x sim-scan
+# Back-pressure and starvation on the RTL (with the mutant-argument
+# assertions over the whole bench list) and on the final netlists
+sim-backpressure:
+	SOURCE=rtl bash scripts/sim_backpressure.sh
+	SOURCE=final bash scripts/sim_backpressure.sh
+
+own-checks: flat-timing check-clock-tree check-slvt sim-reset-x sim-scan sim-backpressure
 
 #
 # Release: both levels from a clean checkout to GDS, the sign-off runs and the

@@ -92,6 +92,18 @@ Offset  Name                Type Reset Meaning
 The counters have 32 bits, wrap, and are cleared by a core reset. A fabric reset
 leaves them.
 
+After a fabric reset the slave waits for seven ``fab_clk`` cycles without an
+acknowledge from the core before it starts a *core* access, because the core
+may still answer a request that the reset cut short. A *core* access whose
+address phase falls in this wait is accepted and held with wait states until
+the wait ends, and is then served as in normal operation: OKAY with the
+counter or entry word, or the entry committed for a ``TABLE_HI`` write, and
+ERROR only when the core is in reset. When no request was cut, the wait ends
+seven cycles after the release, so an access whose address phase comes ``d``
+cycles after the release (``d`` = 0 to 6) takes ``6 - d`` wait states more
+than it would in normal operation. ``CTRL``, ``STATUS`` and ``TABLE_LO`` are
+served at once during the wait.
+
 A write to ``TABLE_LO[i]`` goes to a holding register on the fabric side and
 completes at once. A write to ``TABLE_HI[i]`` is a *core* access: it commits
 ``{TABLE_HI data, holding register}`` to entry ``i`` in one 64-bit write. The
@@ -121,5 +133,9 @@ fabric reset alone                         ``CTRL`` clears, input stops, the cor
                                            holds; table and counters are kept
 core reset alone                           core flushed, counters cleared; table, ``CTRL`` and
                                            the holding register kept
-access in the first cycle after a reset    served as in normal operation
+core access while the slave settles        held with wait states until seven cycles without an
+                                           acknowledge have passed since the fabric reset, then
+                                           OKAY and its data
+access in the first cycle after a reset    served as in normal operation, a core access after
+                                           a fabric reset with the settle wait added
 ========================================== ====================================================

@@ -130,7 +130,12 @@ Runs
        fall in the address phase of a ``STAT_EMPTY`` read or one cycle later.
        The core can acknowledge the cut read after the release, and the reads
        that follow must still return their own counters and the spare entry.
-       ``CTRL`` reads 0.
+       Then seven fabric resets with nothing in flight, each followed by a
+       ``STAT_FRAMES`` read ``d`` = 0 to 6 cycles after the release. Each must
+       get OKAY and the frame count, with ``6 - d`` wait states more than the
+       counter reads measured just before, give or take one. After one more
+       reset, ``CTRL`` and ``TABLE_LO`` writes in the first two cycles take no
+       wait state, and a commit in the third must land. ``CTRL`` reads 0.
      - DR-04, R2-4
    * - ``test=status_reset``
      - Three times, a ``STAT_FRAMES`` read with ``core_rst_n`` asserted in its
@@ -181,6 +186,63 @@ The latency bound of ``test=starve`` follows from the schedule. A frame waits
 for at most two load deadlines (256 steps), its group starts 120 steps after
 the deadline, the block finishes 640 steps later and its beats follow within
 one group of 128 beats, which comes to about 1,150 steps.
+
+Back-pressure and starvation
+----------------------------
+
+``test=pressure`` sends all 400 frames of the ``workload`` case with the
+random ``out_ready`` pattern of ``test=backpressure`` and with the input
+starved at random at the same time. After a frame the framer waits for no
+cycle (60 % of frames), 1 to 20 cycles (25 %), 20 to 80 cycles (10 %) or 150
+to 400 cycles (5 %), and inside a frame for up to three cycles. The feeder
+therefore runs dry now and then and the core starts empty blocks between full
+ones. Every beat is checked in order as in the other runs, and at the end the
+frames accepted and the amplitudes received must both equal those of the
+case (400 frames, 51,200 amplitudes).
+
+The freeze monitor ``tb/dm_top_freeze_check.sv`` is bound into ``dm_top``.
+A tile steps in a cycle where its edge register holds ``adv`` = 1, so the
+monitor keeps its own copy of that register from each tile's ``adv`` pin
+(``u_tile0`` to ``u_tile7``). From the first edge at which ``out_ready`` is
+low until it rises again, it counts the steps of each tile, which must be at
+most three (specification, "Flow control and the advance enable"). In every
+cycle it also takes the skid buffer's fill, the entries of
+``u_reorder.u_skid.entry_count`` plus the beat on the port (``out_valid``),
+which must be at most four, the port register and three entries. On the
+final netlist the fill comes from the flops
+``u_reorder.u_skid.entry_count[1:0]_reg``, which keep their names there
+(only ``QN`` is used, so the monitor inverts it). Without the monitor the run
+fails. It prints ``FIGURE pressure_frames``, ``FIGURE pressure_amplitudes``,
+``FIGURE steps_after_fall`` (the worst over all tiles and falls) and
+``FIGURE skid_fill``.
+
+The run is not in the bench list. It needs the monitor, which reaches inside
+``dut``, and one seed takes about 30 s on the RTL, most of the 40 s that all
+runs of the list may take together. ``scripts/sim_backpressure.sh`` runs it
+for seeds 1, 2 and 3 on the RTL, or with ``SOURCE=final`` on the final
+netlists of both levels, prints the figures of each seed and ends with a
+``PASS`` or ``FAIL`` line. On the RTL (build of this bench and the RTL with
+``W`` = 16 and a 16-bit ``bc_recip``) it gave:
+
+==== ====================== =========== =============== ========== ==========
+Seed Falls of ``out_ready`` Worst steps Worst skid fill Amplitudes STAT_EMPTY
+==== ====================== =========== =============== ========== ==========
+1    987                    3           4               51,200     104
+2    886                    3           4               51,200     72
+3    1,003                  3           4               51,200     152
+==== ====================== =========== =============== ========== ==========
+
+Every tile reached three steps after some fall, and the skid buffer was full
+with four beats after the long falls. With ``SOURCE=final`` the three seeds
+gave the same figures, falls and ``STAT_EMPTY`` on the final netlists in
+``build/dm_top`` and ``build/dm_tile``, at about 100 s a seed. Those
+netlists are from the build before ``bc_recip`` was narrowed to 16 bits, which
+the run does not see because both levels still agree and the bench drives
+only the ports of ``dm_top``. With one more register between the
+distribution register and the tiles (``adv``, ``bc_recip`` and
+``bc_start``, in a scratch copy of ``dm_top``) the run failed at the first
+long fall with ``tile 0 made a fourth step after out_ready fell``, and the
+same for the other tiles.
 
 Reset release and load deadlines
 --------------------------------
@@ -253,11 +315,37 @@ port is idle. The fabric side takes ``response_data`` only when the
 acknowledge reaches it, with the port in ``ANSWER``, and the register then holds
 the value that both versions load on entering ``ANSWER``.
 
-We checked these arguments with monitors on the internal signals in a scratch
-build, which is not part of the repository, over all eleven runs. No release
-met a second half-read, the job register passed on a job without a new one
-only for a counts word, and the fabric side took ``response_data`` only with
-the port in ``ANSWER``.
+The premise of each argument is an assertion in
+``tb/dm_top_argument_checks.sv``, bound by module name into the RTL:
+
+========================== ====== ============================================== ======
+Assertion                  Mutant Rule                                           Checks
+========================== ====== ============================================== ======
+release_without_half_read  103    ``read_half`` is 0 at every ``frame_release``   637
+                                  in ``dm_feeder``
+pass_on_only_counts        104    ``setup_word`` is 6 whenever                    237
+                                  ``dm_feeder_loader`` has ``setup_move``
+                                  without ``job_go``
+response_taken_in_answer   110    ``u_port.state`` is ``ANSWER`` whenever the     142
+                                  slave completes a handshake that is not a
+                                  commit, which is when ``hrdata`` takes
+                                  ``response_data``
+========================== ====== ============================================== ======
+
+The checks are the sums over the eleven runs of the list, on the RTL, from
+``scripts/sim_backpressure.sh``, which builds the bench with this file bound
+and runs the whole list after ``test=pressure``. None failed, and every
+assertion had at least one check in every run. Each run prints a line
+``ASSERTION name: N checks, M failed``, or says ``0 checks`` or ``not bound``,
+and the script fails when an assertion is not bound or checks nothing over
+all runs. With each rule inverted in a scratch copy of the file, all three
+assertions failed with their own ``BENCH FAIL`` lines.
+
+The assertions are not in the bench list of ``designs/dm_top.json``, so
+sign-off's bench runs do not execute them. Sign-off's design check refuses a
+bench that reaches inside the design, and a ``bind`` into ``dm_feeder``,
+``dm_feeder_loader`` or ``dm_regs`` counts as that (``bench/inside``). In
+sign-off's runs each assertion reports ``not bound in this build``.
 
 Coverage
 --------
@@ -284,15 +372,19 @@ What the bench does not cover
 -----------------------------
 
 Scan shift, X propagation after reset and timing are left to their own runs.
-The bench never reaches inside ``dut``, so an overflow of the skid buffer shows
-only as a lost or wrong beat.
+The bench itself never reaches inside ``dut``, so in sign-off's runs an
+overflow of the skid buffer shows only as a lost or wrong beat. The freeze
+bound and the skid fill are checked only by ``test=pressure`` below.
 
 The short fabric resets of ``test=fab_reset`` do not reach a case that needs
 the seven quiet cycles the slave waits after a fabric reset. In every round the
 acknowledge of the cut read reached the fabric side before the next request
-could start, so a slave without that wait still passed the run. A slave that
-also started a request under a high acknowledge returned stale words and
-failed it.
+could start. The settle reads that follow them see the wait only through its
+wait states: a slave without the wait gives a counter read in the first cycle
+after the release the 5 to 7 wait states of normal operation instead of 10 or
+more, and fails the run (checked with a scratch copy of ``dm_ahb_slave`` whose
+``settled`` is always 1). A slave that also started a request under a high
+acknowledge returned stale words and failed it.
 
 With random initial values (``+verilator+rand+reset+2``, or all ones) the
 assertions ``error_response`` and ``commit_under_request`` in ``dm_ahb_slave``
