@@ -117,6 +117,50 @@ set eco_repairs [list \
   [list repair_design -slew_margin 20 -cap_margin 20] \
   [list repair_timing -hold -hold_margin $hold_margin]]
 
+# Detailed routing on the routed top can stop with DRT-1231 (a pin without
+# an access point) on nets that the round did not touch, next to the new
+# cells: it stopped the first clean build's clock trim on two flops' D pins.
+# The wires of every net on those pins' cells are destroyed and the router
+# runs again, at most three times.
+rename detailed_route detailed_route_stock
+proc detailed_route {args} {
+  global build_dir
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route_stock {*}$args} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message] || $attempt > 3} {
+      error $message
+    }
+    set pins {}
+    foreach line [split [exec grep -a DRT-1231 $build_dir/logs/7_eco.log] \n] {
+      if {[regexp {Pin (\S+) does not have access point} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    set destroyed 0
+    foreach pin [lsort -unique $pins] {
+      regexp {^(.*)/[^/]+$} $pin -> name
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "no instance $name for the DRT-1231 pin $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr destroyed
+        }
+      }
+    }
+    puts "detailed route: DRT-1231 on [llength [lsort -unique $pins]] pins, wires of $destroyed nets destroyed, attempt [expr {$attempt + 1}]"
+  }
+}
+
 # Clock trim on the extracted parasitics. The tree stage padded the top's
 # branches on global routes; a branch whose latest sink still lies a delay
 # buffer or more below the target gets one more chain here, in a round of
@@ -135,14 +179,44 @@ foreach inst [$block getInsts] {
 }
 set step [expr {$count ? $sum / $count : 26.0}]
 
+# The flat skew is estimated from the top's flops and the tiles' pins. A
+# tile's earliest flop is taken from the view's shortest clock tree path,
+# without its 5% early derate, plus the same allowance for the clock edge as
+# its latest. A trim costs a detailed route of the whole top (over 40 minutes
+# in the first clean build), so it is made only when the estimate exceeds
+# 80 ps, which leaves 20 ps of the 100 ps limit for the estimate's error.
+proc flop_arrivals {net arrivals} {
+  lassign [tree_loads $net] cells sinks
+  set values {}
+  foreach sink $sinks {
+    if {[dict exists $arrivals [sink_name $sink]] && ![[[$sink getInst] getMaster] isBlock]} {
+      lappend values [dict get $arrivals [sink_name $sink]]
+    }
+  }
+  foreach inst $cells {
+    lappend values {*}[flop_arrivals [tree_output $inst] $arrivals]
+  }
+  return $values
+}
+set arrivals [sink_arrivals]
+set top_flops [flop_arrivals $core_net $arrivals]
+set pins [tile_pin_arrivals]
+set tile_first [expr {[clock_tree_path $tile_liberty min] / 0.95 + $tile_pin_slew_delay}]
+set latest [expr {max([tcl::mathfunc::max {*}$top_flops], [tcl::mathfunc::max {*}$pins] + $tile_late)}]
+set earliest [expr {min([tcl::mathfunc::min {*}$top_flops], [tcl::mathfunc::min {*}$pins] + $tile_first)}]
+set skew_estimate [expr {$latest - $earliest}]
+
 set pad_dry 1
 set pad_needed 0
 pad_clocks "clock trim check" $step 0
 set pad_dry 0
 set trim_report [open $report_dir/7_eco_clock.rpt w]
-puts $trim_report [format "delay buffer %.1f ps over %d tree-stage buffers; %d buffers needed" \
+puts $trim_report [format "flat skew estimate %.1f ps (%.1f to %.1f ps, top flops %.1f to %.1f ps, tiles from %.1f ps)" \
+  $skew_estimate $earliest $latest [tcl::mathfunc::min {*}$top_flops] [tcl::mathfunc::max {*}$top_flops] \
+  [expr {[tcl::mathfunc::min {*}$pins] + $tile_first}]]
+puts $trim_report [format "delay buffer %.1f ps over %d tree-stage buffers; %d buffers below the target" \
   $step $count $pad_needed]
-if {$pad_needed} {
+if {$pad_needed && $skew_estimate > 80.0} {
   repair_round [list [list pad_clocks "clock trim" $step 0]] $route_args
   extract_corners $spef
   read_constraints
@@ -150,6 +224,6 @@ if {$pad_needed} {
   report_clock_sinks "after the clock trim" [sink_arrivals]
   puts $trim_report "trimmed: $delay_count buffers"
 } else {
-  puts $trim_report "nothing to trim"
+  puts $trim_report "no trim: the estimate is within 80 ps"
 }
 close $trim_report
