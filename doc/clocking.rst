@@ -42,11 +42,19 @@ The top's own flops and clock gates on ``core_clk`` are split into six
 regions: the west column (feeder, table port and counters), the stretch of
 central channel around each tile column, and the east column (reorder). A
 clock gate counts where its flops are, because the tree builder moves it
-there. Each region gets a root buffer at the middle of its sinks, fed from the
-nearest trunk or column buffer, and the stock builder
-(``clock_tree_synthesis -clk_nets``) builds a tree below each root and below
-every clock gate. The builder's own tree from the pin, tried first, spread
-the top's flops over 102 ps (402 to 504 ps).
+there. Each region gets a root buffer at the middle of its sinks. The root is
+fed from the nearest trunk or column buffer through a feed buffer that
+stands beside that buffer, so that the column nets carry only their two tile
+pins and a feed buffer's input. With the 45 um wire to the east region's root
+hung directly on column 3, the tiles of that column came out 10 ps after the
+others (13.9 ps between tile pins in the earlier build). The stock builder
+(``clock_tree_synthesis -clk_nets``) then builds a tree below each root and
+below every clock gate, with leaf clusters of at most 15 sinks and 15 um
+across. Its default clusters of 15 sinks spread over up to 30 um, and their
+far clock pins broke the 60 ps slew limit once routed, which the earlier
+build's ECO stage had to mend by splitting three leaves. The builder's own
+tree from the pin, tried first, spread the top's flops over 102 ps (402 to
+504 ps).
 
 The SRAMs' clock pins are kept off the nets while the builder runs, since it
 would put them on a macro tree of their own. Each then joins the nearest net
@@ -57,21 +65,47 @@ Balance with the tiles
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A tile's flops see the clock a whole tile tree after its pin. The tile's
-Liberty view gives that insertion as the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of its ``core_clk`` pin, and the script reads
-both at SS and takes their middle as the tile's insertion. The mean arrival at
-the tiles' flops is then the mean arrival at the eight tile pins plus that
-insertion. The view's clock-to-output, setup and hold arcs already contain
-the same insertion, so the top's timing against the tile needs nothing more.
+Liberty view gives that insertion as the ``max_clock_tree_path`` arc of its
+``core_clk`` pin, at an ideal clock edge. In the flat check of the earlier
+build (SS), the tiles' latest flops came 232.7 ps after their pins against
+the view's 210.3 ps, because the edge that the column buffers bring has a
+real slew, so the script adds that 22.4 ps to the view's figure. The mean
+arrival at the eight tile pins plus that insertion is the arrival at the
+tiles' latest flops, and their earliest flops come about 39 ps sooner. The
+view's clock-to-output, setup and hold arcs already contain the insertion, so
+the top's timing against the tile needs nothing more.
 
-The script then pads every early branch with chains of BUFx4 delay buffers,
-placed beside the branch's first cell. The target is the latest flop of the
-top or the mean arrival at the tiles' flops, whichever is later. The trunk and
-the H-tree are never padded, because the tiles hang on them; when the tiles
-are the early side, the chain goes between the column buffer and its two tile
-pins. A delay buffer was first taken at 26 ps and then measured in the chains
-of each round (29 to 30 ps), and every count is rounded down, so that no
-branch overshoots the target. Three rounds take up what the new loads shift.
+The script pads the top's early branches with chains of BUFx4 delay buffers,
+placed beside the branch's first cell, up to the tiles' latest flops, so that
+the top's flops fall inside the tiles' range. A chain that drives a group of
+sinks stands at their middle and ends in a BUFx12f. The trunk and the H-tree
+are never padded, because the tiles hang on them. One branch is later than
+the tiles by itself: the reorder's 512-bit event register behind its clock
+gate, some 80 ps after the tiles' latest flops when nothing is padded. The
+first round therefore delays the tiles by whole delay buffers, between each
+column buffer and its two tile pins, up to that branch, and later rounds pad
+only the top's branches. A tree that chased that branch in every round put the
+latest flops at 590 ps, close to the 595 ps limit. Every count is rounded
+down, so that no branch overshoots, and each round measures a delay buffer in
+the chains it added (26 to 32 ps at SS).
+
+The arrivals come from global routes. Padded on placement parasitics, the
+earlier build's early branches came out about 28 ps earlier once routed and
+the tiles about 35 ps later. The script routes the design globally before
+each of its three rounds, estimates the parasitics from those routes, and at
+the end clears the routes' guides from the database. Left in place, the
+guides of two nets that the scan reorder later leaves with a single pin made
+the route stage buffer them as long wires (DRT-0222 in detailed routing).
+
+The ECO stage repeats the padding once on the extracted parasitics of the
+routed database, with the tiles left alone: a branch whose latest sink lies a
+delay buffer or more below the tiles' latest flops gets one more chain, in a
+round of its own ahead of the other repairs
+(``reports/7_eco_clock.rpt``). The clock leaf split of the earlier build
+stays in the ECO stage's repairs. On the clean build it still split 10 leaves
+on 6 nets, most of them behind the reorder's channel gate, whose loads lay up
+to 58 um from their driver although the tree asks for clusters of 15 um; we
+have not found why.
 
 fab_clk tree
 ------------
@@ -114,9 +148,14 @@ insertion to the latest flop        537.2 ps            340.4 ps
 =================================== =================== ===================
 
 Routed, the top's early branches came out about 28 ps ahead of the
-placement estimate that the padding aimed at, and the skew at SS misses the
-limit by 10.7 ps. Padding again on the routed parasitics, in the ECO stage,
-is the fix; it is not done.
+placement estimate that the padding aimed at, and the skew at SS missed the
+limit by 10.7 ps. The tree is now padded on global routes as described above.
+On the clean build (commit ``dd6315e``) the tree stage's estimate put the
+top's core sinks at 492.2 to 537.1 ps and the tiles' latest flops at
+517.3 ps, and on the routed top's extracted parasitics the ECO stage
+estimated the flat skew at 61.2 ps (446.9 to 508.1 ps, the top's flops at
+461.2 to 508.1 ps). The flat check itself has not run on the clean build,
+since its top was not finished (runs/clean-build.rst).
 
 Power grid
 ----------

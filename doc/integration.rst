@@ -1,111 +1,421 @@
 Integration notes
 =================
 
-Lacebark-DM is delivered as one hard macro, ``dm_top``, which contains eight
-placed copies of the hardened tile ``dm_tile``. These notes are for the chip
-team that places the macro next to the framer and the FEC encoder.
+Lacebark-DM is delivered as one hard macro, ``dm_top``, which turns the
+scrambled payload of the transmit path into PAM8 amplitude indices at eight
+amplitudes per ``core_clk`` cycle. It contains eight placed copies of the
+hardened tile ``dm_tile``, the top-level logic and five SRAMs, and it stands
+between the framer on its west side and the FEC encoder on its east side.
 
-Views
------
+Each figure below names the run it comes from. The figures of the layout come
+from the earlier build: ``dm_tile`` at commit ``5c2a53b`` (record "dm_tile
+release", Second release run) and the second release run of ``dm_top`` at
+commit ``af8aec6``, on the ECO database of commit ``c400e44`` (record
+"dm_top release run", Second release run). Both were built before the RTL
+change of design review R3-1. The clean build of both levels, which replaces
+them, has finished the tile but not yet the top (runs/clean-build.rst), so
+these figures stand until the top's clean build has passed its sign-off run.
 
-``make signoff`` rebuilds both levels from a clean checkout and writes the
-views below. Nothing in this list is committed; every file is rebuilt from the
-repository.
+Pins
+----
 
-===================================== ==============================================
-File                                  Contents
-===================================== ==============================================
-``build/dm_top/6_final.gds``          layout, tiles and kit cells as instances
-``build/dm_top/dm_top.lef``           abstract: outline, pins, M1 to M9 blockage
-``build/dm_top/dm_top_ss.lib``        timing view at SS (0.63 V, 100 C)
-``build/dm_top/dm_top_ff.lib``        timing view at FF
-``build/dm_top/6_final.v``            netlist, tiles as instances of ``dm_tile``
-``build/dm_top/6_final.spef``         parasitics of the top's own nets
-``build/dm_tile/6_final.gds`` etc.    the same set for the tile
-``constraints/dm_top.func.sdc``       functional mode
-``constraints/dm_top.shift.sdc``      scan shift mode
-===================================== ==============================================
+The macro is a 326.592 x 204.120 um rectangle (1.6:1). Its pin sides assume
+that it is placed unrotated, with the framer to the west, the encoder to the
+east and the end of the DSP's clock spine at the south-west corner. Signal
+pins are 0.024 um wide and 0.2 um deep, on M5 along the south edge and on M4
+along the west and east edges. ``place_pin_row`` in
+``flow/dm_top/floorplan.tcl`` spreads each group evenly over its stretch of
+edge.
 
-Each timing view is written in an OpenROAD session of its own, with one corner
-loaded, from constraints without a driving cell on the clock port.
+The rows below run west to east along the south edge and south to north along
+the west and east edges, and a bus starts with bit 0 at the first
+coordinate given. The coordinates are pin centres, read from the previous
+release database of ``dm_top``.
 
-Placement and pins
-------------------
+==================== === ===== ===== ==========================
+Port                 Dir Edge  Layer Pin centres (um)
+==================== === ===== ===== ==========================
+``core_clk``         in  south M5    x = 1.020
+``core_rst_n``       in  south M5    x = 1.980
+``fab_clk``          in  south M5    x = 3.996
+``fab_rst_n``        in  south M5    x = 4.332
+``ahb_hsel``         in  south M5    x = 4.716
+``ahb_htrans[1:0]``  in  south M5    x = 5.052 to 5.388
+``ahb_hwrite``       in  south M5    x = 5.724
+``ahb_hsize[2:0]``   in  south M5    x = 6.108 to 6.780
+``ahb_hburst[2:0]``  in  south M5    x = 7.116 to 7.836
+``ahb_hprot[3:0]``   in  south M5    x = 8.172 to 9.228
+``ahb_haddr[11:0]``  in  south M5    x = 9.564 to 13.404
+``ahb_hready``       in  south M5    x = 13.740
+``ahb_hwdata[31:0]`` in  south M5    x = 14.124 to 24.924
+``ahb_hreadyout``    out south M5    x = 25.260
+``ahb_hresp``        out south M5    x = 25.596
+``ahb_hrdata[31:0]`` out south M5    x = 25.980 to 36.780
+``scan_en``          in  south M5    x = 289.836
+``scan_in[8:0]``     in  south M5    x = 291.756 to 307.212
+``scan_out[8:0]``    out south M5    x = 309.132 to 324.588
+``in_valid``         in  west  M4    y = 139.740
+``in_data[31:0]``    in  west  M4    y = 141.468 to 194.412
+``in_ready``         out west  M4    y = 196.140
+``out_ready``        in  east  M4    y = 19.980
+``out_valid``        out east  M4    y = 22.668
+``out_data[15:0]``   out east  M4    y = 25.356 to 65.436
+==================== === ===== ===== ==========================
 
-The macro is a 1.6:1 rectangle (``doc/floorplan.rst``). The payload input is on
-the west edge and the amplitude output on the east edge, so the framer goes to
-the west and the encoder to the east. ``core_clk`` and ``core_rst_n`` are at the
-south-west corner, where the DSP's clock spine ends. AHB-Lite, ``fab_clk`` and
-the scan pins are on the south edge. Signal routing inside the macro stops at
-M7. M8 and M9 carry the power mesh only, and the chip's bumps feed it from
-above.
+The macro routes its signals on M2 to M7. M8 and M9 hold the power mesh and
+nothing else, and the supply pins are on M9 (see Power below). What each port
+does is given in the interface description (Lacebark-DM interface, Top-level
+ports).
 
 Clocks and port timing
 ----------------------
 
-``core_clk`` (909 ps) and ``fab_clk`` (2.5 ns) are asynchronous. Every port
-budget of the specification counts from the mean clock arrival at the port
-registers inside the macro, not from the clock pin. The framer's and the
-encoder's clocks must therefore arrive with the macro's mean insertion delay,
-which the sign-off run gives per corner (``clock_latency_ns`` in
-``runs/signoff.csv``). Clocking a neighbour earlier by the full insertion
-delay makes outputs miss setup and inputs miss hold.
+``core_clk`` runs at 909 ps and ``fab_clk`` (HCLK of the AHB-Lite port) at
+2.5 ns, and the two are asynchronous. Both run at 10 ns in scan shift. All
+crossings between them are inside the macro.
 
-=============== ============ =============================================
-Interface       Budget       Meaning
-=============== ============ =============================================
-``in_*``        364 ps       framer's share of the core period, each way
-``out_*``       455 ps       encoder's share, each way
-``ahb_*``       1.1 ns       bus share of the fabric period, each way
-``scan_*``      30%          of the shift period (10 ns)
-=============== ============ =============================================
+The port budgets count from the mean clock arrival at the macro's registers
+on that clock, not from the clock pin. The framer's and the encoder's flops
+that face the macro must therefore see each ``core_clk`` edge with the same
+latency after the macro's ``core_clk`` pin, and the AHB master's flops must
+see ``fab_clk`` with the latency of the macro's ``fab_clk`` registers. These
+are the latencies that the earlier build measured. Sign-off takes each
+register's arrival midway between its early and late path, with the 5%
+derates, counts it from the clock pin and averages over the top-level
+registers (the tiles' and the SRAMs' clock pins are not counted). The shift
+mode reads the same.
 
-Resets
-------
+============ ====== ==================================================
+Clock        Corner Mean register arrival, earlier build (ps)
+============ ====== ==================================================
+``core_clk`` SS     433.6
+``core_clk`` FF     267.4
+``fab_clk``  SS     127.3
+``fab_clk``  FF     75.6
+============ ====== ==================================================
 
-``core_rst_n`` may be asserted at any time and must stay low for at least
-eight core cycles. It flushes the core and clears the status counters; the
-table, ``CTRL`` and the fabric registers are kept. The framer must abandon a
-partial frame whenever ``core_rst_n`` is asserted, since the first beat taken
-after the reset is beat 0 of a frame. ``in_ready`` and ``out_valid`` fall within
-four core cycles of the assertion.
+The run is the second whole sign-off run of ``dm_top`` (its report's
+``clock_arrival`` figures). The top's registers on port paths lie within
+20.2 ps of the mean in the same run. As an example, at SS the framer's
+launching flops must take a ``core_clk`` edge 433.6 ps after that edge is at
+the macro's pin, and
+``in_data`` must then reach the macro's pin within the next 364 ps.
 
-``fab_rst_n`` is the AHB HRESETn. It may be asserted at any time and must be
-released synchronously to ``fab_clk``. At power-up the fabric reset must
-overlap the core reset.
+The budgets hold for a neighbour clocked at the mean. A neighbour
+clocked earlier loses the difference from its share on the macro's outputs,
+and must add it as minimum delay on its outputs to keep the macro's hold.
+A neighbour clocked later loses it on its outputs, and its inputs from the
+macro need that much more hold margin on its side. A framer or encoder clocked
+at the pin, with no latency, is off by more than its whole input budget. The design review
+(R2-2) gives the reason for counting from the mean.
+
+Each budget below is the neighbour's part of the period. For an input it runs
+from the clock edge at the mean arrival to the data at the pin. For an output
+it runs from the pin to the neighbour's capturing edge, its setup included.
+All minimum delays are 0, and each side fixes its hold.
+
+======================================== ========= ======== ==================
+Ports                                    Clock     Budget   Note
+======================================== ========= ======== ==================
+``in_valid``, ``in_data``, ``in_ready``  core_clk  364 ps   both ways
+``out_ready``, ``out_valid``,            core_clk  455 ps   both ways
+``out_data``
+``ahb_*``                                fab_clk   1.1 ns   both ways
+``fab_rst_n``                            fab_clk   750 ps   30% of the period
+``scan_en``, ``scan_in[7:0]``,           core_clk  273 ps   30% of the period
+``scan_out[7:0]``
+``scan_in[8]``, ``scan_out[8]``          fab_clk   750 ps   30% of the period
+other ports in scan shift                its clock 3 ns     30% of 10 ns
+``core_rst_n``                           async     909 ps   from the pin, no
+                                                            hold check
+======================================== ========= ======== ==================
+
+The macro was timed with a ``BUFx4_ASAP7_75t_L`` driving each input, the
+clocks included, and 5 fF on each output. A weaker driver or a heavier load
+at the chip takes its extra delay from the neighbour's share. The constraints
+are ``constraints/dm_top.func.sdc`` and ``constraints/dm_top.shift.sdc``.
 
 Flow control
 ------------
 
-The core advances only while ``out_ready`` has been high, three cycles earlier.
-The encoder must drive ``out_ready`` without looking at ``out_valid``, or the
-two wait for each other at start-up. The input side is decoupled and never
-stalls the core.
+An output beat leaves on a rising edge where ``out_valid`` and ``out_ready``
+are both 1. The whole core advances on one enable, taken from ``out_ready``
+three cycles earlier, so ``out_ready`` must not depend on ``out_valid``. An
+encoder that waits for ``out_valid`` before it raises ``out_ready`` deadlocks
+at start-up, because the macro makes no beat until ``out_ready`` has been high
+(design review DR-09). The encoder may hold ``out_ready`` low for as long as it
+needs. The macro then delivers no more beats, holds a waiting beat steady and
+loses or repeats no amplitude, and register accesses still complete
+(design review R2-1).
 
-Software
---------
+The input side is decoupled from the output. ``in_ready`` depends only on free
+frame space, ``CTRL.ENABLE`` and the resets, and not on ``in_valid``, so the
+framer may wait for ``in_ready`` before it raises ``in_valid``. Eight beats
+make a frame.
 
-After reset, software writes the composition table and then sets
-``CTRL.ENABLE``. Each entry is written as ``TABLE_LO`` and then ``TABLE_HI`` of
-the same entry; the second write commits both halves at once. Entries may be
-rewritten during traffic, and each block then uses either the whole old entry or
-the whole new one. Every AHB access completes while ``out_ready`` is low. The
-register map is in ``doc/interface.rst``.
+Software brings the macro up by writing the composition entries that its frames
+can select, each as ``TABLE_LO`` and then ``TABLE_HI`` of the same entry, and
+then setting ``CTRL.ENABLE``. A frame whose selector (bits 5:0) names an entry
+that was not written gives undefined amplitudes, because the table is not
+cleared by either reset. The register map is in the interface description
+(Lacebark-DM interface, AHB-Lite registers).
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are independent, and either can be asserted
+alone at any time. At power-up both must be asserted with both clocks running.
+Our four-state reset run starts that way, with both resets
+released together after 16 core cycles, and finds no unknown value on
+``in_ready``, ``out_valid``, ``ahb_hreadyout`` or ``ahb_hresp`` (Sign-off
+checks of our own, Four-state reset). That run has no traffic and no bus
+access.
+
+Core reset
+~~~~~~~~~~
+
+``core_rst_n`` is asserted asynchronously and must stay low for at least eight
+``core_clk`` cycles with the clock running. It is released through a two-flop
+synchronizer and a three-stage reset pipeline, and it reaches all flops even
+while ``out_ready`` holds the core frozen (design review DR-02). A core reset
+alone flushes the core and clears the status counters. The composition table,
+``CTRL`` and the ``TABLE_LO`` holding register are kept, and the fabric side
+keeps working. The cycles in which ``in_ready`` and ``out_valid`` fall and
+``in_ready`` rises again are given in the interface description (Lacebark-DM
+interface, Payload input).
+
+A beat taken after the assertion, before ``in_ready`` has fallen, is
+discarded with the partial frame, and the first beat taken after the release
+is beat 0 of a new frame. The framer
+must therefore abandon its partial frame whenever ``core_rst_n`` is asserted
+(design review R2-3). It may send that frame again from beat 0, as the
+testbench does. The same holds at the output. Blocks in flight are flushed,
+so the beats before a core reset can end inside a block, and the first beat
+after it is beat 0 of the block of the first frame taken after the release.
+The encoder must drop its partial block at a core reset, or be reset with the
+macro.
+
+Register accesses that need the core (the status counters, the table
+read-back and the ``TABLE_HI`` commit) get the ERROR response while the core
+is in reset, and also for a handshake during which the reset was seen.
+``CTRL``, ``STATUS`` and ``TABLE_LO`` are served as usual. The core's reset
+reaches the fabric side through the reset pipeline and a synchronizer into
+``fab_clk``, so ``STATUS.CORE_RESET`` still reads 1 for a few cycles after
+``core_rst_n`` rises. Software must wait until it reads 0 before the first
+access that needs the core. The testbench accepts either response for a
+counter read in the first fabric cycle after the release, and waits for
+``STATUS.CORE_RESET`` to clear before it checks the counters.
+
+Fabric reset
+~~~~~~~~~~~~
+
+``fab_rst_n`` is HRESETn. It may be asserted at any time and must be released
+synchronously to ``fab_clk``, within its 750 ps budget. The assertion acts
+through a two-flop synchronized copy, so the pin must stay low for at least
+three ``fab_clk`` cycles with the clock running, the shortest fabric reset
+that the testbench applies. The release acts on the pin itself, and a
+transfer in the first cycle after it is taken (design review DR-04).
+
+While the fabric reset lasts no transfer is accepted and ``ahb_hreadyout``
+stays 1. A fabric reset alone clears ``CTRL``, so the input closes and the
+core drains the frames it holds. The table and the counters are kept.
+Software sets ``CTRL.ENABLE`` again after the release. An access that needs
+the core waits after a fabric reset until the slave has settled. That wait,
+and what a transfer issued during it sees, are described in the interface
+description (Lacebark-DM interface, AHB-Lite registers).
 
 Power
 -----
 
-The static drop budget of 3% per rail is split into 1% inside each tile and 2%
-from the macro's M9 mesh to the tile and SRAM pins. The analysis assumes VDD
-and VSS bumps on a 50 um pitch per rail over the mesh, 3 mW for each
-128x64 SRAM and 1 mW for the 64x64 register file.
+The macro has one supply, ``VDD`` and ``VSS``, at 0.70 V typical and 0.63 V at
+SS, with no power domains. Its supply pins are the M9 straps of its mesh, 60
+``VDD`` and 60 ``VSS`` straps 1.6 um wide that run north to south over the
+whole height (y = 0.531 to 203.589 um). They alternate at a pitch of 5.4 um
+for a pair, the first ``VSS`` strap at x = 1.74 um and the first ``VDD`` strap at
+x = 4.34 um. M8 holds the crossing straps of the same mesh, and neither layer
+carries a signal. The chip's bumps join the M9 straps from above. The grid
+below them is described in "Clocking and power of dm_top", Power grid.
 
-Test
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. Each tile holds 1% from its M5 straps to its cells, and
+the top holds 2% from the M9 points under the bumps to the tiles' and the
+SRAMs' pins. The drop upstream of the bumps, in the package and the chip, is
+not part of either.
+
+======== ===== ============================================ ===========================
+Level    Limit Static drop, earlier build                   Run
+======== ===== ============================================ ===========================
+dm_tile  1%    0.26%, 1.8 mV                                tile's second release run
+dm_top   2%    1.23%, 8.6 mV                                top's second release run
+======== ===== ============================================ ===========================
+
+Both drops are sign-off's static analysis at the 0.70 V typical supply, with
+the power of the workload run. The top drew 99.3 mW
+in that run, with each tile at the 8.14 mW of
+the tile's sign-off run. The analysis feeds the mesh at assumed bumps of
+16 um, 50 um apart on each rail. The ``VSS`` lattice is offset by 25 um in x
+and y from the ``VDD`` lattice, which gives 28 ``VDD`` and 24 ``VSS`` bumps
+over the die ("Clocking and power of dm_top", Bumps and drop). A chip bump plan that
+feeds the macro more sparsely needs the analysis run again.
+
+Scan
 ----
 
-The macro has two modes, ``func`` and ``shift`` (``scan_en`` high, both clocks
-at 10 ns). It has nine scan chains from ``scan_in[8:0]`` to ``scan_out[8:0]``.
-Chains 0 to 7 each hold a share of the top's core flops and then both chains of
-one tile, and chain 8 holds the ``fab_clk`` flops. The kit's scan flop has only
-an inverting output, so a chain inverts at every flop. The two flops
-of the core reset synchronizer have an asynchronous clear and are on no chain.
+The macro has a functional mode (``scan_en`` low) and a shift mode
+(``scan_en`` high, both clocks at 10 ns, 100 MHz). It has nine chains, from
+``scan_in[k]`` to ``scan_out[k]``. The lengths below are from the chain report
+of the earlier build's databases, and our scan shift simulation on their
+final netlists returned the stream of each chain (Sign-off checks of our
+own, Scan shift).
+
+====== ========= ========================================= ===========================================
+Chain  Clock     Path                                      Flops
+====== ========= ========================================= ===========================================
+0 to 7 core_clk  the top's core flops, then both chains of 295 + 2 x 2,091 = 4,477 each
+                 ``u_tile<k>``                            
+8      fab_clk   the top's fab_clk flops                   103
+====== ========= ========================================= ===========================================
+
+The kit's scan flop has only an inverting output, so each stage inverts, and
+a chain of odd length returns its stream inverted. The tiles' scan pins
+are reached only through these chains.
+
+``scan_en`` drives the scan enable of the flops and the test enable of the
+clock gates, which are all open in shift. It is held constant by case
+analysis in both modes, and no path from it is timed. It should therefore
+change only while both clocks are stopped.
+
+The two flops of the core reset synchronizer have an asynchronous clear, which
+no scan flop of the kit has, and they are on no chain (design review DR-14).
+The other synchronizers, the fabric reset's included, are made of scan flops
+and sit on chains, and no chain ends on the first stage of one. The shift
+simulation held both resets high. Capture cycles were not simulated, and no
+test patterns have been generated.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff`` from
+the final databases (``HANDOFF_DIR`` names another folder). It builds
+nothing, stops if a file is missing or if the tile's views are older than its
+final database, and then loads the folder as an integrator would. None of
+these files is committed.
+
+=============================== ===============================================
+File                            Contents
+=============================== ===============================================
+``LEVEL.gds``                   layout, a copy of ``build/LEVEL/6_final.gds``
+``LEVEL.lef``                   abstract with the signal pins, obstructions on
+                                every layer and the ``VDD`` (POWER) and ``VSS``
+                                (GROUND) pins
+``LEVEL_ss.lib``,               timing model at SS and at FF
+``LEVEL_ff.lib``
+``LEVEL.v``                     final netlist, without fill and tap cells
+``LEVEL.ss.spef``,              parasitics of the level's own nets
+``LEVEL.ff.spef``
+``LEVEL.MODE.CORNER.sdc``       stand-alone constraints for ``func`` and
+                                ``shift`` at ``ss`` and ``ff``
+``manifest.csv``                every file with its size, SHA-256, source file,
+                                stage log and hash, and commit, and the kit
+                                files that the views need, by path
+``load_test.txt``               summary of the load test
+=============================== ===============================================
+
+The tile's LEF and Liberty are the views that the flow writes for the top.
+The top's LEF comes from ``write_abstract_lef``, and its Liberty from
+``write_timing_model`` with the eight tiles timed by the tile's views and the
+SRAMs by their kit views. Each corner is written in an OpenROAD session of its
+own, because with two corners loaded the fast view gets the slow
+clock-to-output, and without ``set_driving_cell``, which the model would
+otherwise count into every arc. The kit has one set of extraction rules, so
+the SS and FF SPEF files hold the same parasitics.
+
+Our constraints count every port budget from the mean clock arrival at the
+registers, which ``at_mean_arrival`` looks up in the layout while the SDC is
+read. The hand-off SDC carries that arrival as a number instead, so there is
+one file for each mode and corner. ``scripts/handoff_sdc.tcl`` reads the
+project's SDC on the final database with the corner's Liberty and SPEF and
+writes it out with OpenSTA's ``write_sdc``: the reference register's late
+arrival is added to a ``-max`` input delay and its early arrival to a
+``-min`` one, and both are taken off the output delays. The exceptions, the
+derates and the case analysis on ``scan_en`` are kept. The header of each file
+names the mean and the reference register of each clock.
+
+The kit's clock gates carry the condition ``(ENA) + (!ENA * SE)`` on their
+clock-to-output arc. In the shift mode ``scan_en`` holds SE at 1, and OpenSTA
+then passes no clock through a gate and leaves every register behind it
+untimed (7,451 of the tile's endpoints on the earlier build). The SDC writer,
+the load test and our flat timing therefore read a copy of the kit's
+sequential Liberty without that condition (``scripts/clock_gate_liberty.tcl``),
+as the sign-off command does, and an integrator who times the shift mode in
+OpenSTA needs the same copy.
+
+The load test (``scripts/handoff_check.tcl``) opens a fresh OpenROAD session
+for each level, mode and corner and reads only the folder's views and the kit
+files that the manifest names. It fails on an error, a warning while the SDC
+is read, a driver without parasitics, anything that ``check_setup -verbose``
+reports, an endpoint without a required time, a slack that differs by more
+than 0.01 ps from the project's own constraints, LEF or Liberty pins that
+differ from the netlist, and a file that differs from its manifest entry.
+On the earlier build every session passed, with no unconstrained endpoint
+and no slack more than 0.001 ps from the project's constraints, and
+``make handoff`` took 5 to 6 minutes with three sessions at a time. It has not
+run on the clean build.
+
+======== ====== ====== ========== =========
+Level    Mode   Corner Setup (ps) Hold (ps)
+======== ====== ====== ========== =========
+dm_tile  func   SS     28.8       27.7
+dm_tile  func   FF     326.7      8.9
+dm_tile  shift  SS     6,775.1    27.7
+dm_tile  shift  FF     6,872.7    8.9
+dm_top   func   SS     62.4       29.8
+dm_top   func   FF     243.2      4.7
+dm_top   shift  SS     394.1      29.8
+dm_top   shift  FF     614.8      4.7
+======== ====== ====== ========== =========
+
+With the two input delays of ``in_valid`` deleted from
+``dm_top.func.ss.sdc``, that session failed on ``check_setup`` (one input
+without a delay, one unconstrained endpoint), on the count of unconstrained
+endpoints, on the slack comparison and on the manifest checksum.
+
+The top's views time the tiles through their Liberty, so the load test sees
+no path inside a tile from ``dm_top``. The GDS is checked only against its
+checksum, and the top's LEF and Liberty only for their pins.
+
+Estimates
+---------
+
+The kit's SRAM and register-file views (``fakeram7_128x64``,
+``fakeregfile_64x64``) are typical only. The figures that rest on them are
+estimates:
+
+- the timing of paths into and out of the five SRAMs, at SS and at FF, which
+  the constraints cover with 10% derates on their cell delays instead of 5%.
+  The worst functional hold of the flat timing at FF, +4.7 ps on the
+  earlier build, is such a path, at the ``ren_in`` pin of the composition
+  table.
+- the same paths in the Liberty views of the macro.
+- the SRAMs' power, which is the specification's 3 mW for each 128x64 SRAM and
+  1 mW for the 64x64 register file rather than a figure from a view.
+- the static drop at the SRAMs' pins, which rests on that power.
+
+Open items
+----------
+
+- The figures of the layout come from the earlier build, made before the RTL
+  change of design review R3-1. The top's clean build was still in its ECO
+  stage at the end of the last session (runs/clean-build.rst).
+- The flat clock skew over all ``core_clk`` flops, the tiles' included, was
+  110.7 ps at SS on the earlier build against the 100 ps limit. The tree is
+  now padded on global routes, and the ECO stage estimated 61.2 ps on the
+  clean build's routed top, but our flat check has not run on it ("Clocking
+  and power of dm_top", Measured tree).
+- Three mutants of ``dm_top`` (103, 104 and 110) survive, and they are argued
+  unobservable at the ports (Verification, Mutants). The arguments are
+  checked by assertions in ``make sim-backpressure``, not in the sign-off
+  command's bench runs.
+- The top's DRC ran on 139 of the 693 windows that the command draws, not on
+  the whole die.
+- ``signoff/pending`` lists what is open.

@@ -26,3 +26,11 @@ dm_top-release,dm_top,own-checks,23.8,0.0,4.7,,,,45760bc,flat timing passes; fla
 dm_top-release-2,dm_top,7_eco,62.4,0.0,4.7,0,0,,c400e44,clock split with the delay buffer raised; repair_design at 20% margin; slew 0
 dm_top-release-2,dm_top,signoff,62.4,0.0,4.7,0,0,1903.1,af8aec6,SIGNOFF PASS: 29 passed
 dm_top-release-2,dm_top,own-checks,23.9,0.0,4.7,,,,af8aec6,flat timing 16/16; flat skew 110.7 ps at SS fails (limit 100)
+clean-build,dm_tile,5_route,13.6,0.0,9.9,0,0,3464.4,dd6315e,clean checkout; 100 min to the tile's views at 12 threads
+clean-build,dm_tile,signoff,13.6,0.0,9.9,0,0,3464.4,dd6315e,SIGNOFF PASS: 26 passed (--record; lock not applicable)
+clean-build,dm_tile,release,13.6,0.0,9.9,0,0,3464.4,c106a64,SIGNOFF PASS: 28 passed (--release)
+clean-build,dm_top,4_cts,,,,,,,dd6315e,padding on global routes: core sinks 492.2 to 537.1 ps; tiles' latest flops 517.3 ps
+clean-build,dm_top,5_global,37.8,0.0,10.0,0,,,dd6315e,-13.5 ps before repair
+clean-build,dm_top,5_route,61.1,0.0,-1.4,0,0,,dd6315e,detailed route 35 min to 0 violations
+clean-build,dm_top,7_eco,,,,,,,dd6315e,clock trim of 16 buffers; detailed route stopped on DRT-1231
+clean-build-2,dm_top,7_eco,,,,,,,508aad8,flat skew estimate 61.2 ps: no trim; 10 clock leaves split; 78 hold buffers; still routing at the session's end

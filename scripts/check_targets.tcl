@@ -100,7 +100,9 @@ foreach net [$block getNets] {
     }
   }
 }
-set top_supply [dict get {dm_tile 5 dm_top 7} $level]
+# The top's grid ends in the M8 and M9 mesh under the bumps, which carries
+# power only (Clocking and power of dm_top, Power grid)
+set top_supply [dict get {dm_tile 5 dm_top 9} $level]
 verdict power_layers [expr {$top_layer == $top_supply}] \
   "power grid up to M$top_layer (target M$top_supply)"
 
