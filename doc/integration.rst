@@ -405,8 +405,8 @@ Open items
 ----------
 
 - The figures of the layout come from the earlier build, made before the RTL
-  change of design review R3-1. The top's clean build was still in its ECO
-  stage at the end of the last session (runs/clean-build.rst).
+  change of design review R3-1. The top's clean build was stopped in its ECO
+  stage before it finished (runs/clean-build.rst).
 - The flat clock skew over all ``core_clk`` flops, the tiles' included, was
   110.7 ps at SS on the earlier build against the 100 ps limit. The tree is
   now padded on global routes, and the ECO stage estimated 61.2 ps on the

@@ -39,9 +39,9 @@ and ran again::
 
     detailed route: DRT-1231 on 2 pins, wires of 9 nets destroyed, attempt 2
 
-It was still routing when the session ended, so the top's final database,
-its sign-off run and the own scripts on the new databases were not made. The
-build folder keeps every stage up to ``5_route.odb``, and the next
+It was still routing, 60 minutes into the stage, when it was stopped, so
+the top's final database, its sign-off run and the own scripts on the new
+databases were not made. The build folder keeps every stage up to ``5_route.odb``, and the next
 ``make signoff`` at ``508aad8`` starts at the ECO stage.
 
 Stage times

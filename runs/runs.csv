@@ -33,4 +33,4 @@ clean-build,dm_top,4_cts,,,,,,,dd6315e,padding on global routes: core sinks 492.
 clean-build,dm_top,5_global,37.8,0.0,10.0,0,,,dd6315e,-13.5 ps before repair
 clean-build,dm_top,5_route,61.1,0.0,-1.4,0,0,,dd6315e,detailed route 35 min to 0 violations
 clean-build,dm_top,7_eco,,,,,,,dd6315e,clock trim of 16 buffers; detailed route stopped on DRT-1231
-clean-build-2,dm_top,7_eco,,,,,,,508aad8,flat skew estimate 61.2 ps: no trim; 10 clock leaves split; 78 hold buffers; still routing at the session's end
+clean-build-2,dm_top,7_eco,,,,,,,508aad8,flat skew estimate 61.2 ps: no trim; 10 clock leaves split; 78 hold buffers; stopped in detailed routing before it finished

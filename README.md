@@ -20,7 +20,7 @@ central channel and the side columns. M1, M2 (the rails) and M8, M9 (power only)
 tile: `SIGNOFF PASS dm_tile: 26 passed` with `--record` at commit `dd6315e`,
 and `SIGNOFF PASS dm_tile: 28 passed` with `--release` at `c106a64`. The top
 was routed with 0 violations (setup +61.1 ps), and its ECO stage at commit
-`508aad8` was still in detailed routing when the session ended, so the top's
+`508aad8` was stopped in its detailed routing before it finished, so the top's
 sign-off run and the own scripts have not run on the new databases. The
 earlier build of both levels (before the RTL change of review R3-1) passed
 sign-off at both levels and missed the flat clock skew (110.7 ps against
@@ -94,7 +94,7 @@ review or a failing test.
 `signoff/pending` holds each with its figure. In short:
 
 - The clean build of `dm_top` is not finished: its ECO stage at commit
-  `508aad8` was still in detailed routing when the session ended, after the
+  `508aad8` was stopped in its detailed routing before it finished, after the
   first attempt's detailed route stopped on DRT-1231 (`runs/clean-build.rst`).
   The build folder keeps every stage up to the routed top, so the next
   `make signoff` at that commit starts at the ECO stage. Until it passes,
