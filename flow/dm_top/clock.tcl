@@ -195,6 +195,124 @@ foreach net $tree_nets {
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] -root_buf $clock_buffer \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -repair_clock_nets \
   -sink_clustering_enable -sink_clustering_size 15 -sink_clustering_max_diameter 15
+
+# Leaf clusters again. The builder fills its clusters to 15 sinks but does
+# not hold their diameter, while it reports the diameter as met (CTS-0204):
+# on the clean build's tree stage the reorder's channel gate had 35 leaves
+# over a strip of registers 150 um long and 7 um tall, one of them spanning
+# 109 um, and the ECO stage split such leaves after routing. The loads of
+# all leaves under one parent net are pooled and split again, halving along
+# the longer side, until each group has at most 15 loads within 15 um (width
+# plus height). Each group gets a leaf buffer at its middle: the builder's
+# own first, then new ones of the same cell on the same parent.
+proc leaf_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      lassign [center [[$iterm getInst] getBBox]] x y
+    }
+    lappend loads [list $iterm $x $y]
+  }
+  return $loads
+}
+
+proc tree_cell {iterm} {
+  set inst [$iterm getInst]
+  if {[cell_class [$inst getMaster]] ne "buffer"} {
+    return 0
+  }
+  return [expr {[[$inst findITerm Y] getNet] ne "NULL"}]
+}
+
+proc leaf_groups {loads max_size max_span} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $loads]
+  if {$count <= $max_size && [ord::dbu_to_microns [expr {$width + $height}]] <= $max_span} {
+    return [list $loads]
+  }
+  set parts [expr {max(2, ($count + $max_size - 1) / $max_size)}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set cut [expr {max(1, round(double($count) * ($parts / 2) / $parts))}]
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$cut - 1}]] $max_size $max_span] \
+    [leaf_groups [lrange $sorted $cut end] $max_size $max_span]]
+}
+
+proc recluster_leaves {max_size max_span} {
+  global block
+  set parents [dict create]
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [cell_class [[$driver getInst] getMaster]] ne "buffer"} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [tree_cell $iterm]} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      dict lappend parents [[[$driver getInst] findITerm A] getNet] [$driver getInst]
+    }
+  }
+  set added 0
+  set before 0
+  set after 0
+  dict for {parent buffers} $parents {
+    set loads {}
+    foreach buffer $buffers {
+      lappend loads {*}[leaf_loads [[$buffer findITerm Y] getNet]]
+    }
+    set groups [leaf_groups $loads $max_size $max_span]
+    incr before [llength $buffers]
+    incr after [llength $groups]
+    set master [[lindex $buffers 0] getMaster]
+    foreach load $loads {
+      [lindex $load 0] disconnect
+    }
+    foreach group $groups index [lsearch -all $groups *] {
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      if {$index < [llength $buffers]} {
+        set buffer [lindex $buffers $index]
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        set net [[$buffer findITerm Y] getNet]
+      } else {
+        set net [add_buffer clock_leaf[incr added] [$master getName] \
+          [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}] $parent]
+      }
+      foreach load $group {
+        [lindex $load 0] connect $net
+      }
+    }
+    # Buffers left without a group
+    foreach buffer [lrange $buffers [llength $groups] end] {
+      set net [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "leaf clusters: [dict size $parents] parents, $before leaves before, $after after,\
+    $added buffers added"
+}
+recluster_leaves 15 15.0
 detailed_placement
 
 # Nets of a tree, followed through buffers but not through clock gates
