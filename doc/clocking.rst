@@ -49,12 +49,29 @@ pins and a feed buffer's input. With the 45 um wire to the east region's root
 hung directly on column 3, the tiles of that column came out 10 ps after the
 others (13.9 ps between tile pins in the earlier build). The stock builder
 (``clock_tree_synthesis -clk_nets``) then builds a tree below each root and
-below every clock gate, with leaf clusters of at most 15 sinks and 15 um
-across. Its default clusters of 15 sinks spread over up to 30 um, and their
-far clock pins broke the 60 ps slew limit once routed, which the earlier
-build's ECO stage had to mend by splitting three leaves. The builder's own
-tree from the pin, tried first, spread the top's flops over 102 ps (402 to
-504 ps).
+below every clock gate, asked for leaf clusters of at most 15 sinks and 15 um
+across. The builder fills its clusters to 15 sinks but does not hold the
+diameter, although its log says it does (CTS-0204): on the clean build's tree
+stage (commit ``728da00``) the reorder's channel gate drives 517 registers
+in a strip 150 um long and 7 um tall, and 5 of its 35 leaves spread over 50
+to 109 um. Such far clock pins broke the 60 ps slew limit once routed, which
+the ECO stage then mended by splitting leaves (10 buffers on 6 nets on that
+build). The script therefore splits the leaves again after the builder: the
+loads of all leaves under one parent net are pooled and halved along the
+longer side until each group has at most 15 loads within 15 um (width plus
+height), and each group gets a leaf buffer at its middle, the builder's own
+first and new ones of the same cell on the same parent, so that no branch
+gets deeper. Judged at global route on the same placed database (SS, the
+global routes' parasitics, an experiment build of commit ``10a8233`` that
+started from the clean build's placed database): clock nets with a load more than 10 um
+from their driver fell from 40 to 1 (11.5 um, a delay chain), leaves went
+from 235 to 300, and clock pins over 40 ps of slew fell from 120 to 41.
+The 34 pins still over 60 ps on that estimate sit on three leaves in the
+west column whose loads lie within 8 um but which also carry an SRAM clock
+pin; on the clean build's routed database the ECO stage's split, which acts
+above 60 ps, did not touch the leaves that carried those pins.
+The builder's own tree from the pin, tried first, spread the top's flops
+over 102 ps (402 to 504 ps).
 
 The SRAMs' clock pins are kept off the nets while the builder runs, since it
 would put them on a macro tree of their own. Each then joins the nearest net
@@ -101,11 +118,10 @@ The ECO stage repeats the padding once on the extracted parasitics of the
 routed database, with the tiles left alone: a branch whose latest sink lies a
 delay buffer or more below the tiles' latest flops gets one more chain, in a
 round of its own ahead of the other repairs
-(``reports/7_eco_clock.rpt``). The clock leaf split of the earlier build
-stays in the ECO stage's repairs. On the clean build it still split 10 leaves
-on 6 nets, most of them behind the reorder's channel gate, whose loads lay up
-to 58 um from their driver although the tree asks for clusters of 15 um; we
-have not found why.
+(``reports/7_eco_clock.rpt``). The clock leaf split stays in the ECO
+stage's repairs as a guard: it acts only on a clock pin over 60 ps of slew
+on the routed database's extraction, and the tree stage is meant to leave it
+nothing to do.
 
 fab_clk tree
 ------------
