@@ -117,99 +117,36 @@ set eco_repairs [list \
   [list repair_design -slew_margin 20 -cap_margin 20] \
   [list repair_timing -hold -hold_margin $hold_margin]]
 
-# Detailed routing on the routed top can stop with DRT-1231 (a pin without
-# an access point) on nets that the round did not touch, next to the new
-# cells: it stopped the first clean build's clock trim on two flops' D pins,
-# and the clean build of commit 4488be7 three times in a row, each time on
-# other pins (a flop's SE pin, then two D pins), some 30 minutes into each
-# attempt. The router keeps the access points of a cell whose own nets kept
-# their wires, although a new neighbour may cover them. So before the first
-# attempt the wires of the signal nets of every cell beside a new or resized
-# one (the same row and the rows above and below, within 0.5 um) are
-# destroyed, which makes the router look at those cells' pins again. Clock
-# nets keep their wires. Should DRT-1231 still stop it, the wires of every
+# Detailed routing on the routed top stopped with DRT-1231 (a pin without an
+# access point) on nets that the round did not touch: on two flops' D pins
+# in the first clean build's clock trim, and in the clean build of commit
+# 4488be7 three times in a row, each time on other flops' pins (an SE pin,
+# then two D pins), some 30 minutes into each attempt, after the wires of the
+# named pins' nets had been destroyed. Destroying the wires of the nets of
+# every cell beside the new ones (commit a5e47db) did not reach the first of
+# those pins, which stopped the route again at the same place. The router
+# finds access points among the wires already there, so the stage now
+# destroys the wires of every net and keeps the global routes' guides: the
+# detailed route is then a whole one, like the route stage's (about 35
+# minutes at 12 threads). Should DRT-1231 still stop it, the wires of every
 # net on the named pins' cells are destroyed and the router runs again, at
 # most three times.
-rename detailed_placement detailed_placement_stock
-set eco_placed {}
-proc detailed_placement {args} {
-  set block [ord::get_db_block]
-  set locked 0
-  set placed {}
-  foreach inst [$block getInsts] {
-    switch [$inst getPlacementStatus] {
-      LOCKED { incr locked }
-      PLACED { lappend placed $inst }
-    }
-  }
-  # repair_round locks every cell that kept its master
-  if {$locked} {
-    lappend ::eco_placed {*}$placed
-  }
-  detailed_placement_stock {*}$args
-}
-
-proc dirty_neighbours {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set margin [expr {round(0.5 * $dbu)}]
-  set new [dict create]
-  foreach inst $::eco_placed {
-    dict set new [$inst getName] 1
-  }
-  set rows [dict create]
-  set height 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$inst getPlacementStatus] eq "NONE"} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    set height [expr {max($height, [$master getHeight])}]
-  }
-  set neighbours [dict create]
-  foreach inst $::eco_placed {
-    set box [$inst getBBox]
-    set low [expr {[$box yMin] - $height}]
-    set high [expr {[$box yMax] + $height}]
-    set left [expr {[$box xMin] - $margin}]
-    set right [expr {[$box xMax] + $margin}]
-    dict for {y cells} $rows {
-      if {$y < $low || $y >= $high} {
-        continue
-      }
-      foreach cell $cells {
-        lassign $cell xmin xmax other
-        if {$xmax >= $left && $xmin <= $right && ![dict exists $new [$other getName]]} {
-          dict set neighbours [$other getName] $other
-        }
-      }
-    }
-  }
+proc destroy_wires {} {
   set destroyed 0
-  dict for {name inst} $neighbours {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
     }
   }
-  puts "detailed route: [llength $::eco_placed] new or resized cells, [dict size $neighbours]\
-    cells beside them, wires of $destroyed of their nets destroyed"
-  set ::eco_placed {}
+  puts "detailed route: wires of $destroyed nets destroyed, guides kept"
 }
 
 rename detailed_route detailed_route_stock
 proc detailed_route {args} {
   global build_dir
   set block [ord::get_db_block]
-  dirty_neighbours
+  destroy_wires
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route_stock {*}$args} message]} {
       return
