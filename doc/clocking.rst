@@ -149,29 +149,41 @@ the view's range); ``fab_clk``'s 104 sinks read 126.0 to 160.1 ps. The
 padding added 167 delay buffers.
 
 The flat measurement of the routed databases (``make own-checks``,
-doc/signoff.rst), on the first top release run's netlists (SS, broken down)
-and on the final databases (all flops):
+doc/signoff.rst): the earlier build's final databases (commit ``c400e44``,
+with the first top release run's netlists broken down at SS), and the clean
+build's final databases of commit ``3bec969`` (runs/clean-build.rst), with
+the tree stage's leaf split and padding on global routes:
 
-=================================== =================== ===================
-Figure                              SS                  FF
-=================================== =================== ===================
-top's 2,367 flops on core_clk       426.1 to 499.0 ps   \
-tiles' flops                        484.2 to 536.6 ps   \
-all 35,823 flops, final             426.5 to 537.2 ps   255.4 to 340.4 ps
-SRAM clock pins, final              431.1 to 482.8 ps   266.1 to 308.2 ps
-skew over every core_clk flop       110.7 ps (fails)    85.0 ps
-insertion to the latest flop        537.2 ps            340.4 ps
-=================================== =================== ===================
+=================================== =================== =================== =================== ===================
+Figure                              Earlier, SS         Earlier, FF         Clean, SS           Clean, FF
+=================================== =================== =================== =================== ===================
+top's 2,367 flops on core_clk       426.1 to 499.0 ps   \                   \                   \
+tiles' flops                        484.2 to 536.6 ps   \                   \                   \
+all core_clk flops                  426.5 to 537.2 ps   255.4 to 340.4 ps   432.2 to 499.0 ps   265.0 to 324.7 ps
+SRAM clock pins                     431.1 to 482.8 ps   266.1 to 308.2 ps   461.4 to 490.9 ps   281.3 to 295.3 ps
+skew over every core_clk flop       110.7 ps (fails)    85.0 ps             66.8 ps             59.7 ps
+insertion to the latest flop        537.2 ps            340.4 ps            499.0 ps            324.7 ps
+=================================== =================== =================== =================== ===================
 
-Routed, the top's early branches came out about 28 ps ahead of the
-placement estimate that the padding aimed at, and the skew at SS missed the
-limit by 10.7 ps. The tree is now padded on global routes as described above.
-On the clean build (commit ``dd6315e``) the tree stage's estimate put the
-top's core sinks at 492.2 to 537.1 ps and the tiles' latest flops at
-517.3 ps, and on the routed top's extracted parasitics the ECO stage
-estimated the flat skew at 61.2 ps (446.9 to 508.1 ps, the top's flops at
-461.2 to 508.1 ps). The flat check itself has not run on the clean build,
-since its top was not finished (runs/clean-build.rst).
+The clean build's check counted 35,822 flops (one fewer than the earlier
+build's 35,823). Routed, the earlier build's early branches came out about
+28 ps ahead of the placement estimate that the padding aimed at, and the
+skew at SS missed the limit by 10.7 ps. With the padding on global routes,
+the clean build's tree stage put the top's core sinks at 479.1 to 535.9 ps
+and the tiles' latest flops at 510.2 ps; routed, the ECO stage estimated the
+flat skew at 63.1 ps (435.7 to 498.8 ps, ``reports/7_eco_clock.rpt``), and
+the flat check measured 66.8 ps. The latest flop is now a top flop
+(``u_feeder.u_lookup.u_clean.second_m_out[4]_reg`` at SS), no longer a
+tile's.
+
+The same build's flat timing fails hold by up to 9.4 ps at SS and 3.0 ps at
+FF (runs/clean-build.rst): at SS on eight of the feeder's input registers,
+whose clock comes late in the west column (about 494 ps), while the input's
+minimum delay counts from the mean register arrival, which the flat netlist
+takes over the tiles' flops as well (the reference register
+``u_tile0/u_inner.range_s5[12]_reg``, 389.6 ps on the early path); at FF on
+13 bits of the reorder's event register. The ECO stage's hold repair, timed
+with the tile views and the top's own registers' mean, read +8.8 ps.
 
 Power grid
 ----------

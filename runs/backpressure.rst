@@ -56,8 +56,27 @@ seed takes about 30 s on the RTL.
 Final netlists
 --------------
 
-The run on the final netlists of both levels (``SOURCE=final``) needs the
-top's final netlist of the clean build, which was not made, so it has not run
-on the released RTL. During development the same script passed all three
-seeds with the same figures on the netlists of the earlier build (commit
-``c400e44``, ``bc_recip`` still 17 bits wide), at about 100 s a seed.
+``SOURCE=final`` ran on the clean build's final netlists of both levels
+(commit ``3bec969``, runs/clean-build.rst; ``dm_top`` with the eight
+``dm_tile`` netlists), within ``make own-checks``. The same three seeds gave
+the same figures as on the RTL: every beat in order, 51,200 amplitudes
+received of 51,200 expected, at most 3 steps by any tile after a fall and a
+skid fill of at most 4::
+
+    400 frames sent, 400 accepted, 51200 amplitudes received, 51200 expected
+    987 falls of out_ready, skid fill read from the netlist flops u_reorder.u_skid.entry_count[1:0]_reg and the out_valid port
+    FIGURE steps_after_fall 3
+    PASS sim_backpressure final: 3 runs, 3 pressure seeds, no amplitude lost or repeated, freeze bound held
+
+==== ====== =========== =================== ================= ==========
+Seed Frames Amplitudes  Falls of out_ready  Worst steps after Worst skid
+                                            a fall (8 tiles)  fill
+==== ====== =========== =================== ================= ==========
+1    400    51,200      987                 3                 4
+2    400    51,200      886                 3                 4
+3    400    51,200      1,003               3                 4
+==== ====== =========== =================== ================= ==========
+
+The RTL half of the same ``make own-checks`` passed again as well (14
+runs, 3 seeds). Not run: the freeze check's bad input on a netlist (it was
+shown on the RTL only), and any seed beyond the three.

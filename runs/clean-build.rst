@@ -44,11 +44,55 @@ the top's final database, its sign-off run and the own scripts on the new
 databases were not made. The build folder keeps every stage up to ``5_route.odb``, and the next
 ``make signoff`` at ``508aad8`` starts at the ECO stage.
 
+``make signoff`` at commit ``728da00`` in the same folder (the stages up to
+the top's routing again not run, with the same hashes) ran the tile's whole
+sign-off run beside the top's ECO stage, now with the locked limits beside
+the checkout, in 85 minutes::
+
+    SIGNOFF PASS dm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The top's ECO stage split 10 clock leaves on 6 nets again and added 78 hold
+buffers for 72 endpoints. Its detailed route ran over an hour without
+DRT-1231, at a lower priority than the run below, and was stopped once the
+tree stage had changed, since its database would not match the commit.
+
+The tree stage at commit ``10a8233`` splits the clock leaves again after the
+tree builder (doc/clocking.rst, The top's tree). It ran in a second folder
+that started from the clean build's placed databases of both levels, with
+the same hashes: 53 parent nets, 235 leaves before and 300 after, 82 leaf
+buffers added; padding added 118, 12 and 0 delay buffers in its three rounds
+and put the top's 2,366 core sinks at 479.1 to 535.9 ps on global routes,
+the tile pins at 267.5 to 272.9 ps and the tiles' latest flops at 510.2 ps.
+The route stage read +35.2 ps of setup and +10.0 ps of hold at global route
+and ended with 0 violations at +57.1 ps and +5.6 ps (55 minutes).
+
+``make signoff`` at commit ``4488be7`` in that folder then ran the ECO
+stage. Its clock split found 3 nets with a clock pin over 60 ps at SS, none
+with a load beyond 10 um, and added nothing; ``repair_design`` resized 22
+cells and added 15 buffers, and hold repair added 63 buffers for 63
+endpoints. The detailed route stopped on DRT-1231 about 30 minutes into
+each attempt, each time on other pins::
+
+    [ERROR DRT-1231] Pin u_feeder.u_lookup.u_clean.first_k1\[6\]_reg/SE does not have access point
+    detailed route: DRT-1231 on 1 pins, wires of 5 nets destroyed, attempt 2
+    [ERROR DRT-1231] Pin u_feeder.u_lookup.g_store\[3\].stored\[19\]_reg/D does not have access point
+    detailed route: DRT-1231 on 2 pins, wires of 5 nets destroyed, attempt 3
+
+The tile's sign-off run beside it passed again (27 passed, 84 minutes).
+The third attempt was stopped. Commit ``a5e47db`` destroyed, before the
+first attempt, the wires of the 795 nets of the 429 cells beside the 100 new
+or resized ones; that route stopped 30 minutes in on the same SE pin.
+Commit ``3bec969`` destroys every wire and keeps
+the global routes' guides, so that the detailed route is a whole one, and
+the run below is ``make signoff`` at that commit in the second folder.
+
 Stage times
 -----------
 
-Wall times from the stage logs, with 12 threads at both levels (the tile's
-sign-off run went alongside the top's flow):
+Wall times from the stage logs, with 12 threads at both levels. The tile's
+stages are those of the build from an empty folder at ``dd6315e``; the
+top's tree and route stages ran at ``10a8233`` and its ECO and finish
+stages at ``3bec969``, each beside other runs for part of the time:
 
 ========== ===== ====================================================
 Stage      Tile  Top
@@ -56,57 +100,90 @@ Stage      Tile  Top
 synthesis  0.5   1.8
 floorplan  0.5   1.5
 placement  2.7   2.3
-tree       2.3   2.6
-routing    88.5  50.5
-ECO        1.3   stopped at 40 min (``dd6315e``); over 60 min at
-                 ``508aad8``, not finished
-finish     1.2   \
+tree       2.3   4
+routing    88.5  55
+ECO        1.3   48 (38 of them in the whole detailed route)
+finish     1.2   4
 views      1.5   \
-sign-off   23    \
+sign-off   84    see below
 ========== ===== ====================================================
 
 Results
 -------
 
-``dm_tile`` (commit ``dd6315e``, sign-off run with ``--record``)::
+``make signoff`` at commit ``3bec969`` (the second folder) built the top's
+ECO and finish stages and ran the tile's sign-off run with ``--record``::
 
-    SIGNOFF PASS dm_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-The lock check was not applicable because the clean checkout had no copy of
-the locked limits beside it. The tile's ``--release`` run on the same
-database at commit ``c106a64``, with the lock beside it, ended::
+Its figures in runs/signoff.csv are those of the ``dd6315e`` run, unchanged.
+The ECO stage destroyed the wires of 13,441 nets and routed the whole top
+again in 38 minutes to 0 violations (``reports/7_eco.rpt``)::
 
-    SIGNOFF PASS dm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    before: setup_ps 57.1 hold_ps 5.6 slew 8 capacitance 0
+    round 1: setup_ps 51.5 hold_ps 8.8 slew 0 capacitance 0
+      router violations: 0
+
+To fit the session, the script's own order was then broken: ``scripts/signoff.sh``
+waits for the tile's run before it starts the top's, and it was stopped by
+hand and the top's run (``signoff run signoff/dm_top.toml -j 10 --record``)
+and the own scripts were started beside the tile's run, 30 minutes before it
+ended. The top's ``levels`` check ran first, found no passing tile run on
+the GDS and failed; the rest passed (55 minutes)::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail dm_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL dm_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Once the tile's run had passed, ``signoff run signoff/dm_top.toml --only
+levels`` (its own ``--out``) gave ``PASS levels 1 of 1 items passed``. The
+same missing tile run also left the tiles out of the top's power, which
+counted them only as far as their Liberty states: the run's 34.1 mW (and the
+drop of 1.22% on VSS, 0.73% on VDD, that follows from it) is not the
+block's, against 99.3 mW with the tiles on the earlier build. So the top is
+not signed off by this build: a whole top run after the tile's, as the
+script orders it, is still to be made.
 
 ================================ ===================== =====================
-Figure (dm_tile)                 Earlier build         Clean build
-                                 (``5c2a53b``)         (``dd6315e``)
+Figure (dm_top, sign-off)        Earlier build         Clean build
+                                 (``c400e44``)         (``3bec969``)
 ================================ ===================== =====================
-setup, func, SS                  +28.8 ps              +13.6 ps
-hold, FF                         +8.9 ps               +9.9 ps
-cells at synthesis               21,386                21,370
-logic cells                      19,501                19,491
-cell area                        3,451.4 um2           3,464.4 um2
-wire length                      103,516 um            102,173 um
-static IR drop                   0.26%                 0.27% (1.87 mV)
-clock slew, TT                   26.9 ps               26.9 ps
-power (workload)                 8.14 mW               8.14 mW
+setup, func, SS                  +62.4 ps              +49.8 ps
+hold, worst corner               +4.7 ps               +7.2 ps
+cells at synthesis               9,520                 9,512
+cell area                        1,903.1 um2           1,890.5 um2
+wire length                      146,520 um            144,520 um
+power (workload)                 99.3 mW               34.1 mW, tiles left out
 ================================ ===================== =====================
 
-``dm_top`` up to the ECO stage: the tree stage's global-route estimate put
-the top's 2,366 core sinks at 492.2 to 537.1 ps and the tile pins at 275.4 to
-281.2 ps, with the tiles' latest flops at 517.3 ps. Global routing read
--13.5 ps of setup before repair and +37.8 ps (hold +10.0 ps) after it, and
-detailed routing ended with 0 violations at setup +61.1 ps and hold -1.4 ps
-on extracted parasitics. The ECO stage's estimate of the flat skew on those
-parasitics::
+The own scripts on the final databases (``SOURCE=final JOBS=4 make -k
+own-checks``, then ``make check`` at both levels):
 
-    flat skew estimate 61.2 ps (446.9 to 508.1 ps, top flops 461.2 to 508.1 ps, tiles from 446.9 ps)
-    no trim: the estimate is within 80 ps
+- flat clock skew: ``PASS clock_skew SS: 66.8 ps over 35822 flops (at most
+  100), insertion 432.2 to 499.0 ps`` and 59.7 ps at FF (265.0 to 324.7
+  ps); insertion at most 499.0 ps (SS) against 595 ps;
+- flat timing: setup passes in both modes (+16.0 ps at SS in func, inside
+  a tile), and hold fails in both modes::
 
-Its repair round then split 10 clock leaves on 6 nets and added 78 hold
-buffers for 72 endpoints. The own scripts ran on the tile's databases only:
-the SLVT share of the final tile is 3.5% (777 of 22,127 cells), and the
-placed targets of both levels pass but one (``make check``): the top's
-power grid check expected M7 as the grid's top layer, while the top's mesh
-ends on M9 by design, and the script now expects M9.
+    FAIL flat_hold func_SS: worst slack -9.4 ps, TNS -45.6 ps, 8 endpoints failing, worst at u_feeder.in_data_q[24]_reg/D
+    FAIL flat_hold func_FF: worst slack -3.0 ps, TNS -22.3 ps, 13 endpoints failing, worst at u_reorder.u_write.event_data[404]_reg/D
+
+  At SS the feeder's input registers, clocked at about 494 ps in the west
+  column, take ``in_data`` whose minimum delay counts from the mean register
+  arrival, which the flat netlist takes over the tiles' flops too (the
+  reference register's early arrival is 389.6 ps); the sign-off run, which
+  counts the mean over the top's own registers, read hold at +7.2 ps. The
+  enable report passed (runs/enable-report.rst);
+- SLVT share 3.5% (tile), 2.9% (top), 3.5% over the whole block;
+- the four-state reset run on the RTL and the final netlists passed;
+- scan shift: both tile chains passed, and the top's failed at first
+  because the second folder lacked the placed stage's scan report
+  (``reports/scan_chains.rpt``), which had not been copied with the
+  databases; with it copied from the first folder (same stage hashes),
+  ``SOURCE=final make sim-scan`` passed all nine top chains;
+- back-pressure on the RTL and the final netlists passed
+  (runs/backpressure.rst);
+- the targets of both levels (``make check``) passed.
+
+So ``own-checks`` ended with exit 2 (flat hold, and the scan run before the
+report was copied).

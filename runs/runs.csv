@@ -34,3 +34,10 @@ clean-build,dm_top,5_global,37.8,0.0,10.0,0,,,dd6315e,-13.5 ps before repair
 clean-build,dm_top,5_route,61.1,0.0,-1.4,0,0,,dd6315e,detailed route 35 min to 0 violations
 clean-build,dm_top,7_eco,,,,,,,dd6315e,clock trim of 16 buffers; detailed route stopped on DRT-1231
 clean-build-2,dm_top,7_eco,,,,,,,508aad8,flat skew estimate 61.2 ps: no trim; 10 clock leaves split; 78 hold buffers; stopped in detailed routing before it finished
+clean-build-3,dm_top,7_eco,,,,,,,728da00,10 clock leaves split; 78 hold buffers; detailed route stopped after over an hour when the tree stage changed
+clean-build-4,dm_top,4_cts,,,,,,,10a8233,leaf clusters split again: 235 to 300 leaves; core sinks 479.1 to 535.9 ps on global routes; tiles' latest flops 510.2 ps
+clean-build-4,dm_top,5_global,35.2,0.0,10.0,0,,,10a8233,
+clean-build-4,dm_top,5_route,57.1,0.0,5.6,0,0,,10a8233,detailed route to 0 violations; 55 min stage
+clean-build-4,dm_top,7_eco,,,,,,,4488be7,flat skew estimate 63.1 ps: no trim; clock split added nothing; 63 hold buffers; DRT-1231 in three attempts
+clean-build-5,dm_top,7_eco,,,,,,,a5e47db,wires beside 100 new cells destroyed first; DRT-1231 on the same SE pin 30 min in
+clean-build-6,dm_top,7_eco,51.5,0.0,8.8,0,0,,3bec969,every wire destroyed and guides kept; whole detailed route 38 min to 0 violations; slew 0
