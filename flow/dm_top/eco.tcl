@@ -107,6 +107,55 @@ proc split_clock_leaves {max_slew_ps radius_um} {
   puts "clock split: $count buffers on [llength $nets] nets"
 }
 
+# Flat hold. This stage times the top with the tiles' views, and the
+# project's flat timing of both levels' netlists and parasitics
+# (scripts/flat_timing.tcl, SOURCE=final, commit 3bec969) found two kinds of
+# hold path that the views read better than the flat netlists do:
+# - A tile view gives each clock-to-output arc one value, written with the
+#   tile's late derate (1.05), and the top's SDC derates that arc by 0.95
+#   for hold; the flat netlist launches the same path with the early derate
+#   alone. From u_tile6's clock pin to its amp_data[20] pin, the arc read
+#   172.3 ps through the FF view and 158.8 ps flat, so the path to the
+#   reorder's event register read hold +10.4 ps with the views and -3.0 ps
+#   flat (13 such endpoints failed at FF). The repair times the tiles' arcs
+#   with an early derate of 0.95 x 0.95 / 1.05 (155.9 ps on that arc).
+# - Port budgets count from the mean register clock arrival ('signoff help
+#   timing'), which the flat netlist takes over the tiles' 33,456 flops as
+#   well as the top's 2,464. The mean read 422.3 ps at SS and 267.0 ps at FF
+#   flat, against 441.7 ps and 270.5 ps with the views, so an input's
+#   minimum delay starts up to 19.3 ps earlier in flat timing: the feeder's
+#   input registers read hold +10.1 ps with the views and -9.4 ps flat at
+#   SS. The repair counts the minimum delay of the core_clk inputs from
+#   20 ps earlier. One value serves both corners, so the inputs are repaired
+#   for 16.6 ps more than the flat mean asks at FF.
+# Both stand for this stage only, after every reading of the SDC, so that
+# its repairs and its report (reports/7_eco.rpt) judge hold as flat timing
+# does. The finish stage and the sign-off run read the SDC as it is.
+set flat_tile_early_derate [expr {0.95 * 0.95 / 1.05}]
+set flat_input_early_ps 20
+set flat_core_inputs {in_valid in_data* out_ready scan_en scan_in[0] scan_in[1] scan_in[2]
+  scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
+proc flat_hold_view {} {
+  global flat_tile_early_derate flat_input_early_ps flat_core_inputs
+  set tiles [get_cells -filter "ref_name == dm_tile" *]
+  if {[llength $tiles] != 8} {
+    error "flat hold: expected eight dm_tile instances, found [llength $tiles]"
+  }
+  set ports [get_ports $flat_core_inputs]
+  if {[llength $ports] != 43} {
+    error "flat hold: expected 43 core_clk inputs, found [llength $ports]"
+  }
+  # The reference register as the SDC chose it, before the tiles' derate
+  set_input_delay {*}[at_mean_arrival core_clk] -min -$flat_input_early_ps $ports
+  set_timing_derate -early -cell_delay $flat_tile_early_derate $tiles
+}
+rename read_constraints read_constraints_sdc
+proc read_constraints {} {
+  read_constraints_sdc
+  flat_hold_view
+}
+flat_hold_view
+
 # repair_design works on the global routes' estimate, and the first round
 # at 0 margin left the broadcast reciprocal's bit 15 (an INVx2 driving the
 # eight tiles along the 200 um channel) at 337.7 ps against the 320 ps limit
