@@ -176,14 +176,46 @@ the flat check measured 66.8 ps. The latest flop is now a top flop
 (``u_feeder.u_lookup.u_clean.second_m_out[4]_reg`` at SS), no longer a
 tile's.
 
-The same build's flat timing fails hold by up to 9.4 ps at SS and 3.0 ps at
-FF (runs/clean-build.rst): at SS on eight of the feeder's input registers,
-whose clock comes late in the west column (about 494 ps), while the input's
-minimum delay counts from the mean register arrival, which the flat netlist
-takes over the tiles' flops as well (the reference register
-``u_tile0/u_inner.range_s5[12]_reg``, 389.6 ps on the early path); at FF on
-13 bits of the reorder's event register. The ECO stage's hold repair, timed
-with the tile views and the top's own registers' mean, read +8.8 ps.
+Flat hold
+~~~~~~~~~
+
+The same build's flat timing failed hold by up to 9.4 ps at SS and 3.0 ps at
+FF (runs/clean-build.rst), while the ECO stage's hold repair, timed with the
+tile views, read +8.8 ps and the top's sign-off run +7.2 ps. Two causes were
+read off the paths, in sta sessions on that build's final databases:
+
+- At SS, eight of the feeder's input registers, clocked late in the west
+  column (about 494 ps). An input's minimum delay counts from the mean
+  register arrival. The flat netlist takes that mean over the tiles' 33,456
+  flops as well as the top's 2,464, and it read 422.3 ps at SS and 267.0 ps
+  at FF there, against 441.7 ps and 270.5 ps with the tile views, so the
+  input starts up to 19.3 ps earlier in flat timing.
+- At FF, 13 bits of the reorder's event register, fed by the tiles'
+  ``amp_data`` pins. A tile view gives each clock-to-output arc one value,
+  written with the tile's late derate (1.05), and the top's constraints
+  derate it by 0.95 for hold; the flat netlist launches the same path with
+  the early derate alone. From ``u_tile6``'s clock pin to its
+  ``amp_data[20]`` pin the arc read 172.3 ps through the FF view and
+  158.8 ps flat.
+
+The ECO stage (``flow/dm_top/eco.tcl``, commit ``50d6dd5``) now judges hold
+as flat timing does, for its own repair and report only: the tiles' arcs
+take an early derate of 0.95 x 0.95 / 1.05 (155.9 ps on the arc above), and
+the ``core_clk`` inputs' minimum delay counts from 20 ps before the mean.
+On the 3bec969 database this read the feeder's input at -9.9 ps (flat
+-9.4 ps) and the event register at -6.0 ps at FF (flat -3.0 ps). One value
+serves both corners, so the inputs are repaired for about 16 ps more than
+the flat mean asks at FF. The finish stage and the sign-off run read the
+constraints as they are.
+
+The stage, run at ``50d6dd5`` on the clean build's routed top, read hold at
+-14.1 ps before its round and +7.1 ps after it (445 hold buffers for 341
+endpoints, against 63 before), and setup fell from +57.1 ps to +33.1 ps;
+the whole detailed route ended with 0 violations (``reports/7_eco.rpt``).
+Flat timing on the new final databases (``SOURCE=final``) then passed
+hold: +25.9 ps at SS (``load_data[0]_reg``) and +8.2 ps at FF (the
+composition table's ``wdata_in[62]``), in both modes, with setup +16.0 ps
+at SS inside a tile as before.
 
 Power grid
 ----------

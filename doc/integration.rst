@@ -330,6 +330,17 @@ clock-to-output, and without ``set_driving_cell``, which the model would
 otherwise count into every arc. The kit has one set of extraction rules, so
 the SS and FF SPEF files hold the same parasitics.
 
+Each arc of a Liberty view holds one value, and the views are written with
+the 5% derates of our constraints, so a clock-to-output arc is the late
+(1.05) one. Timed for hold with an early derate of 0.95 on top, as our
+constraints do, it comes out about 10% later than the early path through
+the netlist: from a tile's clock pin to its ``amp_data[20]`` pin, 172.3 ps
+through the tile's FF view against 158.8 ps in flat timing (doc/clocking.rst,
+Flat hold). The top's ECO stage repairs hold with the tiles' arcs derated by
+0.95 x 0.95 / 1.05 for that reason. An integrator who times hold at FF
+against ``dm_top_ff.lib`` should apply the same early derate to the macro's
+arcs, or time the macro from its netlist and SPEF.
+
 Our constraints count every port budget from the mean clock arrival at the
 registers, which ``at_mean_arrival`` looks up in the layout while the SDC is
 read. The hand-off SDC carries that arrival as a number instead, so there is
@@ -357,23 +368,30 @@ is read, a driver without parasitics, anything that ``check_setup -verbose``
 reports, an endpoint without a required time, a slack that differs by more
 than 0.01 ps from the project's own constraints, LEF or Liberty pins that
 differ from the netlist, and a file that differs from its manifest entry.
-On the earlier build every session passed, with no unconstrained endpoint
-and no slack more than 0.001 ps from the project's constraints, and
-``make handoff`` took 5 to 6 minutes with three sessions at a time. It has not
-run on the clean build.
+``make handoff`` on the final databases of the clean build (the tile's of
+commit ``dd6315e``, the same database in every later clean-build run, and
+the top's ECO and finish stages of commit ``50d6dd5``; ``run/commit`` reads
+``50d6dd5``) wrote 49 files in 4 minutes 34 seconds with three sessions at a
+time, and every session of the load test passed, with no unconstrained
+endpoint and no slack more than 0.001 ps from the project's constraints
+(``load_test.txt``):
 
-======== ====== ====== ========== =========
-Level    Mode   Corner Setup (ps) Hold (ps)
-======== ====== ====== ========== =========
-dm_tile  func   SS     28.8       27.7
-dm_tile  func   FF     326.7      8.9
-dm_tile  shift  SS     6,775.1    27.7
-dm_tile  shift  FF     6,872.7    8.9
-dm_top   func   SS     62.4       29.8
-dm_top   func   FF     243.2      4.7
-dm_top   shift  SS     394.1      29.8
-dm_top   shift  FF     614.8      4.7
-======== ====== ====== ========== =========
+======== ====== ====== ========== ========= =========
+Level    Mode   Corner Setup (ps) Hold (ps) Endpoints
+======== ====== ====== ========== ========= =========
+dm_tile  func   SS     13.6       28.1      8,777
+dm_tile  func   FF     318.6      9.9       8,777
+dm_tile  shift  SS     6,758.2    28.1      8,777
+dm_tile  shift  FF     6,864.6    9.9       8,777
+dm_top   func   SS     29.1       25.9      6,273
+dm_top   func   FF     217.4      8.2       6,273
+dm_top   shift  SS     361.7      25.9      6,273
+dm_top   shift  FF     609.8      8.2       6,273
+======== ====== ====== ========== ========= =========
+
+The hand-off SDC of ``dm_top`` names the means that its port delays count
+from: ``core_clk`` 442.9 ps at SS and 271.2 ps at FF, ``fab_clk`` 142.3 ps
+and 83.7 ps.
 
 With the two input delays of ``in_valid`` deleted from
 ``dm_top.func.ss.sdc``, that session failed on ``check_setup`` (one input

@@ -41,3 +41,5 @@ clean-build-4,dm_top,5_route,57.1,0.0,5.6,0,0,,10a8233,detailed route to 0 viola
 clean-build-4,dm_top,7_eco,,,,,,,4488be7,flat skew estimate 63.1 ps: no trim; clock split added nothing; 63 hold buffers; DRT-1231 in three attempts
 clean-build-5,dm_top,7_eco,,,,,,,a5e47db,wires beside 100 new cells destroyed first; DRT-1231 on the same SE pin 30 min in
 clean-build-6,dm_top,7_eco,51.5,0.0,8.8,0,0,,3bec969,every wire destroyed and guides kept; whole detailed route 38 min to 0 violations; slew 0
+clean-build-7,dm_top,7_eco,33.1,0.0,7.1,,0,,50d6dd5,hold judged as flat timing judges it (tile arcs early derate 0.95x0.95/1.05; core_clk inputs' minimum delay 20 ps earlier): before -14.1 ps; 445 hold buffers for 341 endpoints; whole detailed route to 0 violations; 46 min stage with finish
+clean-build-7,flat,6_final,16.0,0.0,8.2,,,,50d6dd5,SOURCE=final flat timing: all 18 checks pass; hold +25.9 ps at SS and +8.2 ps at FF (was -9.4 and -3.0 at 3bec969)
