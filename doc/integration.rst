@@ -29,8 +29,9 @@ edge.
 
 The rows below run west to east along the south edge and south to north along
 the west and east edges, and a bus starts with bit 0 at the first
-coordinate given. The coordinates are pin centres, read from the previous
-release database of ``dm_top``.
+coordinate given. The coordinates are pin centres, read from the hand-off LEF of
+release 1.0 (``dm_top.lef``, 25 pins compared), where they equal the
+earlier build's.
 
 ==================== === ===== ===== ==========================
 Port                 Dir Edge  Layer Pin centres (um)

@@ -43,3 +43,6 @@ clean-build-5,dm_top,7_eco,,,,,,,a5e47db,wires beside 100 new cells destroyed fi
 clean-build-6,dm_top,7_eco,51.5,0.0,8.8,0,0,,3bec969,every wire destroyed and guides kept; whole detailed route 38 min to 0 violations; slew 0
 clean-build-7,dm_top,7_eco,33.1,0.0,7.1,,0,,50d6dd5,hold judged as flat timing judges it (tile arcs early derate 0.95x0.95/1.05; core_clk inputs' minimum delay 20 ps earlier): before -14.1 ps; 445 hold buffers for 341 endpoints; whole detailed route to 0 violations; 46 min stage with finish
 clean-build-7,flat,6_final,16.0,0.0,8.2,,,,50d6dd5,SOURCE=final flat timing: all 18 checks pass; hold +25.9 ps at SS and +8.2 ps at FF (was -9.4 and -3.0 at 3bec969)
+clean-build-7,dm_tile,signoff,13.6,,9.9,,0,3464.4,50d6dd5,signoff run --record: SIGNOFF PASS dm_tile 27 passed; 72 min at -j4 beside the top's ECO stage; figures as at dd6315e
+clean-build-7,dm_top,signoff,29.1,,8.2,,0,1918.4,50d6dd5,signoff run --record after the tile's: SIGNOFF PASS dm_top 29 passed; 55 min at -j10; power 99.3 mW with the tiles; IR 1.23%; clock slew 56.7 ps (TT)
+clean-build-7,both,own-checks,,,,,,,50d6dd5,make own-checks SOURCE=final: all pass; flat skew 68.1 ps SS and 60.8 ps FF; insertion 500.6 ps SS; scan shift 9 + 2 chains; reset_x; back-pressure rtl and final; make check both levels
