@@ -8,13 +8,11 @@ hardened tile ``dm_tile``, the top-level logic and five SRAMs, and it stands
 between the framer on its west side and the FEC encoder on its east side.
 
 Each figure below names the run it comes from. The figures of the layout come
-from the earlier build: ``dm_tile`` at commit ``5c2a53b`` (record "dm_tile
-release", Second release run) and the second release run of ``dm_top`` at
-commit ``af8aec6``, on the ECO database of commit ``c400e44`` (record
-"dm_top release run", Second release run). Both were built before the RTL
-change of design review R3-1. The clean build of both levels, which replaces
-them, has finished the tile but not yet the top (runs/clean-build.rst), so
-these figures stand until the top's clean build has passed its sign-off run.
+from the build of release 1.0 (doc/release.rst): the tile's final database
+of the clean build (commit ``dd6315e``) and the top's after its ECO and
+finish stages at commit ``50d6dd5``, with the sign-off runs of both levels
+in ``make signoff`` at ``50d6dd5`` (runs/clean-build.rst, Flat hold repair
+and the whole sign-off).
 
 Pins
 ----
@@ -80,26 +78,26 @@ on that clock, not from the clock pin. The framer's and the encoder's flops
 that face the macro must therefore see each ``core_clk`` edge with the same
 latency after the macro's ``core_clk`` pin, and the AHB master's flops must
 see ``fab_clk`` with the latency of the macro's ``fab_clk`` registers. These
-are the latencies that the earlier build measured. Sign-off takes each
+are the latencies that release 1.0's sign-off run measured. Sign-off takes each
 register's arrival midway between its early and late path, with the 5%
 derates, counts it from the clock pin and averages over the top-level
 registers (the tiles' and the SRAMs' clock pins are not counted). The shift
 mode reads the same.
 
 ============ ====== ==================================================
-Clock        Corner Mean register arrival, earlier build (ps)
+Clock        Corner Mean register arrival, release 1.0 (ps)
 ============ ====== ==================================================
-``core_clk`` SS     433.6
-``core_clk`` FF     267.4
-``fab_clk``  SS     127.3
-``fab_clk``  FF     75.6
+``core_clk`` SS     442.9
+``core_clk`` FF     271.2
+``fab_clk``  SS     142.3
+``fab_clk``  FF     83.7
 ============ ====== ==================================================
 
-The run is the second whole sign-off run of ``dm_top`` (its report's
-``clock_arrival`` figures). The top's registers on port paths lie within
-20.2 ps of the mean in the same run. As an example, at SS the framer's
-launching flops must take a ``core_clk`` edge 433.6 ps after that edge is at
-the macro's pin, and
+The run is the top's whole sign-off run in ``make signoff`` at ``50d6dd5``
+(its report's ``clock_arrival`` figures; 334.2 ps and 105.1 ps at TT). The
+top's registers on port paths lie within 21.5 ps of the mean at SS in the
+same run. As an example, at SS the framer's launching flops must take a
+``core_clk`` edge 442.9 ps after that edge is at the macro's pin, and
 ``in_data`` must then reach the macro's pin within the next 364 ps.
 
 The budgets hold for a neighbour clocked at the mean. A neighbour
@@ -109,6 +107,14 @@ A neighbour clocked later loses it on its outputs, and its inputs from the
 macro need that much more hold margin on its side. A framer or encoder clocked
 at the pin, with no latency, is off by more than its whole input budget. The design review
 (R2-2) gives the reason for counting from the mean.
+
+Counted over every ``core_clk`` flop, the tiles' included, the mean lies
+earlier: 422.3 ps at SS and 267.0 ps at FF on the clean build before its
+last ECO ("Clocking and power of dm_top", Flat hold). The top's ECO stage
+repaired the hold of the ``core_clk`` inputs for a minimum delay counted
+20 ps before the mean above, so a framer clocked up to about 20 ps before
+that mean still meets the macro's hold with its outputs' own minimum delay
+at 0.
 
 Each budget below is the neighbour's part of the period. For an input it runs
 from the clock edge at the mean arrival to the data at the pin. For an output
@@ -244,15 +250,15 @@ SRAMs' pins. The drop upstream of the bumps, in the package and the chip, is
 not part of either.
 
 ======== ===== ============================================ ===========================
-Level    Limit Static drop, earlier build                   Run
+Level    Limit Static drop, release 1.0                     Run
 ======== ===== ============================================ ===========================
-dm_tile  1%    0.26%, 1.8 mV                                tile's second release run
-dm_top   2%    1.23%, 8.6 mV                                top's second release run
+dm_tile  1%    0.27%, 1.87 mV                               tile's sign-off run
+dm_top   2%    1.23%, 8.6 mV                                top's sign-off run
 ======== ===== ============================================ ===========================
 
 Both drops are sign-off's static analysis at the 0.70 V typical supply, with
 the power of the workload run. The top drew 99.3 mW
-in that run, with each tile at the 8.14 mW of
+in its run at ``50d6dd5``, with each tile at the 8.14 mW of
 the tile's sign-off run. The analysis feeds the mesh at assumed bumps of
 16 um, 50 um apart on each rail. The ``VSS`` lattice is offset by 25 um in x
 and y from the ``VDD`` lattice, which gives 28 ``VDD`` and 24 ``VSS`` bumps
@@ -265,14 +271,14 @@ Scan
 The macro has a functional mode (``scan_en`` low) and a shift mode
 (``scan_en`` high, both clocks at 10 ns, 100 MHz). It has nine chains, from
 ``scan_in[k]`` to ``scan_out[k]``. The lengths below are from the chain report
-of the earlier build's databases, and our scan shift simulation on their
+of release 1.0's databases, and our scan shift simulation on their
 final netlists returned the stream of each chain (Sign-off checks of our
 own, Scan shift).
 
 ====== ========= ========================================= ===========================================
 Chain  Clock     Path                                      Flops
 ====== ========= ========================================= ===========================================
-0 to 7 core_clk  the top's core flops, then both chains of 295 + 2 x 2,091 = 4,477 each
+0 to 7 core_clk  the top's core flops, then both chains of 295 + 2 x 2,091 = 4,477; chain 0: 4,476
                  ``u_tile<k>``                            
 8      fab_clk   the top's fab_clk flops                   103
 ====== ========= ========================================= ===========================================
@@ -412,9 +418,9 @@ estimates:
 
 - the timing of paths into and out of the five SRAMs, at SS and at FF, which
   the constraints cover with 10% derates on their cell delays instead of 5%.
-  The worst functional hold of the flat timing at FF, +4.7 ps on the
-  earlier build, is such a path, at the ``ren_in`` pin of the composition
-  table.
+  The worst functional hold of the flat timing at FF, +8.2 ps in
+  release 1.0, is such a path, at the ``wdata_in[62]`` pin of the
+  composition table.
 - the same paths in the Liberty views of the macro.
 - the SRAMs' power, which is the specification's 3 mW for each 128x64 SRAM and
   1 mW for the 64x64 register file rather than a figure from a view.
@@ -423,14 +429,11 @@ estimates:
 Open items
 ----------
 
-- The figures of the layout come from the earlier build, made before the RTL
-  change of design review R3-1. The top's clean build was stopped in its ECO
-  stage before it finished (runs/clean-build.rst).
-- The flat clock skew over all ``core_clk`` flops, the tiles' included, was
-  110.7 ps at SS on the earlier build against the 100 ps limit. The tree is
-  now padded on global routes, and the ECO stage estimated 61.2 ps on the
-  clean build's routed top, but our flat check has not run on it ("Clocking
-  and power of dm_top", Measured tree).
+- No build of one commit has run from an empty build folder: release 1.0
+  reused the tile's stages and the top's up to routing by their input
+  hashes (runs/clean-build.rst).
+- The Liberty views hold one value for each arc, written with the late
+  derate (Hand-off views above).
 - Three mutants of ``dm_top`` (103, 104 and 110) survive, and they are argued
   unobservable at the ports (Verification, Mutants). The arguments are
   checked by assertions in ``make sim-backpressure``, not in the sign-off

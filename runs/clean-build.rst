@@ -187,3 +187,83 @@ own-checks``, then ``make check`` at both levels):
 
 So ``own-checks`` ended with exit 2 (flat hold, and the scan run before the
 report was copied).
+
+Flat hold repair and the whole sign-off (commit ``50d6dd5``)
+------------------------------------------------------------
+
+The two flat hold misses have causes that were read off the paths in sta
+sessions on the ``3bec969`` final databases (doc/clocking.rst, Flat hold):
+the flat mean register arrival, over the tiles' flops as well, lies 19.3 ps
+before the top's at SS, and the tile views' clock-to-output arcs carry the
+late derate. Commit ``50d6dd5`` has the top's ECO stage judge hold with
+both corrections. ``make signoff`` at that commit, in the same second
+folder, found every stage up to the top's routing with the same input
+hashes, ran the top's ECO and finish stages (46 minutes), the tile's whole
+sign-off run beside them, then the top's whole run, the own scripts and the
+targets, in the script's order. From ``build/release/times.txt``::
+
+    release: tile_flow exit 0, 0 min
+    release: top_flow exit 0, 46 min
+    release: tile_signoff exit 0, 72 min
+    release: own_checks exit 0, 43 min
+    release: targets_tile exit 0, 0 min
+    release: targets_top exit 0, 0 min
+    release: top_signoff exit 0, 55 min
+
+The ECO stage (``reports/7_eco.rpt``; its hold is the corrected one)::
+
+    before: setup_ps 57.1 hold_ps -14.1 slew 8 capacitance 0
+    round 1: setup_ps 33.1 hold_ps 7.1 slew 0 capacitance 0
+      router violations: 0
+
+It resized 22 cells and added 15 buffers for slew, and 445 hold buffers for
+341 endpoints (63 at ``3bec969``); the clock split found nothing, and the
+flat skew estimate (63.1 ps) called for no trim. The sign-off runs::
+
+    SIGNOFF PASS dm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================ ===================== ===================== =====================
+Figure (dm_top, sign-off)        Earlier build         Clean build           Clean build
+                                 (``c400e44``)         (``3bec969``)         (``50d6dd5``)
+================================ ===================== ===================== =====================
+setup, func, SS                  +62.4 ps              +49.8 ps              +29.1 ps
+hold, worst corner               +4.7 ps               +7.2 ps               +8.2 ps (FF)
+cells at synthesis               9,520                 9,512                 9,512
+cell area                        1,903.1 um2           1,890.5 um2           1,918.4 um2
+wire length                      146,520 um            144,520 um            145,168 um
+power (workload)                 99.3 mW               34.1 mW, tiles left   99.3 mW
+                                                       out
+static IR drop                   1.23%                 1.22%, tiles left out 1.23% (8.6 mV)
+clock slew at clock pins (TT)    36.6 ps               not read              56.7 ps
+================================ ===================== ===================== =====================
+
+The top's clock slew of 56.7 ps, at ``u_feeder.frame_high[122]_reg/CLK``,
+lies 3.3 ps inside the 60 ps limit. An sta session at TT on the final
+database read its leaf net: a BUFx8 driving 15 flops and the feeder's even
+SRAM's clock pin (25 fF), 35.7 fF in all. The SRAMs' clock pins are hung
+on the register tree after the tree builder, and the leaf split counts
+loads, not capacitance. The tile's figures equal those of ``dd6315e``.
+
+The own scripts (``build/release/own-checks.log``), all passing:
+
+- flat timing, 18 checks: hold +25.9 ps at SS (``load_data[0]_reg``) and
+  +8.2 ps at FF (the composition table's ``wdata_in[62]``), setup +16.0 ps
+  at SS inside a tile, shift setup +361.7 ps; the enable report
+  (runs/enable-report.rst);
+- flat clock skew ``PASS clock_skew SS: 68.1 ps over 35822 flops (at most
+  100), insertion 432.5 to 500.6 ps`` and 60.8 ps at FF (265.0 to 325.8
+  ps); insertion at most 500.6 ps (SS) against 595 ps;
+- SLVT share 3.5% (tile), 2.9% (top), 3.5% over the whole block;
+- the four-state reset run, RTL and final netlists;
+- scan shift through all nine top chains (4,476 flops in chain 0 and 4,477
+  in chains 1 to 7, 103 in chain 8) and both tile chains (2,091 each);
+- back-pressure, RTL (14 runs, 3 seeds) and final netlists
+  (runs/backpressure.rst);
+- ``make check`` at both levels (outline, channels, halos, tile
+  utilization, scan chains).
+
+The folder still held the tile's stages from the build of ``dd6315e`` from
+an empty folder and the top's from ``dd6315e`` (synthesis to placement) and
+``10a8233`` (tree and routing), so no build of one commit from an empty
+folder has been made: ``signoff/pending`` keeps that row.

@@ -6,79 +6,74 @@ one 128-amplitude block per 256-bit frame, at eight amplitudes per cycle. It is
 an ASAP7 hard macro for 1.1 GHz at SS: eight copies of the hardened tile
 `dm_tile` (three arithmetic-decoding matchers each) and the top level `dm_top`
 with the feeder, broadcast, reorder, composition table, AHB-Lite slave and five
-SRAMs.
+SRAMs, 326.592 x 204.120 um.
 
-![dm_top, finished layout, metals M3 to M7](doc/images/dm_top_final.png)
+<img src="doc/images/dm_top_final.png" alt="dm_top, finished layout, metals M3 to M7" width="640">
 
-*The finished `dm_top` of the clean build (commit `3bec969`), drawn by
-`flow/common/gds_image.py` as `make final-image LEVEL=dm_top` does (here
-1,600 pixels wide): the eight tiles in two rows, the feeder's SRAMs and the
-composition table on the west edge, the reorder's SRAMs on the east edge,
-the top's logic in the central channel and the side columns. M1, M2 (the
-rails) and M8, M9 (power only) are not drawn.*
+*The finished `dm_top` of release 1.0 (its ECO and finish stages at commit
+`50d6dd5`), drawn by `flow/common/gds_image.py` as `make final-image
+LEVEL=dm_top` does (here 1,600 pixels wide): the eight tiles in two rows,
+the feeder's SRAMs and the composition table on the west edge, the
+reorder's SRAMs on the east edge, the top's logic in the central channel
+and the side columns. M1, M2 (the rails) and M8, M9 (power only) are not
+drawn.*
 
-**Status: not signed off as a whole; release 1.0 is not made.** `make
-signoff` on a clean checkout of commit `3bec969` (`runs/clean-build.rst`)
-gave `SIGNOFF PASS dm_tile: 27 passed` with `--record`. The top's run was
-started by hand before the tile's had finished, and it failed only its
-`levels` check (`SIGNOFF FAIL dm_top: 28 passed; failed: levels`); a later
-`--only levels` run passed, but the top's power and drop of that run left
-the tiles out, so a whole top run after the tile's is still to be made. The
-build folder held the earlier clean build's stages with the same input
-hashes, so the tile's stages and the top's up to placement were not run
-again, and no build of this commit from an empty folder has run. The flat
-clock skew now passes (66.8 ps at SS, 59.7 ps at FF), and the ECO stage
-splits no clock leaf. Also open: the project's flat timing fails hold by
-9.4 ps at SS and 3.0 ps at FF, and the `--release` runs and the hand-off of
-this build are not made. `signoff/pending` lists what is open. The RTL is
+**Status: release 1.0 (tag `v1.0`), both levels signed off.** `make
+signoff` at commit `50d6dd5` gave `SIGNOFF PASS dm_tile: 27 passed` and,
+after it, `SIGNOFF PASS dm_top: 29 passed`, both with `--record`, and every
+one of the project's own scripts passed (`runs/clean-build.rst`).
+RELEASE_LINE The hand-off views of both levels were written and loaded as
+an integrator would (`make handoff`, 8 of 8 sessions passed;
+doc/integration.rst, Hand-off views), and the release notes are in
+doc/release.rst. Still open: no build of one commit has run from an empty
+build folder (the build reused the tile's stages and the top's up to
+routing by their input hashes), which `signoff/pending` lists. The RTL is
 frozen (see below).
 
 ![dm_tile, finished layout of the clean build, metals M3 to M5](doc/images/dm_tile_final.png)
 
 *The finished `dm_tile` of the clean build (commit `dd6315e`, the same
-database in every later clean-build run), drawn by
+database in every later clean-build run and in release 1.0), drawn by
 `flow/common/gds_image.py` at 1,200 pixels wide: M3 (green) and M4 (red)
 signal wires and the M5 straps. The inputs enter on the west half of the
 north edge, where the wiring is densest.*
 
 ## Targets and results
 
-Figures name the run that made them: *tile clean* is the clean build's
-`signoff run signoff/dm_tile.toml --record` (commit `dd6315e`, and again at
-`3bec969` with the same figures), *top clean* the clean build's `signoff
-run signoff/dm_top.toml --record` at commit `3bec969`, which failed only
-`levels` (`runs/clean-build.rst`), *own clean* is `SOURCE=final make -k
-own-checks` on the clean build's final databases of both levels at
-`3bec969`, *tile release* the earlier whole tile run at commit `5c2a53b`
-(`runs/dm_tile-release.rst`), *top release* the earlier build's second
-whole top run at commit `af8aec6` on the ECO database of commit `c400e44`
-(`runs/dm_top-release.rst`), *place* is `make place` at commit `0a70335`,
-*sizing* is `runs/sizing.rst`.
+Figures name the run that made them. *tile* is `signoff run
+signoff/dm_tile.toml --record` within `make signoff` at commit `50d6dd5`
+(the same figures as at `dd6315e`), *top* the top's run after it,
+*own* the project's own scripts in the same `make signoff`, on the final
+databases of both levels (`runs/clean-build.rst`), *release* the
+`--release` runs of both levels at commit `43d31fb` on the same databases
+(doc/release.rst), *place* is `make place` at commit `0a70335`, *sizing*
+is `runs/sizing.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, func, SS | 909 ps, slack >= 0 | dm_tile +13.6 ps; dm_top +49.8 ps (the tiles by their views) | tile clean; top clean |
-| hold | slack >= 0 | dm_tile +9.9 ps; dm_top +7.2 ps | tile clean; top clean |
-| flat timing, both levels' netlists and SPEF | slack >= 0 | setup +16.0 ps (SS); **hold -9.4 ps (SS) and -3.0 ps (FF), fails**; shift setup +360.3 ps; the advance enable reaches the tiles within 93.3 ps of each other at SS, setup +444.2 ps, hold +187.4 ps (runs/enable-report.rst) | own clean |
-| fab_clk | 2.5 ns | met in the top's func mode (within the slack above) | top clean |
-| shift mode setup | 10 ns | dm_tile +6,775 ps, dm_top +394 ps at the 909 ps bound between the clocks | tile release, top release |
-| port budgets (in 364 ps, out 455 ps, AHB 1.1 ns, others 30%) | against the mean clock arrival | `sdc` and `constrained` pass at both levels | tile release, top release |
-| clock skew, flat | 100 ps | 66.8 ps at SS, 59.7 ps at FF (110.7 ps at SS on the earlier build) | own clean |
-| clock insertion, corner pin to any flop, flat | 595 ps | 499.0 ps (SS), 324.7 ps (FF) | own clean |
-| clock slew | 60 ps at TT | dm_tile 26.9 ps; dm_top 36.6 ps | tile clean; top release |
-| SLVT share | 25% of cells | 3.5% (dm_tile), 2.9% (dm_top), 3.5% over the whole block | own clean |
-| tile utilization | 60% | 59.9% after scan replacement (outline sized from it), 64.3% routed | place, tile release |
-| top outline | 1.6:1, channels <= 12 um | 326.592 x 204.120 um (1.600), channels 11.88 and 4.32 um | place |
-| routing layers | tile M1-M5, top to M7, M8/M9 power | `routing` passes at both levels | tile release, top release |
-| static IR drop | tile 1%, top 2% | dm_tile 0.27% (1.87 mV); dm_top 1.23% (8.6 mV) on the earlier build (the clean top run's 1.22% left the tiles' power out) | tile clean; top release |
-| power (workload) | - | dm_tile 8.14 mW; dm_top 99.3 mW on the earlier build (eight tiles and the SRAMs' stated 3 mW and 1 mW included; the clean top run's 34.1 mW left the tiles out) | tile clean; top release |
-| DRC, LVS | clean | 0 markers beyond those stock blocks carry, LVS clean, at both levels (top: 139 of 693 windows, as the command draws them) | tile release, top release |
-| reset: no unknown control output | DR-02 | no X or Z on in_ready, out_valid, ahb_hreadyout, ahb_hresp, RTL and final netlists (Icarus) | own clean |
-| scan shift through every chain | all chains | all 9 top chains (4,477 flops each for chains 0 to 7, 103 for chain 8) and both tile chains (2,091 each) return the stream | own clean (the top's after its scan report was copied in) |
-| throughput | 8 amplitudes per cycle | 8.0 | tile release, top release |
-| coverage | 90% lines and branches | 99.8% / 99.7% (dm_top), 100% / 100% (dm_tile) | top release, tile release |
-| mutants | 26 of 30, 14 of 20 | 30/30, 17/20 (dm_top); 30/30, 20/20 (dm_tile) | top release, tile release |
-| cells | about 182,000 | 8 x 21,370 + 9,512 = 180,472 at synthesis on the clean build; 19,491 logic cells in the tile | tile clean; top clean |
+| core_clk setup, func, SS | 909 ps, slack >= 0 | dm_tile +13.6 ps; dm_top +29.1 ps (the tiles by their views) | tile; top |
+| hold | slack >= 0 | dm_tile +9.9 ps; dm_top +8.2 ps (FF) | tile; top |
+| flat timing, both levels' netlists and SPEF | slack >= 0 | setup +16.0 ps (SS), hold +25.9 ps (SS) and +8.2 ps (FF), in both modes; shift setup +361.7 ps; the advance enable reaches the tiles within 111.8 ps of each other at SS, setup +422.0 ps, hold +189.7 ps (runs/enable-report.rst) | own |
+| fab_clk | 2.5 ns | met in the top's func mode (within the slack above) | top |
+| shift mode setup | 10 ns | dm_tile +6,758 ps, dm_top +362 ps at the 909 ps bound between the clocks | tile; top |
+| port budgets (in 364 ps, out 455 ps, AHB 1.1 ns, others 30%) | against the mean clock arrival | `sdc` and `constrained` pass at both levels; mean `core_clk` arrival 442.9 ps (SS), 271.2 ps (FF) | tile; top |
+| clock skew, flat | 100 ps | 68.1 ps at SS, 60.8 ps at FF | own |
+| clock insertion, corner pin to any flop, flat | 595 ps | 500.6 ps (SS), 325.8 ps (FF) | own |
+| clock slew | 60 ps at TT | dm_tile 26.9 ps; dm_top 56.7 ps | tile; top |
+| SLVT share | 25% of cells | 3.5% (dm_tile), 2.9% (dm_top), 3.5% over the whole block | own |
+| tile utilization | 60% | 59.9% after scan replacement (outline sized from it), 64.5% routed | place, tile |
+| top outline | 1.6:1, channels <= 12 um | 326.592 x 204.120 um (1.600), channels 11.88 and 4.32 um | own (`make check`) |
+| routing layers | tile M1-M5, top to M7, M8/M9 power | `routing` passes at both levels | tile; top |
+| static IR drop | tile 1%, top 2% | dm_tile 0.27% (1.87 mV); dm_top 1.23% (8.6 mV) | tile; top |
+| power (workload) | - | dm_tile 8.14 mW; dm_top 99.3 mW (eight tiles and the SRAMs' stated 3 mW and 1 mW included) | tile; top |
+| DRC, LVS | clean | 0 markers beyond those stock blocks carry, LVS clean, at both levels (top: 139 of 693 windows, as the command draws them) | tile; top |
+| reset: no unknown control output | DR-02 | no X or Z on in_ready, out_valid, ahb_hreadyout, ahb_hresp, RTL and final netlists (Icarus) | own |
+| scan shift through every chain | all chains | all 9 top chains (4,476 flops in chain 0, 4,477 in chains 1 to 7, 103 in chain 8) and both tile chains (2,091 each) return the stream | own |
+| back-pressure and starvation | no amplitude lost or repeated; at most 3 steps after a fall, skid fill at most 4 | 3 seeds, 400 frames and 51,200 amplitudes each, 3 steps, fill 4, RTL and final netlists (runs/backpressure.rst) | own |
+| throughput | 8 amplitudes per cycle | 8.0 | tile; top |
+| coverage | 90% lines and branches | 99.8% / 99.7% (dm_top), 100% / 100% (dm_tile) | top; tile |
+| mutants | 26 of 30, 14 of 20 | 30/30, 17/20 (dm_top); 30/30, 20/20 (dm_tile) | top; tile |
+| cells | about 182,000 | 8 x 21,370 + 9,512 = 180,472 at synthesis; 19,491 logic cells in the tile | tile; top |
 
 ## RTL freeze
 
@@ -101,21 +96,16 @@ review or a failing test.
 
 `signoff/pending` holds each with its figure. In short:
 
-- The top is not signed off by the clean build: its run at `3bec969` was
-  started before the tile's run had finished, failed `levels` and counted
-  the tiles' power only as their Liberty states it (`runs/clean-build.rst`).
-  The tile passed. A whole top run after the tile's, in the order that
-  `scripts/signoff.sh` keeps, is the next step; no build of one commit from
-  an empty folder has run.
-- The project's flat timing fails hold: -9.4 ps at SS on eight of the
-  feeder's input registers and -3.0 ps at FF on 13 bits of the reorder's
-  event register, while the ECO stage (tile views) read +8.8 ps and the
-  sign-off run +7.2 ps (doc/clocking.rst, Measured tree).
-- Release 1.0: no `--release` run of this build, no `make handoff` of it,
-  no release notes and no tag. The back-pressure result on the final
-  netlists (runs/backpressure.rst) and the enable report
-  (runs/enable-report.rst) come from this build; doc/integration.rst still
-  gives the earlier build's figures.
+- No build of one commit has run from an empty build folder. Release 1.0's
+  `make signoff` (commit `50d6dd5`) reused the tile's stages, built from an
+  empty folder at `dd6315e`, and the top's up to routing, built at
+  `dd6315e` and `10a8233`, by their input hashes (`runs/clean-build.rst`).
+- The Liberty views carry one value for each arc, written with the late 5%
+  derate, so hold read through them is about 10% of a clock-to-output arc
+  better than flat timing reads it. The top's ECO stage corrects its hold
+  repair for the tile views (doc/clocking.rst, Flat hold); an integrator
+  who times hold against `dm_top_ff.lib` needs the same correction
+  (doc/integration.rst, Hand-off views).
 - Three mutant survivors of `dm_top` (103, 104, 110) are argued unobservable
   at the ports in doc/verification.rst. The sign-off command refuses a listed
   bench that reaches inside the design, so the assertions that check those
@@ -124,8 +114,15 @@ review or a failing test.
 - The SRAM and register-file views are typical only: every top figure that
   rests on them (paths into and out of the SRAMs, their power, the drop at
   their pins) is an estimate, with 10% derates in the top's constraints.
+  The worst flat hold at FF (+8.2 ps) is such a path.
 - The top's DRC ran on the 139 of 693 windows that the command draws, not on
   the whole die.
+- The top's clock slew (56.7 ps at TT, at
+  `u_feeder.frame_high[122]_reg/CLK`) lies 3.3 ps inside its limit. Its
+  leaf buffer (a BUFx8) drives 15 flops and the feeder's even SRAM's clock
+  pin (25 fF, hung on the register tree after the tree builder), 35.7 fF in
+  all, read in sta at TT on the final database; the leaf split counts
+  loads, not capacitance.
 
 ## Layout of the repository
 
