@@ -3,6 +3,9 @@
 # Every step runs; the exit status is non-zero if any step failed. The
 # tile's sign-off run goes alongside the top's flow, and the own scripts
 # alongside the top's sign-off run, each with its own log under build/.
+# Each level's sign-off run applies the release bars and records its
+# figures (--release --record); should the command refuse the two together
+# (exit 2), the run is made again with --record alone and says so.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -10,6 +13,19 @@ cd "$(dirname "$0")/.."
 failed=0
 logs=build/release
 mkdir -p $logs
+
+# signoff_run LEVEL CORES: the whole sign-off run of one level
+signoff_run() {
+  local level=$1 cores=$2
+  signoff run signoff/$level.toml -j $cores --out build/signoff/$level --release --record
+  local status=$?
+  if [ $status -eq 2 ]; then
+    echo "release: signoff refused --release with --record for $level; run again with --record alone"
+    signoff run signoff/$level.toml -j $cores --out build/signoff/$level --record
+    status=$?
+  fi
+  return $status
+}
 
 stage() {
   local name=$1
@@ -23,7 +39,7 @@ stage() {
 
 # Tile, then its sign-off run beside the top's flow
 stage tile_flow make finish views LEVEL=dm_tile || failed=1
-stage tile_signoff signoff run signoff/dm_tile.toml -j 4 --out build/signoff/dm_tile --record \
+stage tile_signoff signoff_run dm_tile 4 \
   > $logs/dm_tile.signoff.log 2>&1 &
 tile_signoff=$!
 stage top_flow make finish LEVEL=dm_top || failed=1
@@ -31,7 +47,7 @@ wait $tile_signoff || failed=1
 cat $logs/dm_tile.signoff.log
 
 # Top's sign-off run beside the own scripts on the final databases
-stage top_signoff signoff run signoff/dm_top.toml -j 10 --out build/signoff/dm_top --record \
+stage top_signoff signoff_run dm_top 10 \
   > $logs/dm_top.signoff.log 2>&1 &
 top_signoff=$!
 stage own_checks env SOURCE=final JOBS=4 make -k own-checks > $logs/own-checks.log 2>&1 || failed=1
