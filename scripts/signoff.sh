@@ -3,9 +3,10 @@
 # Every step runs; the exit status is non-zero if any step failed. The
 # tile's sign-off run goes alongside the top's flow, and the own scripts
 # alongside the top's sign-off run, each with its own log under build/.
-# Each level's sign-off run applies the release bars and records its
-# figures (--release --record); should the command refuse the two together
-# (exit 2), the run is made again with --record alone and says so.
+# Each level's sign-off run records its figures (--record), and a second
+# run then applies the release bars against that record (--release): the
+# command refuses the two in one run ("CI and releases compare figures with
+# the record; write it in a run of your own").
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -14,17 +15,12 @@ failed=0
 logs=build/release
 mkdir -p $logs
 
-# signoff_run LEVEL CORES: the whole sign-off run of one level
+# signoff_run LEVEL CORES: the whole sign-off run of one level with
+# --record, then the release run, each with its own folder
 signoff_run() {
   local level=$1 cores=$2
-  signoff run signoff/$level.toml -j $cores --out build/signoff/$level --release --record
-  local status=$?
-  if [ $status -eq 2 ]; then
-    echo "release: signoff refused --release with --record for $level; run again with --record alone"
-    signoff run signoff/$level.toml -j $cores --out build/signoff/$level --record
-    status=$?
-  fi
-  return $status
+  signoff run signoff/$level.toml -j $cores --out build/signoff/$level --record || return 1
+  signoff run signoff/$level.toml -j $cores --out build/signoff/$level-release --release
 }
 
 stage() {
