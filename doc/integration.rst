@@ -8,11 +8,11 @@ hardened tile ``dm_tile``, the top-level logic and five SRAMs, and it stands
 between the framer on its west side and the FEC encoder on its east side.
 
 Each figure below names the run it comes from. The figures of the layout come
-from the build of release 1.0 (doc/release.rst): the tile's final database
-of the clean build (commit ``dd6315e``) and the top's after its ECO and
-finish stages at commit ``50d6dd5``, with the sign-off runs of both levels
-in ``make signoff`` at ``50d6dd5`` (runs/clean-build.rst, Flat hold repair
-and the whole sign-off).
+from the build of release 1.0 (doc/release.rst): ``make signoff`` on a
+clean checkout of commit ``d9a48b5`` with an empty build folder, both
+levels from synthesis to GDS and the sign-off runs of both levels
+(runs/clean-build.rst, From an empty folder). Its figures equal those of
+the earlier build at commit ``50d6dd5``.
 
 Pins
 ----
@@ -93,7 +93,7 @@ Clock        Corner Mean register arrival, release 1.0 (ps)
 ``fab_clk``  FF     83.7
 ============ ====== ==================================================
 
-The run is the top's whole sign-off run in ``make signoff`` at ``50d6dd5``
+The run is the top's whole sign-off run in ``make signoff`` at ``d9a48b5``
 (its report's ``clock_arrival`` figures; 334.2 ps and 105.1 ps at TT). The
 top's registers on port paths lie within 21.5 ps of the mean at SS in the
 same run. As an example, at SS the framer's launching flops must take a
@@ -258,7 +258,7 @@ dm_top   2%    1.23%, 8.6 mV                                top's sign-off run
 
 Both drops are sign-off's static analysis at the 0.70 V typical supply, with
 the power of the workload run. The top drew 99.3 mW
-in its run at ``50d6dd5``, with each tile at the 8.14 mW of
+in its run at ``d9a48b5``, with each tile at the 8.14 mW of
 the tile's sign-off run. The analysis feeds the mesh at assumed bumps of
 16 um, 50 um apart on each rail. The ``VSS`` lattice is offset by 25 um in x
 and y from the ``VDD`` lattice, which gives 28 ``VDD`` and 24 ``VSS`` bumps
@@ -375,12 +375,11 @@ is read, a driver without parasitics, anything that ``check_setup -verbose``
 reports, an endpoint without a required time, a slack that differs by more
 than 0.01 ps from the project's own constraints, LEF or Liberty pins that
 differ from the netlist, and a file that differs from its manifest entry.
-``make handoff`` on the final databases of the clean build (the tile's of
-commit ``dd6315e``, the same database in every later clean-build run, and
-the top's ECO and finish stages of commit ``50d6dd5``; ``run/commit`` reads
-``50d6dd5``) wrote 49 files in 4 minutes 34 seconds with three sessions at a
-time, and every session of the load test passed, with no unconstrained
-endpoint and no slack more than 0.001 ps from the project's constraints
+``make handoff`` on the final databases of the build from an empty folder
+at commit ``d9a48b5`` (``run/commit`` reads ``d9a48b5``) wrote 49 files in
+2 minutes 7 seconds with three sessions at a time, beside the top's
+sign-off run and the tile's release run, and every session of the load
+test passed, with no unconstrained endpoint and no slack more than 0.001 ps from the project's constraints
 (``load_test.txt``):
 
 ======== ====== ====== ========== ========= =========
@@ -429,9 +428,6 @@ estimates:
 Open items
 ----------
 
-- No build of one commit has run from an empty build folder: release 1.0
-  reused the tile's stages and the top's up to routing by their input
-  hashes (runs/clean-build.rst).
 - The Liberty views hold one value for each arc, written with the late
   derate (Hand-off views above).
 - Three mutants of ``dm_top`` (103, 104 and 110) survive, and they are argued
@@ -440,4 +436,7 @@ Open items
   command's bench runs.
 - The top's DRC ran on 139 of the 693 windows that the command draws, not on
   the whole die.
-- ``signoff/pending`` lists what is open.
+- The top's clock slew (56.7 ps at TT) lies 3.3 ps inside its 60 ps limit,
+  on a leaf that also drives an SRAM clock pin.
+- ``signoff/pending`` is empty: no check of the sign-off command or of the
+  project's own scripts fails in release 1.0.

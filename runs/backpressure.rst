@@ -57,12 +57,11 @@ Final netlists
 --------------
 
 ``SOURCE=final`` ran on the final netlists of both levels that release
-1.0 hands off (the tile's of the clean build, commit ``dd6315e``, and the
-top's after the ECO stage of commit ``50d6dd5``, runs/clean-build.rst;
-``dm_top`` with the eight ``dm_tile`` netlists), within the ``make
-own-checks`` of ``make signoff`` at ``50d6dd5``. The same three seeds gave
-the same figures as on the RTL, and as on the top of commit ``3bec969``
-before it: every beat in order, 51,200 amplitudes
+1.0 hands off (``dm_top`` with the eight ``dm_tile`` netlists), within the
+``make own-checks`` of ``make signoff`` at commit ``d9a48b5`` from an empty
+build folder (runs/clean-build.rst, From an empty folder). The same three
+seeds gave the same figures as on the RTL, and as on the builds at
+``50d6dd5`` and ``3bec969`` before it: every beat in order, 51,200 amplitudes
 received of 51,200 expected, at most 3 steps by any tile after a fall and a
 skid fill of at most 4::
 

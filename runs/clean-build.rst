@@ -267,3 +267,95 @@ The folder still held the tile's stages from the build of ``dd6315e`` from
 an empty folder and the top's from ``dd6315e`` (synthesis to placement) and
 ``10a8233`` (tree and routing), so no build of one commit from an empty
 folder has been made: ``signoff/pending`` keeps that row.
+
+From an empty folder (commit ``d9a48b5``)
+-----------------------------------------
+
+``make signoff`` on a clean clone of commit ``d9a48b5``, on a new machine,
+with ``build/`` linked to a new empty folder: both levels from synthesis to
+GDS through the committed stages, the ECO stages included and nothing
+copied in, then the sign-off runs and the own scripts in the script's
+order. It began at 01:17 UTC and ended at 03:18 with ``release: exit 0``.
+From ``build/release/times.txt``::
+
+    release: tile_flow exit 0, 34 min
+    release: top_flow exit 0, 43 min
+    release: tile_signoff exit 0, 52 min
+    release: own_checks exit 0, 28 min
+    release: targets_tile exit 0, 0 min
+    release: targets_top exit 0, 0 min
+    release: top_signoff exit 0, 33 min
+
+The script of ``d9a48b5`` asked for each level's sign-off run with
+``--release`` and ``--record`` together. The command refused the pair at
+both levels, at once and before any check::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+and the script's fallback then made the whole run with ``--record`` alone,
+as every earlier clean build had. Commit ``312cf92`` changes the script to
+run ``--record`` first and ``--release`` after it, each in its own folder.
+The release runs of this build were started by hand with those commands
+(doc/release.rst). The sign-off runs::
+
+    SIGNOFF PASS dm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``runs/signoff.csv`` came out byte for byte as committed from the runs at
+``50d6dd5``. Stage times, from the modification times of the stage logs (12 threads; the
+tile's sign-off run at ``-j 4`` went beside the top's flow), in minutes:
+
+========== ===== =====
+Stage      Tile  Top
+========== ===== =====
+synthesis  0.2   0.3
+floorplan  0.3   1.0
+placement  1.2   1.4
+tree       1.0   1.6
+routing    29.7  18.4
+ECO        0.5   18.2
+finish     0.5   2.3
+views      0.5   \
+========== ===== =====
+
+The tile's ECO stage read ``worst slack max 13.6`` and ``worst slack min
+9.9``, and the top's (``reports/7_eco.rpt``) the same lines as at
+``50d6dd5``::
+
+    before: setup_ps 57.1 hold_ps -14.1 slew 8 capacitance 0
+    round 1: setup_ps 33.1 hold_ps 7.1 slew 0 capacitance 0
+      router violations: 0
+
+Every figure of the sign-off runs and of the own scripts equals that of the
+``50d6dd5`` build, and the layout pictures drawn from the new GDS
+(``flow/common/gds_image.py``, 1,600 and 1,200 pixels wide) equal the
+committed ones byte for byte. The own scripts (``build/release/own-checks.log``),
+all passing:
+
+- flat timing, 18 checks: setup +16.0 ps at SS (``u_tile5``), hold +25.9
+  ps at SS (``load_data[0]_reg``) and +8.2 ps at FF (the composition
+  table's ``wdata_in[62]``), shift setup +361.7 ps; the enable report
+  (runs/enable-report.rst);
+- ``PASS clock_skew SS: 68.1 ps over 35822 flops (at most 100), insertion
+  432.5 to 500.6 ps`` and ``PASS clock_skew FF: 60.8 ps``; insertion at
+  most 500.6 ps (SS) against 595 ps;
+- SLVT share 3.5% (tile), 2.9% (top), 3.5% over the whole block;
+- the four-state reset run, RTL and final netlists;
+- scan shift through all nine top chains and both tile chains;
+- back-pressure, RTL (14 runs, 3 seeds) and final netlists
+  (runs/backpressure.rst);
+- ``make check`` at both levels.
+
+This is a build of one commit from an empty folder, with every stage run,
+so ``signoff/pending`` no longer lists its absence. ``make handoff`` on
+its databases then wrote 49 files in 2 minutes 7 seconds and the load test
+passed all eight sessions with the same slacks as at ``50d6dd5``
+(doc/integration.rst, Hand-off views).
+
+The release runs on the same databases, started by hand with the commands
+of ``scripts/signoff.sh`` at ``312cf92`` once each level's ``--record`` run
+had passed (the tile's at ``-j 2`` beside the top's sign-off run and own
+scripts, 70 minutes; the top's at ``-j 10``, 36 minutes)::
+
+    SIGNOFF PASS dm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

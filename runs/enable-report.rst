@@ -3,9 +3,10 @@ Enable report
 
 ``make flat-timing`` (``scripts/flat_timing.tcl``, which writes
 ``build/checks/flat_timing/final/enable.rpt``) on the final netlists and
-parasitics of both levels (``SOURCE=final``): the tile's of the clean build
-(commit ``dd6315e``) and the top's after the ECO stage of commit
-``50d6dd5`` (runs/clean-build.rst, Flat hold repair). It covers the advance
+parasitics of both levels (``SOURCE=final``), within ``make signoff`` at
+commit ``d9a48b5`` from an empty build folder (runs/clean-build.rst, From
+an empty folder), the build of release 1.0. The earlier build at
+``50d6dd5`` gave the same report, figure for figure. It covers the advance
 enable ``adv``, the broadcast reciprocal ``bc_recip`` and the group start
 ``bc_start``, from the top's distribution registers to each tile's edge
 registers (their D pins), in functional mode at SS and FF. Arrivals count

@@ -46,3 +46,11 @@ clean-build-7,flat,6_final,16.0,0.0,8.2,,,,50d6dd5,SOURCE=final flat timing: all
 clean-build-7,dm_tile,signoff,13.6,,9.9,,0,3464.4,50d6dd5,signoff run --record: SIGNOFF PASS dm_tile 27 passed; 72 min at -j4 beside the top's ECO stage; figures as at dd6315e
 clean-build-7,dm_top,signoff,29.1,,8.2,,0,1918.4,50d6dd5,signoff run --record after the tile's: SIGNOFF PASS dm_top 29 passed; 55 min at -j10; power 99.3 mW with the tiles; IR 1.23%; clock slew 56.7 ps (TT)
 clean-build-7,both,own-checks,,,,,,,50d6dd5,make own-checks SOURCE=final: all pass; flat skew 68.1 ps SS and 60.8 ps FF; insertion 500.6 ps SS; scan shift 9 + 2 chains; reset_x; back-pressure rtl and final; make check both levels
+clean-build-8,dm_tile,7_eco,13.6,,9.9,,0,,d9a48b5,make signoff from an empty build folder on a new machine: tile synthesis to views in 34 min (routing 29.7); same figures as dd6315e
+clean-build-8,dm_top,7_eco,33.1,0.0,7.1,,0,,d9a48b5,make signoff from an empty build folder: top synthesis to finish in 43 min (routing 18.4; ECO 18.2); before -14.1 ps hold; same lines as 50d6dd5
+clean-build-8,dm_tile,signoff,13.6,,9.9,,0,3464.4,d9a48b5,signoff run --record (the script's --release --record refused by the command; fallback --record): SIGNOFF PASS dm_tile 27 passed; 52 min at -j4 beside the top's flow; runs/signoff.csv unchanged
+clean-build-8,dm_top,signoff,29.1,,8.2,,0,1918.4,d9a48b5,signoff run --record after the tile's: SIGNOFF PASS dm_top 29 passed; 33 min at -j10; power 99.3 mW; runs/signoff.csv unchanged
+clean-build-8,both,own-checks,,,,,,,d9a48b5,make own-checks SOURCE=final: all pass (28 min); flat timing 18/18; skew 68.1 ps SS and 60.8 ps FF; scan 9 + 2 chains; reset_x; back-pressure rtl and final; make check both levels
+clean-build-8,both,handoff,,,,,,,d9a48b5,make handoff: 49 files in 2 min 7 s; load test 8 of 8 sessions pass with the slacks of 50d6dd5
+clean-build-8,dm_tile,release,13.6,,9.9,,0,3464.4,d9a48b5,signoff run --release (by hand after the --record run; commands of scripts/signoff.sh at 312cf92): SIGNOFF PASS dm_tile 28 passed; record 16/16; 70 min at -j2
+clean-build-8,dm_top,release,29.1,,8.2,,0,1918.4,d9a48b5,signoff run --release after the --record run: SIGNOFF PASS dm_top 30 passed; record 17/17; levels passes; 36 min at -j10

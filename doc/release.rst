@@ -1,0 +1,123 @@
+Release 1.0
+===========
+
+Release 1.0 of Lacebark-DM is the commit tagged ``v1.0``. It hands off the
+ASAP7 hard macro ``dm_top`` (326.592 x 204.120 um, 1.1 GHz at SS), with its
+eight placed copies of the hardened tile ``dm_tile`` and five SRAMs, to the
+DSP's integration team. The views come from ``make handoff`` (doc/integration.rst,
+Hand-off views); none of them is committed.
+
+Build and commits
+-----------------
+
+============================ ==================================================
+What                         Commit
+============================ ==================================================
+RTL (frozen)                 unchanged since ``461acc1`` (README, RTL freeze)
+both levels, synthesis to    ``d9a48b5``, ``make signoff`` on a clean checkout
+GDS, ECO stages included     with an empty build folder
+sign-off runs with           ``d9a48b5``, in the same ``make signoff``
+``--record``, own scripts
+``--release`` runs           the same databases, started by hand with the
+                             commands of ``scripts/signoff.sh`` at ``312cf92``
+hand-off views               the same databases (``run/commit`` reads
+                             ``d9a48b5``)
+============================ ==================================================
+
+The commits after ``d9a48b5`` change the release script's order of the two
+sign-off runs, records and documents only, so every stage of both levels
+has the same input hashes at ``v1.0``. The build at ``d9a48b5`` gave the
+same figures as the earlier one at ``50d6dd5``, and the same layout
+pictures byte for byte (runs/clean-build.rst, From an empty folder).
+
+Sign-off
+--------
+
+``make signoff`` at ``d9a48b5`` (runs/clean-build.rst, From an empty
+folder)::
+
+    SIGNOFF PASS dm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``signoff run --release`` on the same databases, each level in its own
+folder after its ``--record`` run (the tile's at ``-j 2``, 70 minutes; the
+top's at ``-j 10``, 36 minutes)::
+
+    SIGNOFF PASS dm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release runs add the ``record`` check, which found every main figure
+within its bar of ``runs/signoff.csv`` (``PASS record 16 of 16 items
+passed`` at the tile, 17 of 17 at the top), and found nothing open.
+
+Figures
+-------
+
+From the sign-off runs with ``--record`` (``runs/signoff.csv``) and the
+project's own scripts in the same ``make signoff``:
+
+==================================== ======================= =======================
+Figure                               dm_tile                 dm_top
+==================================== ======================= =======================
+setup, func, SS (909 ps)             +13.6 ps                +29.1 ps
+hold, worst corner                   +9.9 ps                 +8.2 ps (FF)
+setup, shift, SS                     +6,758 ps               +362 ps
+flat timing, both levels             \                       setup +16.0 ps (SS),
+                                                             hold +25.9 ps (SS),
+                                                             +8.2 ps (FF)
+flat clock skew, every core_clk flop \                       68.1 ps (SS), 60.8 ps
+                                                             (FF)
+insertion, clock pin to any flop     \                       500.6 ps (SS)
+clock slew at TT                     26.9 ps                 56.7 ps
+cells at synthesis                   21,370                  9,512 (180,472 with
+                                                             eight tiles)
+cell area                            3,464.4 um2             1,918.4 um2
+die                                  58.752 x 95.580 um      326.592 x 204.120 um
+wire length                          102,173 um              145,168 um
+power, workload                      8.14 mW                 99.3 mW (tiles and
+                                                             SRAMs included)
+static IR drop                       0.27% (1.87 mV)         1.23% (8.6 mV)
+SLVT share                           3.5%                    2.9% (3.5% whole block)
+coverage, lines / branches           100% / 100%             99.8% / 99.7%
+mutants                              30/30, 20/20            30/30, 17/20
+DRC, LVS                             clean                   clean (139 of 693
+                                                             windows drawn)
+==================================== ======================= =======================
+
+Beyond closure
+--------------
+
+- Back-pressure and starvation (``make sim-backpressure``, runs/backpressure.rst):
+  three seeds of 400 frames and 51,200 amplitudes each, on the RTL and on the
+  final netlists, lost and repeated no amplitude; every tile made at most 3
+  steps after a fall of ``out_ready``, and the skid buffer held at most 4.
+- Enable report (runs/enable-report.rst): ``adv``, ``bc_recip`` and
+  ``bc_start`` reach all eight tiles with setup +330.4 ps and hold +175.9 ps
+  left at SS (+546.1 ps and +79.2 ps at FF).
+- Scan: all nine chains of the top and both of the tile shift on the final
+  netlists; the four-state reset run finds no unknown control output.
+
+Hand-off
+--------
+
+``make handoff`` wrote 49 files (GDS, LEF, Liberty at SS and FF, netlist,
+SPEF at SS and FF, stand-alone SDC for each mode and corner, manifest) in
+2 minutes 7 seconds, and its load test passed all eight sessions, with no
+unconstrained endpoint and no slack more than 0.001 ps from the project's
+constraints (doc/integration.rst, Hand-off views).
+
+Known limits
+------------
+
+- The Liberty views hold one value for each arc, written with the late 5%
+  derate; timed for hold, they read about 10% of a clock-to-output arc
+  better than the netlist does (doc/integration.rst, Hand-off views).
+- The SRAM and register-file views are typical only, so the paths through
+  them, their power and the drop at their pins are estimates.
+- The top's clock slew lies 3.3 ps inside its 60 ps limit, on a leaf that
+  also drives an SRAM clock pin.
+- The top's DRC ran on the 139 windows of 693 that the sign-off command
+  draws.
+- Three mutant survivors of ``dm_top`` (103, 104, 110) are argued
+  unobservable at the ports (doc/verification.rst).
+- Capture cycles were not simulated and no test patterns were generated.

@@ -10,8 +10,8 @@ SRAMs, 326.592 x 204.120 um.
 
 <img src="doc/images/dm_top_final.png" alt="dm_top, finished layout, metals M3 to M7" width="640">
 
-*The finished `dm_top` of release 1.0 (its ECO and finish stages at commit
-`50d6dd5`), drawn by `flow/common/gds_image.py` as `make final-image
+*The finished `dm_top` of release 1.0 (`make signoff` at commit `d9a48b5`
+from an empty build folder), drawn by `flow/common/gds_image.py` as `make final-image
 LEVEL=dm_top` does (here 1,600 pixels wide): the eight tiles in two rows,
 the feeder's SRAMs and the composition table on the west edge, the
 reorder's SRAMs on the east edge, the top's logic in the central channel
@@ -19,21 +19,23 @@ and the side columns. M1, M2 (the rails) and M8, M9 (power only) are not
 drawn.*
 
 **Status: release 1.0 (tag `v1.0`), both levels signed off.** `make
-signoff` at commit `50d6dd5` gave `SIGNOFF PASS dm_tile: 27 passed` and,
-after it, `SIGNOFF PASS dm_top: 29 passed`, both with `--record`, and every
-one of the project's own scripts passed (`runs/clean-build.rst`).
-RELEASE_LINE The hand-off views of both levels were written and loaded as
-an integrator would (`make handoff`, 8 of 8 sessions passed;
+signoff` on a clean checkout of commit `d9a48b5`, with `build/` linked to an
+empty folder, built both levels from synthesis to GDS through the committed
+stages and gave `SIGNOFF PASS dm_tile: 27 passed` and, after it,
+`SIGNOFF PASS dm_top: 29 passed`, both with `--record`, and every one of
+the project's own scripts passed (`runs/clean-build.rst`, From an empty
+folder). `signoff run --release` on the same databases then gave
+`SIGNOFF PASS dm_tile: 28 passed` and `SIGNOFF PASS dm_top: 30 passed`
+(doc/release.rst). The hand-off views of both levels were written and
+loaded as an integrator would (`make handoff`, 8 of 8 sessions passed;
 doc/integration.rst, Hand-off views), and the release notes are in
-doc/release.rst. Still open: no build of one commit has run from an empty
-build folder (the build reused the tile's stages and the top's up to
-routing by their input hashes), which `signoff/pending` lists. The RTL is
-frozen (see below).
+doc/release.rst. `signoff/pending` is empty; the release's known limits
+are listed below. The RTL is frozen (see below).
 
 ![dm_tile, finished layout of the clean build, metals M3 to M5](doc/images/dm_tile_final.png)
 
-*The finished `dm_tile` of the clean build (commit `dd6315e`, the same
-database in every later clean-build run and in release 1.0), drawn by
+*The finished `dm_tile` of release 1.0 (commit `d9a48b5`, from an empty
+build folder; the same picture as from the build at `dd6315e`), drawn by
 `flow/common/gds_image.py` at 1,200 pixels wide: M3 (green) and M4 (red)
 signal wires and the M5 straps. The inputs enter on the west half of the
 north edge, where the wiring is densest.*
@@ -41,13 +43,13 @@ north edge, where the wiring is densest.*
 ## Targets and results
 
 Figures name the run that made them. *tile* is `signoff run
-signoff/dm_tile.toml --record` within `make signoff` at commit `50d6dd5`
-(the same figures as at `dd6315e`), *top* the top's run after it,
-*own* the project's own scripts in the same `make signoff`, on the final
-databases of both levels (`runs/clean-build.rst`), *release* the
-`--release` runs of both levels at commit `43d31fb` on the same databases
-(doc/release.rst), *place* is `make place` at commit `0a70335`, *sizing*
-is `runs/sizing.rst`.
+signoff/dm_tile.toml --record` within `make signoff` at commit `d9a48b5`
+from an empty build folder, *top* the top's run after it, *own* the
+project's own scripts in the same `make signoff`, on the final databases of
+both levels (`runs/clean-build.rst`, From an empty folder), *release* the
+`--release` runs of both levels on the same databases (doc/release.rst),
+*place* is `make place` at commit `0a70335`, *sizing* is `runs/sizing.rst`.
+The build at `50d6dd5` gave every one of these figures too.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -74,6 +76,7 @@ is `runs/sizing.rst`.
 | coverage | 90% lines and branches | 99.8% / 99.7% (dm_top), 100% / 100% (dm_tile) | top; tile |
 | mutants | 26 of 30, 14 of 20 | 30/30, 17/20 (dm_top); 30/30, 20/20 (dm_tile) | top; tile |
 | cells | about 182,000 | 8 x 21,370 + 9,512 = 180,472 at synthesis; 19,491 logic cells in the tile | tile; top |
+| release bars | nothing open; main figures within 2% of `runs/signoff.csv` | `SIGNOFF PASS dm_tile: 28 passed`, `SIGNOFF PASS dm_top: 30 passed`; `record` 16 of 16 and 17 of 17 | release |
 
 ## RTL freeze
 
@@ -94,12 +97,10 @@ review or a failing test.
 
 ## Open items
 
-`signoff/pending` holds each with its figure. In short:
+`signoff/pending` is empty: no check of the sign-off command or of the
+project's own scripts fails. These are the release's known limits, each
+with its figure:
 
-- No build of one commit has run from an empty build folder. Release 1.0's
-  `make signoff` (commit `50d6dd5`) reused the tile's stages, built from an
-  empty folder at `dd6315e`, and the top's up to routing, built at
-  `dd6315e` and `10a8233`, by their input hashes (`runs/clean-build.rst`).
 - The Liberty views carry one value for each arc, written with the late 5%
   derate, so hold read through them is about 10% of a clock-to-output arc
   better than flat timing reads it. The top's ECO stage corrects its hold
@@ -128,7 +129,7 @@ review or a failing test.
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification (the plan), interface, floorplan, clocking, integration notes, verification plan, design review, sign-off scripts |
+| `doc/` | specification (the plan), interface, floorplan, clocking, integration notes, release notes, verification plan, design review, sign-off scripts |
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds simulation models of the SRAM views |
 | `model/` | bit-exact Python reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking `dm_top` testbench (eleven runs) |
@@ -152,7 +153,7 @@ the installed `signoff` command; only its `SIGNOFF PASS` counts as signed off.
 |---|---|
 | `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, `dm_tile` through placement with its floorplan and scan target check, and `signoff run --early` at both levels |
 | `make place LEVEL=dm_tile` | one level through a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `views`) |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off runs and the project's own checks (`make own-checks`) |
+| `make signoff` | both levels from a clean checkout to GDS, each level's sign-off run with `--record` and then with `--release` (own folders), and the project's own checks (`make own-checks`) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make handoff` | writes the hand-off views of both levels into `build/handoff` and loads them in fresh OpenROAD sessions (doc/integration.rst, Hand-off views) |
 | `make sim-backpressure` | the back-pressure and starvation run (`test=pressure`, three seeds) on the RTL, with the mutant-argument assertions over the whole bench list, and on the final netlists |
