@@ -348,6 +348,15 @@ Flat hold). The top's ECO stage repairs hold with the tiles' arcs derated by
 against ``dm_top_ff.lib`` should apply the same early derate to the macro's
 arcs, or time the macro from its netlist and SPEF.
 
+Writing the views without the derates, as they are written without
+``set_driving_cell``, was considered and not built: the clock-to-output
+arcs would then take the level above's derates once, but the views' input
+setup and hold checks, which now carry the 5% margins of the paths inside
+the block, would lose them, and a ``-cell_delay`` derate at the level above
+does not reach timing checks. A view for hold alone (the fast view written
+with the early derate for the late one) would serve hold and misstate setup
+at FF; neither was run.
+
 Our constraints count every port budget from the mean clock arrival at the
 registers, which ``at_mean_arrival`` looks up in the layout while the SDC is
 read. The hand-off SDC carries that arrival as a number instead, so there is
