@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it, each working concrete cases through it. A
 second reading of the plan added R2-1 to R2-5, and R3-1 was raised against
-the frozen RTL. Each row gives the failing case,
+the frozen RTL. The plan of release 1.1 (the ``STAT_STALLS`` counter, added by
+ECO) had the same review, which gave E1-1 to E1-5. Each row gives the failing case,
 its severity, the fix now in the specification or the reason for none, and the
 run or test that covers it. Bench runs are named by their plusargs
 (``doc/verification.rst``).
@@ -181,3 +182,54 @@ run or test that covers it. Bench runs are named by their plusargs
        arithmetic). The allowance is gone.
      - The model's reciprocal tests, every bench run, and the tile's
        sign-off with no unread input allowed.
+   * - E1-1
+     - serious
+     - The new clock gate hung on a register leaf with its 32 flops straight
+       on its output (about 15 fF): about 92 ps from CLK to GCLK and a 174 ps
+       edge at SS, against a 60 ps limit at TT, and the new flops arriving
+       92 to 160 ps after the rest, close to the 595 ps insertion limit.
+     - The gate is tapped on the net of the four existing counter gates, and
+       below it the ECO copies the fourth counter's leaves (at most 15 sinks
+       each), so the new flops arrive with the old counters.
+     - The ECO configuration's sign-off clocks and electrical checks; the flat
+       skew and insertion script on the ECO's routed netlists at SS and FF.
+   * - E1-2
+     - moderate
+     - The 32 counter flops join the one chain that passes the counters, which
+       grows to 327 flops against 295 for the others: the chain shares no
+       longer differ by at most one, and the scan shift run reads the 1.0
+       chain lengths.
+     - The 33 new flops are spread over chains 0 to 7, four or five each, and
+       the ECO writes its own chain report.
+     - The target check and the scan shift run through all nine chains on the
+       ECO's netlist and chain report.
+   * - E1-3
+     - moderate
+     - Signed off by its configuration alone, the ECO leaves flat timing, the
+       flat clock tree, the chains and the four-state reset unjudged. The new
+       event register is fed from ``out_ready``, like the registers that read
+       -9.4 ps of flat hold at SS in 1.0 before the ECO stage's flat hold
+       correction.
+     - The project's own scripts run on the ECO's final netlist, parasitics
+       and chain report, and the ECO's hold repair carries the 1.0 flat hold
+       correction.
+     - ``make signoff``'s own checks on the ECO's database (flat hold at SS
+       and FF).
+   * - E1-4
+     - minor
+     - The 1.0 final database has a filler in every free site, so with every
+       cell locked the new cells find no legal site.
+     - The fillers are removed before placement and put back by the finish
+       stage.
+     - The ECO's placement, and the finish stage's free-site check.
+   * - E1-5
+     - minor
+     - An event register added only if routed timing needs it is RTL: found
+       after routing, it means a new patch, synthesis, transfer and route, and
+       the lag stated in the interface description and checked by the bench
+       changes.
+     - Exactly one event register and a one-cycle lag, settled in the
+       interface description. ``STAT_BLOCKS``'s increment already makes the
+       same trip across the die in one cycle in 1.0.
+     - Setup of the ECO's routed database; the bench's exact count after
+       traffic settles.

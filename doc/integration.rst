@@ -302,16 +302,40 @@ test patterns have been generated.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff`` from
-the final databases (``HANDOFF_DIR`` names another folder). It builds
-nothing, stops if a file is missing or if the tile's views are older than its
-final database, and then loads the folder as an integrator would. None of
-these files is committed.
+``make handoff`` writes the views of both levels from their final databases
+into a folder of their own and then loads the folder as an integrator would.
+It builds nothing, and it stops if a file is missing or if the tile's views
+are older than the tile's final database. None of these files is committed.
+
+The make variable ``TOP_ECO`` selects the release. Release 1.1 is the 1.0
+tile with a top that carries the ``STAT_STALLS`` counter, added by the ECO
+``stat_stalls`` on the 1.0 final database of the top, so only the top's
+files change:
+
+======= ====================================== ============================== =============================
+Release Command                                Folder                         Top from
+======= ====================================== ============================== =============================
+1.0     ``make handoff``                       ``build/handoff``              ``build/dm_top``
+1.1     ``make handoff TOP_ECO=stat_stalls``   ``build/handoff-stat_stalls``  ``build/dm_top/stat_stalls``
+======= ====================================== ============================== =============================
+
+The tile's files come from ``build/dm_tile`` in both releases, and
+``HANDOFF_DIR`` names another folder. With ``TOP_ECO`` set, the hand-off also
+needs the ECO folder's ``6_final.hash`` and ``logs/6_final.log`` (which the
+1.0 finish step writes there) and the 1.0 database ``build/dm_top/6_final.odb``
+with its ``6_final.hash``. It stops if the ECO's database is older than the
+1.0 database. The top's LEF and Liberty are written by the hand-off from the
+ECO's database, as they are from the 1.0 one, so ``make views`` is not needed
+on the ECO folder. The manifest of release 1.1 has three more columns,
+filled in on the top's rows: ``eco`` (``stat_stalls``), ``eco_base``
+(``build/dm_top/6_final.odb``) and ``eco_base_hash`` (the input hash of that
+database's finish stage). Its ``commit`` column is the checkout that ran the
+hand-off, with the ECO's files in ``eco/stat_stalls``.
 
 =============================== ===============================================
 File                            Contents
 =============================== ===============================================
-``LEVEL.gds``                   layout, a copy of ``build/LEVEL/6_final.gds``
+``LEVEL.gds``                   layout, a copy of the level's ``6_final.gds``
 ``LEVEL.lef``                   abstract with the signal pins, obstructions on
                                 every layer and the ``VDD`` (POWER) and ``VSS``
                                 (GROUND) pins
@@ -384,8 +408,8 @@ is read, a driver without parasitics, anything that ``check_setup -verbose``
 reports, an endpoint without a required time, a slack that differs by more
 than 0.01 ps from the project's own constraints, LEF or Liberty pins that
 differ from the netlist, and a file that differs from its manifest entry.
-``make handoff`` on the final databases of the build from an empty folder
-at commit ``d9a48b5`` (``run/commit`` reads ``d9a48b5``) wrote 49 files in
+For release 1.0, ``make handoff`` on the final databases of the build from
+an empty folder at commit ``d9a48b5`` (``run/commit`` reads ``d9a48b5``) wrote 49 files in
 2 minutes 7 seconds with three sessions at a time, beside the top's
 sign-off run and the tile's release run, and every session of the load
 test passed, with no unconstrained endpoint and no slack more than 0.001 ps from the project's constraints
@@ -412,6 +436,32 @@ With the two input delays of ``in_valid`` deleted from
 ``dm_top.func.ss.sdc``, that session failed on ``check_setup`` (one input
 without a delay, one unconstrained endpoint), on the count of unconstrained
 endpoints, on the slack comparison and on the manifest checksum.
+
+Release 1.1 has not been handed off yet. ``make handoff TOP_ECO=stat_stalls``
+has not run on the ECO's database, so its file count, run time and load test
+are still to be entered here:
+
+======== ====== ====== ========== ========= =========
+Level    Mode   Corner Setup (ps) Hold (ps) Endpoints
+======== ====== ====== ========== ========= =========
+dm_tile  func   SS     not run    not run   not run
+dm_tile  func   FF     not run    not run   not run
+dm_tile  shift  SS     not run    not run   not run
+dm_tile  shift  FF     not run    not run   not run
+dm_top   func   SS     not run    not run   not run
+dm_top   func   FF     not run    not run   not run
+dm_top   shift  SS     not run    not run   not run
+dm_top   shift  FF     not run    not run   not run
+======== ====== ====== ========== ========= =========
+
+Only the selection of release 1.1 has been tried, with ``TOP_ECO`` naming a
+scratch folder in ``build/dm_top`` that held copies of the 1.0 top's
+``6_final.odb``, ``6_final.gds``, ``6_final.v``, ``6_final.hash`` and
+``logs/6_final.log``. It wrote 49 files, the manifest named that folder on
+every row of the top, and the load test passed all eight sessions with the
+slacks of release 1.0. Without the copied ``6_final.hash``, and with the
+copied database dated before the 1.0 one, the hand-off stopped before it
+wrote anything.
 
 The top's views time the tiles through their Liberty, so the load test sees
 no path inside a tile from ``dm_top``. The GDS is checked only against its

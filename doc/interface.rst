@@ -85,12 +85,25 @@ Offset  Name                Type Reset Meaning
 0x014   STAT_BLOCKS         core 0     blocks whose last beat has left
 0x018   STAT_CLEANED        core 0     lookups of an entry that cleaning changed
 0x01C   STAT_EMPTY          core 0     empty blocks started, group 0 left out
+0x020   STAT_STALLS         core 0     ``core_clk`` cycles with ``out_valid`` = 1 and
+                                       ``out_ready`` = 0 (release 1.1)
 0x800   TABLE_LO[i]         RW   \     entry ``i`` bits 31:0, at 0x800 + 8 i
 0x804   TABLE_HI[i]         RW   \     entry ``i`` bits 63:32, at 0x804 + 8 i
 ======= =================== ==== ===== ============================================
 
 The counters have 32 bits, wrap, and are cleared by a core reset. A fabric reset
-leaves them.
+leaves them. Every other offset returns ERROR, 0x024 included, and so does a
+write to any counter.
+
+``STAT_STALLS`` exists from release 1.1. The stall is sampled into one event
+register on ``core_clk``, and the counter takes the event on the next edge, so
+the count lags the port by one cycle. The core samples the count at least two
+``core_clk`` cycles after a read's address phase, so a read that starts after
+the last stall cycle returns the exact number of stall cycles since the last
+core reset. Like the other counters it is read through the handshake, so a
+read completes while ``out_ready`` is held low, and the count keeps running
+during that read. The event register is cleared by a core reset as well, so
+the count restarts from 0 once the reset ends.
 
 After a fabric reset the slave waits for seven ``fab_clk`` cycles without an
 acknowledge from the core before it starts a *core* access, because the core
@@ -138,4 +151,15 @@ core access while the slave settles        held with wait states until seven cyc
                                            OKAY and its data
 access in the first cycle after a reset    served as in normal operation, a core access after
                                            a fabric reset with the settle wait added
+``STAT_STALLS`` read during a stall        completes with OKAY; the word is the count at the
+                                           core's answer, which includes stall cycles up to
+                                           two ``core_clk`` cycles before it
+``STAT_STALLS`` read in the first cycle    after a core reset: ERROR if the handshake saw the
+after a reset                              reset, else OKAY with the stalls counted since the
+                                           release (0 if ``out_valid`` has not been 1 with
+                                           ``out_ready`` 0); after a fabric reset: held for the
+                                           settle wait, then OKAY with the count, which the
+                                           fabric reset did not clear
+write to ``STAT_STALLS`` (0x020)           ERROR, no effect
+any access to 0x024                        ERROR, no effect
 ========================================== ====================================================

@@ -319,3 +319,36 @@ W   dm_tile cells  dm_top cells eight tiles and the top
 top's own logic came out at about 9,500 cells against the 14,000 first
 estimated, so the planned size of the top is now 9,500 cells and the block's
 about 180,000. The top's counts exclude its 13 macros (eight tiles, five SRAMs).
+
+Release 1.1: the stall counter
+------------------------------
+
+From release 1.1 the register map has a fifth status counter, ``STAT_STALLS``
+at 0x020, which counts the ``core_clk`` cycles in which a beat was offered at
+the output and refused (``out_valid`` = 1, ``out_ready`` = 0). The FEC encoder's
+integration reads it to size its input buffer. Its behaviour at the register
+port is in ``doc/interface.rst`` (AHB-Lite registers, and Requests that meet).
+
+The counter was added as a functional ECO on the released top, so pins, pin
+order, outline, the eight tiles and the place of every 1.0 cell stay as they
+were. The 1.0 RTL is unchanged in ``rtl/``, and the change is a patch in
+``eco/stat_stalls/`` that the build applies to a copy. The logic sits as
+follows:
+
+- A stall-event register beside the output skid buffer at the east edge, on
+  ungated ``core_clk`` and cleared by the core reset, takes ``out_valid`` and
+  not ``out_ready``. ``out_valid`` is the skid buffer's port register and
+  ``out_ready`` the pin, so the register samples the port's own cycle.
+- The event drives the enable of the fifth counter's clock gate directly,
+  across the die to the counters at the west side, as the block-done register
+  already does for ``STAT_BLOCKS``. There is exactly one event register, so
+  the count lags the port by one cycle.
+- The counters get a fifth 32-bit counter behind its own clock gate (enable
+  is the event or the core reset, test enable ``scan_en``). The counter
+  select grows from two to three bits of the request word that already
+  crosses to ``core_clk``, and the response multiplexer gets one input. The
+  slave decodes 0x020 as a *core* read.
+
+The design adds 33 flops, all scan flops on ``core_clk``, spread over chains 0
+to 7. Its placement, clock leaves and chains are described in
+``doc/clocking.rst`` and in the ECO's run record.
