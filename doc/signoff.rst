@@ -9,7 +9,8 @@ those targets. Each prints a PASS or FAIL line for every item it judges, with
 the figure, and a last line with its verdict, and it exits with 1 on any
 failure. A script that cannot run (a missing file, a crashed session, a
 report it cannot read) fails in the same way. Everything they write goes to
-``build/checks/``.
+``build/checks/``, or to ``build/checks-NAME/`` when ``TOP_ECO=NAME`` selects
+an ECO of the top (below).
 
 Which netlists are read
 -----------------------
@@ -40,6 +41,56 @@ scan-enable buffer tree names both alike). Verilog keeps nets and instances
 in one name space, so Icarus rejects such a netlist, and sta takes the net's
 internal SPEF nodes (``scan_enable_leaf_88:6``) for pins of the instance. The
 netlists of a signoff run are read as they are.
+
+Release 1.0 and release 1.1
+---------------------------
+
+Release 1.1 adds the ``STAT_STALLS`` counter to ``dm_top`` as an ECO on the
+1.0 final database, and keeps the 1.0 tile. The ECO's files sit in folders of
+their own, so one build folder holds both releases, and the make variable
+``TOP_ECO`` picks the top that the scripts read. Left empty it selects 1.0,
+and ``TOP_ECO=stat_stalls`` selects 1.1. The tile is read from
+``build/dm_tile/`` and ``build/signoff/dm_tile/`` in both cases.
+
+=================== =============================== ==========================================
+Input or output     Release 1.0 (``TOP_ECO`` empty) Release 1.1 (``TOP_ECO=stat_stalls``)
+=================== =============================== ==========================================
+top, flow files     ``build/dm_top/``               ``build/dm_top/stat_stalls/``
+top, sign-off run   ``build/signoff/dm_top/``       ``build/signoff/dm_top_stat_stalls/``
+scan chain report   ``build/dm_top/reports/``       ``build/dm_top/stat_stalls/reports/``
+design description  ``designs/dm_top.json``         ``designs/dm_top_stat_stalls.json``
+target check reads  ``build/dm_top/3_place.odb``    ``build/dm_top/stat_stalls/6_final.odb``
+results             ``build/checks/``               ``build/checks-stat_stalls/``
+=================== =============================== ==========================================
+
+The design description gives the RTL and the testbench of the four-state
+reset run and of the back-pressure run. For 1.1 it names the patched files
+in ``build/dm_top/stat_stalls/src/``, which ``make eco-sources`` writes, and
+the unchanged ones in ``rtl/``. The back-pressure run reads the freeze
+monitor and the argument assertions from the testbench's folder, so 1.1
+gets the patched copies of those as well. ``DESIGN`` names another
+description. The scripts read ``TOP_ECO`` from the environment, so it can
+also be given to a script run by hand.
+
+The ECO has no placed database, so ``make check LEVEL=dm_top
+TOP_ECO=stat_stalls`` judges its final one and builds nothing, while 1.0
+keeps judging ``3_place.odb`` after ``make place``. Every item of the top's
+target check applies to the final database: outline, layers, pins, macros,
+channels, halos, the SLVT share and the scan chains. The chains must carry
+every scan flop, the 33 that the ECO adds included, and the chains on one
+clock may differ in length by one flop at most.
+
+The commands for 1.0, and then for 1.1, are::
+
+    SOURCE=final make -k own-checks
+    make check LEVEL=dm_top
+    SOURCE=final TOP_ECO=stat_stalls make -k own-checks
+    make check LEVEL=dm_top TOP_ECO=stat_stalls
+
+With the default ``SOURCE=signoff``, 1.1 reads the netlist and parasitics of
+the ECO's recorded sign-off run in ``build/signoff/dm_top_stat_stalls/``. A
+missing folder, netlist, chain report or description fails the check, as
+it does for 1.0.
 
 Flat timing
 -----------
@@ -101,44 +152,41 @@ because the SDC's reference pin is chosen among all 35,823 flops. In a trial
 that paired the tile after clock tree synthesis with the placed top, each
 functional session took about 8 minutes.
 
-The latest run (``SOURCE=final make -k own-checks``) read the flow's final
-netlists and SPEF of both levels: the tile's release database (commit
-``5c2a53b``) and the top's second release database (ECO of commit
-``c400e44``). Each session took about three minutes. The same checks on the
-first top release run's own netlists and SPEF (``SOURCE=signoff``) read
-within 0.6 ps of these, with the same endpoints.
+The latest run (``SOURCE=final JOBS=1 make flat-timing``) read the final
+netlists and SPEF of the release 1.0 rebuild, with one session at a time
+(about two minutes each). Its figures equal those of the release build
+(runs/clean-build.rst, From an empty folder).
 
 ========== ============= =========== ================================================
 Session    Setup (ps)    Hold (ps)   Worst endpoint (setup; hold)
 ========== ============= =========== ================================================
-func SS    23.9          27.7        ``u_reorder.u_skid.entry_count[1]_reg/D``;
-                                     ``u_tile3/u_inner.bank_field[163]_reg/SI``
-func FF    207.8         4.7         the same; ``u_regs.u_table.u_macro/ren_in``
-shift SS   391.0         30.3        ``u_reset.sync_rst_n_reg/RESETN``;
-                                     ``load_data[55]_reg/SI``
-shift FF   589.7         4.7         ``u_reset.u_sync.stage1_reg/RESETN``;
-                                     ``u_regs.u_table.u_macro/ren_in``
+func SS    16.0          25.9        ``u_tile5/u_level1.u_booth.g_digit[7].high_reg/D``;
+                                     ``load_data[0]_reg/D``
+func FF    218.7         8.2         ``u_reorder.u_skid.entry_count[1]_reg/D``;
+                                     ``u_regs.u_table.u_macro/wdata_in[62]``
+shift SS   361.7         25.9        ``u_regs.response_data[25]_reg/D``;
+                                     ``load_data[0]_reg/D``
+shift FF   609.8         8.2         the same; ``u_regs.u_table.u_macro/wdata_in[62]``
 ========== ============= =========== ================================================
 
-All 16 checks passed. Flat setup at SS (+23.9 ps) is below the top's own
-sign-off figure (+62.4 ps, with the tiles as views) and the tile's (+28.8 ps).
+All 18 checks passed.
 
 ============================================ ========== ========= =================
 Broadcast at SS                              Setup (ps) Hold (ps) Latest arrival
                                                                   over tiles (ps)
 ============================================ ========== ========= =================
-``adv``, distribution register to tiles      404.6      174.4     785.2 to 922.3
-``adv``, tile edge register to clock gates   253.2      202.5     948.9 to 962.8
-``bc_recip``, distribution registers to      399.8      124.6     765.5 to 935.9
+``adv``, distribution register to tiles      422.0      189.7     752.9 to 864.7
+``adv``, tile edge register to clock gates   256.0      212.7     894.4 to 906.8
+``bc_recip``, distribution registers to      330.4      175.9     809.7 to 965.6
 tiles
-``bc_start``, distribution register to tiles 440.1      125.4     709.7 to 895.9
+``bc_start``, distribution register to tiles 349.5      180.8     736.9 to 949.1
 ============================================ ========== ========= =================
 
-At FF the same four read setup 622.2, 529.4, 606.0 and 609.0 ps and hold 73.2,
-112.5, 48.5 and 51.2 ps. Arrivals count from the clock edge at the port with
-the tree included, so the spread over the eight tiles (137.1 ps for the
-advance enable at SS, 95.6 ps at FF) holds the clock's arrival at each tile as
-well as the wire. The distribution register of the advance enable is
+At FF the same four read setup 645.3, 520.7, 546.1 and 571.8 ps and hold
+96.1, 116.6, 79.2 and 82.7 ps. Arrivals count from the clock edge at the port
+with the tree included, so the spread over the eight tiles (111.8 ps for the
+advance enable at SS, 47.7 ps at FF) holds the clock's arrival at each tile
+as well as the wire. The distribution register of the advance enable is
 ``tile_adv_reg``.
 
 SLVT share
@@ -152,9 +200,10 @@ It also prints the share over the whole block with eight tiles, which is not
 judged. Run it with ``openroad -exit scripts/check_slvt.tcl``, and name
 another database with ``TILE_DB`` or ``TOP_DB``.
 
-In the latest run (the final databases) 859 of the tile's 22,001 cells (3.9%)
-and 383 of the top's 12,815 cells (3.0%) were SLVT; over the whole block with
-eight tiles 7,255 of 188,823 cells (3.8%).
+In the latest run (the final databases of the 1.0 rebuild) 777 of the
+tile's 22,127 cells (3.5%) and 378 of the top's 13,202 cells (2.9%) were
+SLVT, and 6,594 of 190,218 cells (3.5%) over the whole block with eight
+tiles.
 
 Clock tree
 ----------
@@ -168,26 +217,27 @@ on ``core_clk`` are listed apart and not judged, and the report also breaks
 the flops down by tile. The SDC's derates apply, so the early arrivals are
 about 10% below the late ones, and the report gives them too.
 
-The latest run read the final databases (``SOURCE=final``):
+A register that no clock reaches would drop out of these figures without a
+trace, so every edge-triggered register of the flat design must carry a
+clock (``clock_sinks``). That is how a new flop of an ECO is known to be in
+the skew and insertion figures.
+
+The latest run read the final databases of the 1.0 rebuild
+(``SOURCE=final``):
 
 ============================== ===================== =====================
 Figure                         SS                    FF
 ============================== ===================== =====================
-all 35,823 flops               426.5 to 537.2 ps     255.4 to 340.4 ps
-SRAM clock pins                431.1 to 482.8 ps     266.1 to 308.2 ps
-skew (limit 100 ps)            **110.7 ps, fails**   85.0 ps
-insertion (limit 595 ps)       537.2 ps              340.4 ps
+all 35,822 flops               432.5 to 500.6 ps     265.0 to 325.8 ps
+SRAM clock pins                462.0 to 490.5 ps     281.3 to 294.8 ps
+skew (limit 100 ps)            68.1 ps               60.8 ps
+insertion (limit 595 ps)       500.6 ps              325.8 ps
+registers with a clock         all 35,925            all 35,925
 ============================== ===================== =====================
 
-On the first release run's netlists the top's 2,367 flops read 426.1 to
-499.0 ps at SS and the tiles' 484.2 to 536.6 ps (skew 110.6 ps). The skew at
-SS fails by about 10.7 ps: the earliest top flop (``lookup_entry[41]_reg``)
-against the latest tile flop (in ``u_tile7``). The tree stage padded the
-top's branches towards the tiles with placement parasitics, where the top's
-flops read 454.6 to 491.7 ps; routed, the top's early branches came out
-about 28 ps earlier. Each tile adds 38.6 ps of its own spread, and the
-tiles' pins differ by 13.9 ps. A padding step on the routed parasitics in the
-ECO stage would close it; it is not done, and the miss stands in the README.
+The 35,925 registers are the 35,822 flops on ``core_clk`` and the 103 on
+``fab_clk``. The skew miss of an earlier build is recorded in
+runs/dm_top-clock-skew.rst.
 
 Four-state reset
 ----------------
@@ -199,8 +249,8 @@ released after 16 core cycles. From the end of the minimum core reset (eight
 cycles) to 400 cycles after the release, ``in_ready``, ``out_valid``,
 ``ahb_hreadyout`` and ``ahb_hresp`` are sampled at every falling edge of
 ``core_clk`` and ``fab_clk``, and a single X or Z fails the run. The RTL is
-run first, with the file list of ``designs/dm_top.json``, and then the gate
-netlists of both levels. ``GATES=0`` leaves the gate-level run out and says
+run first, with the file list of the release's design description, and then
+the gate netlists of both levels. ``GATES=0`` leaves the gate-level run out and says
 so. The check covers a quiet start only, with no traffic and no access on the
 bus.
 
@@ -210,7 +260,8 @@ platform's own models cover RVT alone and use UDP tables that Verilator cannot
 read.
 
 In the latest run both the RTL and the final netlists of both levels passed,
-with 558 samples each and no X or Z.
+with 558 samples each and no X or Z. The patched RTL of release 1.1 passed
+in the same way.
 
 Scan shift
 ----------
@@ -221,9 +272,9 @@ with its eight tiles (9 chains). With ``scan_en`` high, each ``scan_in`` gets
 its own pseudo-random stream, and 256 bits of each ``scan_out`` are compared
 with that stream, delayed by the chain's length in flops. Every SDFH flop
 drives its chain from QN, so the stream comes back inverted when the length
-is odd. The lengths come
-from ``reports/scan_chains.rpt`` of each level, and a top chain adds the
-lengths of the tile chains that its ``then`` line names. On a mismatch the
+is odd. The lengths come from ``reports/scan_chains.rpt`` of each level (of
+the ECO's folder for 1.1), and a top chain adds the lengths of the tile
+chains that its ``then`` line names. On a mismatch the
 testbench searches for the length and polarity at which the output does follow
 the input, and prints it. Both clocks run together in the top, so chain 8 on
 ``fab_clk`` shifts too. The top takes about four minutes to build.
@@ -231,8 +282,8 @@ the input, and prints it. Both clocks run together in the top, so chain 8 on
 The chain report of the tree stage names a tile by its entry alone (``then
 u_tile0 scan_in[0]``); the chain then runs through the tile's chains to the
 last, as the placement's stitching builds it, and the script counts it so.
-In the latest runs (the first release run's netlists, and the final
-databases) every chain passed:
+In the latest run (the final netlists of the 1.0 rebuild) every chain
+passed:
 
 ======= ======= ==================================== ====================
 Level   Chains  Flops                                Result
@@ -241,6 +292,58 @@ dm_tile 0, 1    2,091 each                           returned inverted
 dm_top  0 to 7  4,477 each (295 + 2 x 2,091)         returned inverted
 dm_top  8       103                                  returned inverted
 ======= ======= ==================================== ====================
+
+Runs of the release selection
+-----------------------------
+
+The scripts with ``TOP_ECO`` were first run on the final databases of the
+release 1.0 rebuild with ``TOP_ECO`` empty (``SOURCE=final``, one sta session
+at a time, two jobs for the simulations), and then with ``TOP_ECO=plumbing``
+on a copy of the 1.0 top's ``6_final.odb``, ``6_final.v``, ``6_final.spef``
+and ``reports/scan_chains.rpt`` in ``build/dm_top/plumbing/``, since the ECO's
+database did not exist yet. The copy was deleted afterwards. Its reports
+named the copy's files and ``build/checks-plumbing/``, and every figure
+equalled that of 1.0:
+
+=============== ============================================ =========================
+Check           Release 1.0                                  ``TOP_ECO=plumbing``
+=============== ============================================ =========================
+flat timing     18 of 18 passed (setup +16.0 ps, hold +25.9  the same
+                ps at SS and +8.2 ps at FF, shift setup
+                +361.7 ps)
+clock tree      skew 68.1 ps (SS) and 60.8 ps (FF),          the same
+                insertion at most 500.6 ps, all 35,925
+                registers clocked
+SLVT share      3.5% (tile), 2.9% (top)                      the same
+four-state      RTL and final netlists, 558 samples each     the same, with
+reset                                                        ``DESIGN=designs/dm_top.json``
+scan shift      2 tile chains of 2,091, top chains of        the same
+                4,476, 4,477 and 103 flops
+back-pressure   RTL 14 runs and final netlists 3 runs        final netlists 3 runs,
+                passed                                       with ``DESIGN``
+target check    ``3_place.odb``, 11 items passed             ``6_final.odb``, 11 items
+                                                             passed (SLVT 2.9%, chains
+                                                             of 294 and 295 flops)
+=============== ============================================ =========================
+
+The copy has no design description, so its RTL runs were given the 1.0 one
+with ``DESIGN``. The RTL runs of 1.1 read ``designs/dm_top_stat_stalls.json``
+and the patched copy of the sources. The four-state reset run passed with 558
+samples. The back-pressure run passed its three pressure seeds (400 frames
+and 51,200 amplitudes each, 3 steps after a fall, skid fill 4) and counted
+1,837, 430 and 155 argument checks, but ``+test=ahb`` of the bench list
+failed::
+
+    BENCH FAIL at 276.627 ns, core cycle 304: read 020 size 2: OKAY where ERROR was expected
+    FAIL sim_backpressure rtl (ECO stat_stalls): 1 failures in 14 runs
+
+The bench patch ``eco/stat_stalls/tb.patch`` is still empty, so the bench
+expects ERROR at 0x020, where 1.1 has ``STAT_STALLS``. That run stands
+failed until the patched bench reads the new register.
+
+Not run: ``SOURCE=signoff``, because no sign-off run of either release had
+been made in that build folder, and every check of the ECO's own final
+database, which did not exist yet.
 
 Seen to fail
 ------------
@@ -265,4 +368,32 @@ scan shift     a copy of the tile's netlist with one flop bypassed in chain 0
                flop early (2,090 in the tile, 4,476 at the top); that bad
                input was not run again after the chain report's parser was
                widened (commit ``1091f93``)
+============== =================================================================
+
+The selection by ``TOP_ECO`` was seen to fail on bad copies of its inputs,
+all in ``build/dm_top/plumbing/`` or named by ``TOP_ECO=plumbing``:
+
+============== =================================================================
+Check          Bad input and result
+============== =================================================================
+flat timing    the copy without its SPEF: every session stopped on ``dm_top
+               parasitics not found: build/dm_top/plumbing/6_final.spef``, and
+               6 of 6 checks failed
+clock tree     the copy's netlist with the clock pin of ``load_data[0]_reg``
+               tied to 0: skew and insertion still passed, over 35,821 flops,
+               and ``clock_sinks`` failed at both corners (1 of 35,925
+               registers without a clock)
+SLVT share     the copy without ``6_final.odb``: ``no database at
+               build/dm_top/plumbing/6_final.odb``, and the script failed
+target check   the same copy: ``FAIL database: build/dm_top/plumbing/6_final.odb
+               not found``, and ``make check`` stopped with an error
+reset          no ``designs/dm_top_plumbing.json``: the RTL run failed with
+               ``no file list``, while the copy's netlists passed
+scan shift     the copy's chain report with chain 3 one flop longer (296):
+               chain 3 failed, and the testbench found the stream after
+               4,477 flops, as the netlist has it
+back-pressure  no ``designs/dm_top_plumbing.json``: ``no bench``, and the
+               script failed; the RTL run of 1.1 above failed as well
+export         ``STAGE=3_place``, which the copy lacks: ``dm_top database not
+               found``
 ============== =================================================================

@@ -542,3 +542,16 @@ proc eco_detailed_route {log args} {
   }
 }
 
+
+# Wires of every signal net, with the global routes' guides kept, so that the
+# detailed route is a whole one
+proc eco_destroy_wires {} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "detailed route: wires of $destroyed nets destroyed, guides kept"
+}

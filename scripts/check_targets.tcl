@@ -1,7 +1,21 @@
 # Floorplan and scan targets of a placed level and its flow settings (make check)
 source flow/common/open.tcl
 source flow/common/checks.tcl
-read_db $build_dir/3_place.odb
+
+# An ECO of the top (TOP_ECO) has no placed database of its own, so its
+# finished one is judged
+set top_eco [expr {[info exists ::env(TOP_ECO)] ? $::env(TOP_ECO) : ""}]
+if {$level eq "dm_top" && $top_eco ne ""} {
+  set database build/dm_top/$top_eco/6_final.odb
+} else {
+  set database $build_dir/3_place.odb
+}
+if {![file readable $database]} {
+  puts "FAIL database: $database not found"
+  exit 1
+}
+puts "NOTE database: $database"
+read_db $database
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

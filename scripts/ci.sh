@@ -16,48 +16,85 @@ failures=()
 step() {
   local name=$1
   shift
-  ( "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.status" ) &
+  (
+    start=$SECONDS
+    "$@" > "$out/$name.log" 2>&1
+    status=$?
+    echo $((SECONDS - start)) > "$out/$name.seconds"
+    echo $status > "$out/$name.status"
+  ) &
 }
 
 # verdict NAME PATTERN: the step passed if it exited 0 and its log holds PATTERN
 verdict() {
   local name=$1
   local pattern=$2
-  local status
+  local status seconds
   status=$(cat "$out/$name.status" 2>/dev/null || echo missing)
+  seconds=$(cat "$out/$name.seconds" 2>/dev/null || echo 0)
   if [ "$status" = 0 ] && grep -Eq "$pattern" "$out/$name.log"; then
     passed=$((passed + 1))
-    echo "PASS  $name"
+    echo "PASS  $name ($((seconds / 60)) min $((seconds % 60)) s)"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "FAIL  $name (exit $status)"
+    echo "FAIL  $name (exit $status, $((seconds / 60)) min $((seconds % 60)) s)"
     tail -25 "$out/$name.log"
   fi
 }
 
-# Function: model tests, then bench, coverage and mutants at both levels
-step model python3 -m unittest discover -s tests -p 'test_*.py'
-step top_function signoff run signoff/dm_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/top_function"
-step tile_function signoff run signoff/dm_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/tile_function"
+# function_run NAME CONFIG BENCH_JOBS MUTANT_JOBS: a design's function checks
+# as two runs side by side. The coverage build is one long compile that more
+# jobs hardly shorten, and the mutants have a build of their own, so the two
+# go in runs of their own instead of one after the other.
+function_run() {
+  local name=$1 config=$2 bench_jobs=$3 mutant_jobs=$4
+  step ${name}_bench signoff run "$config" --only lock,design,bench,coverage \
+    -j "$bench_jobs" --out "$out/${name}_bench"
+  step ${name}_mutants signoff run "$config" --only mutants \
+    -j "$mutant_jobs" --out "$out/${name}_mutants"
+}
 
-# Flow: dm_tile through placement with its target check, the top's
-# synthesis, and the early sign-off of both levels. The top's early run has
-# no tile Liberty in CI, so paths into the tiles are judged only by make signoff.
-flow_steps() {
+# Function: model tests, then bench, coverage and mutants of both levels
+step model python3 -m unittest discover -s tests -p 'test_*.py'
+function_run top signoff/dm_top.toml 2 4
+function_run tile signoff/dm_tile.toml 2 2
+
+# Release 1.1's top on its patched copy of the sources. The copy must exist
+# before either run starts.
+if make eco-sources > "$out/eco_sources.log" 2>&1; then
+  function_run eco signoff/dm_top_stat_stalls.toml 2 4
+else
+  echo 1 > "$out/eco_bench.status"
+  echo 1 > "$out/eco_mutants.status"
+  cp "$out/eco_sources.log" "$out/eco_bench.log"
+  cp "$out/eco_sources.log" "$out/eco_mutants.log"
+fi
+
+# Flow: dm_tile through placement with its target check and early sign-off,
+# and beside it the top's synthesis and early sign-off. The top's early run
+# has no tile Liberty in CI, so paths into the tiles are judged only by
+# make signoff.
+tile_flow() {
   make ci-check &&
+  signoff run signoff/dm_tile.toml --early build/dm_tile/3_place.odb -j 2 --out "$out/tile_early"
+}
+top_flow() {
   make synth LEVEL=dm_top &&
-  signoff run signoff/dm_tile.toml --early build/dm_tile/3_place.odb -j 2 --out "$out/tile_early" &&
   signoff run signoff/dm_top.toml --early build/dm_top/1_synth.v -j 2 --out "$out/top_early"
 }
-step flow flow_steps
+step tile_flow tile_flow
+step top_flow top_flow
 
 wait
 
 verdict model '^OK'
-verdict top_function 'SIGNOFF PARTIAL'
-verdict tile_function 'SIGNOFF PARTIAL'
-verdict flow 'SIGNOFF PARTIAL dm_top'
+for name in top tile eco; do
+  verdict ${name}_bench 'SIGNOFF PARTIAL'
+  verdict ${name}_mutants 'SIGNOFF PARTIAL'
+done
+verdict tile_flow 'SIGNOFF PARTIAL dm_tile'
+verdict top_flow 'SIGNOFF PARTIAL dm_top'
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -66,6 +66,19 @@ foreach cell [get_cells -filter "ref_name =~ fake*" *] {
 set flops [arrivals $flop_pins]
 set srams [arrivals $sram_pins]
 
+# A register cut off from both clocks would drop out of the figures above,
+# so every register must carry a clock
+set register_pins [all_registers -clock_pins -edge_triggered]
+set unclocked {}
+foreach pin $register_pins {
+  if {![llength [get_property $pin clocks]]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+result registers_count [llength $register_pins]
+result unclocked_count [llength $unclocked]
+result unclocked_first [expr {[llength $unclocked] ? [lindex $unclocked 0] : "none"}]
+
 set handle [open $report w]
 puts $handle "Clock tree of core_clk, flat, corner $corner, clocks propagated"
 puts $handle "netlists: [level_netlist dm_top], [level_netlist dm_tile]"

@@ -1,30 +1,54 @@
 #!/usr/bin/env bash
 # Random back-pressure and starvation run of the dm_top testbench
 # (+test=pressure) in Verilator for three seeds, with the freeze monitor
-# tb/dm_top_freeze_check.sv bound into dm_top. SOURCE=rtl (the default) runs
+# dm_top_freeze_check.sv bound into dm_top. SOURCE=rtl (the default) runs
 # the RTL, and also every run of the design's bench list with the
-# mutant-argument assertions of tb/dm_top_argument_checks.sv bound.
+# mutant-argument assertions of dm_top_argument_checks.sv bound. Both are
+# read from the bench's folder, tb/ in release 1.0.
 # SOURCE=final runs test=pressure on the final netlists of both levels.
-# OUT moves the output folder.
+# TOP_ECO=NAME takes the design description designs/dm_top_NAME.json and
+# the top's final netlist from build/dm_top/NAME, and DESIGN names another
+# description. OUT moves the output folder.
 set -u
 cd "$(dirname "$0")/.."
 
 source=${SOURCE:-rtl}
-out=${OUT:-build/checks/backpressure}/$source
+top_eco=${TOP_ECO:-}
+description=${DESIGN:-designs/dm_top${top_eco:+_$top_eco}.json}
+out=${OUT:-${CHECKS_DIR:-build/checks${top_eco:+-$top_eco}}/backpressure}/$source
 seeds=(${SEEDS:-1 2 3})
 mkdir -p "$out"
 
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("designs/dm_top.json"))["bench"]["files"]))')
+# $1 key of the design description (files, bench.files, bench.plusargs)
+described() {
+  python3 -c 'import json, sys
+entry = json.load(open(sys.argv[1]))
+for key in sys.argv[2].split("."):
+    entry = entry[key]
+print("\n".join(entry))' "$description" "$1"
+}
+
+mapfile -t bench < <(described bench.files)
+if ((${#bench[@]} == 0)); then
+  echo "FAIL sim_backpressure $source: no bench in $description"
+  exit 1
+fi
+bench_dir=$(dirname "${bench[0]}")
 
 case $source in
   rtl)
-    mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("designs/dm_top.json"))["files"]))')
+    mapfile -t design < <(described files)
+    if ((${#design[@]} == 0)); then
+      echo "FAIL sim_backpressure $source: no file list in $description"
+      exit 1
+    fi
+    echo "NOTE sim_backpressure $source: ${#design[@]} files and the bench of $description"
     defines=()
     models=(--cells ICGx1_ASAP7_75t_L)
-    checks=(tb/dm_top_argument_checks.sv)
+    checks=("$bench_dir/dm_top_argument_checks.sv")
     ;;
   final)
-    design=(build/dm_tile/6_final.v build/dm_top/6_final.v)
+    design=(build/dm_tile/6_final.v "build/dm_top${top_eco:+/$top_eco}/6_final.v")
     defines=(-DNETLIST)
     checks=()
     if ! ls "${design[@]}" >/dev/null 2>&1; then
@@ -51,7 +75,7 @@ if ! verilator --binary --timing -j "${JOBS:-4}" --timescale 1ns/1ps -Wno-fatal 
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   --top-module dm_top_tb --Mdir "$out/obj" -o sim "${defines[@]}" \
-  "$out/cells.v" rtl/macros/*.sv "${design[@]}" "${bench[@]}" "${checks[@]}" tb/dm_top_freeze_check.sv \
+  "$out/cells.v" rtl/macros/*.sv "${design[@]}" "${bench[@]}" "${checks[@]}" "$bench_dir/dm_top_freeze_check.sv" \
   >"$out/build.log" 2>&1; then
   echo "FAIL sim_backpressure $source: the Verilator build failed, see $out/build.log"
   exit 1
@@ -93,7 +117,11 @@ done
 # The bench list with the argument assertions, whose checks are summed over
 # all runs. An assertion that is not bound or never checks fails.
 if [[ $source == rtl ]]; then
-  mapfile -t plusargs < <(python3 -c 'import json; print("\n".join(json.load(open("designs/dm_top.json"))["bench"]["plusargs"]))')
+  mapfile -t plusargs < <(described bench.plusargs)
+  if ((${#plusargs[@]} == 0)); then
+    echo "FAIL sim_backpressure $source: no bench list in $description"
+    failed=$((failed + 1))
+  fi
   for arguments in "${plusargs[@]}"; do
     # shellcheck disable=SC2086
     simulate "list.$(sed 's/+//g; s/ /./g; s/=/-/g' <<<"$arguments")" $arguments
@@ -109,8 +137,9 @@ if [[ $source == rtl ]]; then
   done
 fi
 
+label=$source${top_eco:+ (ECO $top_eco)}
 if ((failed)); then
-  echo "FAIL sim_backpressure $source: $failed failures in $runs runs"
+  echo "FAIL sim_backpressure $label: $failed failures in $runs runs"
   exit 1
 fi
-echo "PASS sim_backpressure $source: $runs runs, ${#seeds[@]} pressure seeds, no amplitude lost or repeated, freeze bound held"
+echo "PASS sim_backpressure $label: $runs runs, ${#seeds[@]} pressure seeds, no amplitude lost or repeated, freeze bound held"

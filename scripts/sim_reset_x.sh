@@ -1,14 +1,19 @@
 #!/usr/bin/env bash
 # Four-state reset check of dm_top in Icarus (tests/reset_x_tb.sv), on the RTL
-# and then on the gate-level netlists of both levels. SOURCE picks the
-# netlists as in scripts/flat_kit.tcl: signoff (the default), final, or a
-# stage such as 3_place. GATES=0 leaves the gate-level run out, and says so.
+# and then on the gate-level netlists of both levels. SOURCE and TOP_ECO pick
+# the netlists as in scripts/flat_kit.tcl: signoff (the default), final, or a
+# stage such as 3_place. The RTL is that of designs/dm_top.json, or of
+# designs/dm_top_NAME.json for TOP_ECO=NAME, and DESIGN names another. GATES=0
+# leaves the gate-level run out, and says so.
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/checks/reset_x/${SOURCE:-signoff}
-mkdir -p "$out"
 source=${SOURCE:-signoff}
+top_eco=${TOP_ECO:-}
+checks=${CHECKS_DIR:-build/checks${top_eco:+-$top_eco}}
+design=${DESIGN:-designs/dm_top${top_eco:+_$top_eco}.json}
+out=$checks/reset_x/$source
+mkdir -p "$out"
 failed=0
 
 # $1 name, then the source files
@@ -42,8 +47,12 @@ simulate() {
 }
 
 # RTL, with the clock gate modelled from the kit's Liberty
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("designs/dm_top.json"))["files"]))')
-if python3 tests/cell_models.py "$out/rtl_cells.v" --cells ICGx1_ASAP7_75t_L >"$out/rtl_cells.log" 2>&1; then
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+if ((${#rtl[@]} == 0)); then
+  echo "FAIL reset_x rtl: no file list in $design"
+  failed=$((failed + 1))
+elif python3 tests/cell_models.py "$out/rtl_cells.v" --cells ICGx1_ASAP7_75t_L >"$out/rtl_cells.log" 2>&1; then
+  echo "NOTE reset_x rtl: ${#rtl[@]} files of $design"
   simulate rtl "${rtl[@]}" rtl/macros/*.sv "$out/rtl_cells.v" tests/reset_x_tb.sv
 else
   echo "FAIL reset_x rtl: no clock gate model, see $out/rtl_cells.log"
@@ -55,14 +64,15 @@ if [[ ${GATES:-1} == 0 ]]; then
   echo "NOTE reset_x gates: not run (GATES=0)"
 else
   case $source in
-    signoff) netlists=(build/signoff/dm_tile/layout/final.v build/signoff/dm_top/layout/final.v) ;;
-    final) netlists=(build/dm_tile/6_final.v build/dm_top/6_final.v) ;;
-    *) netlists=("build/checks/dm_tile.$source.v" "build/checks/dm_top.$source.v") ;;
+    signoff) netlists=(build/signoff/dm_tile/layout/final.v "build/signoff/dm_top${top_eco:+_$top_eco}/layout/final.v") ;;
+    final) netlists=(build/dm_tile/6_final.v "build/dm_top${top_eco:+/$top_eco}/6_final.v") ;;
+    *) netlists=("$checks/dm_tile.$source.v" "$checks/dm_top.$source.v") ;;
   esac
   if ! ls "${netlists[@]}" >/dev/null 2>&1; then
     echo "FAIL reset_x gates: missing netlist among ${netlists[*]}"
     failed=$((failed + 1))
   elif python3 tests/cell_models.py "$out/gate_cells.v" "${netlists[@]}" >"$out/gate_cells.log" 2>&1; then
+    echo "NOTE reset_x gates: ${netlists[*]}"
     simulate gates "$out/gate_cells.v" rtl/macros/*.sv "${netlists[@]}" tests/reset_x_tb.sv
   else
     echo "FAIL reset_x gates: no cell models, see $out/gate_cells.log"
@@ -71,7 +81,7 @@ else
 fi
 
 if ((failed)); then
-  echo "FAIL sim_reset_x: $failed runs failed"
+  echo "FAIL sim_reset_x: $failed runs failed${top_eco:+ (dm_top of ECO $top_eco)}"
   exit 1
 fi
-echo "PASS sim_reset_x: no X or Z on the control outputs after reset"
+echo "PASS sim_reset_x: no X or Z on the control outputs after reset${top_eco:+ (dm_top of ECO $top_eco)}"

@@ -1,30 +1,36 @@
 #!/usr/bin/env bash
 # Scan shift through every chain of the gate-level netlists in Verilator
 # (tests/scan_shift_tb.sv): dm_tile alone, then dm_top with its eight tiles.
-# Chain lengths come from each level's build/LEVEL/reports/scan_chains.rpt,
-# and a top chain that runs on through a tile adds that tile's chains.
-# SOURCE picks the netlists as in scripts/flat_kit.tcl: signoff (the
-# default), final, or a stage such as 3_place.
+# Chain lengths come from each level's reports/scan_chains.rpt, and a top
+# chain that runs on through a tile adds that tile's chains. SOURCE and
+# TOP_ECO pick the netlists as in scripts/flat_kit.tcl: signoff (the
+# default), final, or a stage such as 3_place. An ECO's chain report is read
+# from its own folder.
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/checks/scan/${SOURCE:-signoff}
-mkdir -p "$out"
 source=${SOURCE:-signoff}
+top_eco=${TOP_ECO:-}
+checks=${CHECKS_DIR:-build/checks${top_eco:+-$top_eco}}
+out=$checks/scan/$source
+mkdir -p "$out"
 failed=0
 
+top_build=build/dm_top${top_eco:+/$top_eco}
 case $source in
   signoff) tile_netlist=build/signoff/dm_tile/layout/final.v
-           top_netlist=build/signoff/dm_top/layout/final.v ;;
+           top_netlist=build/signoff/dm_top${top_eco:+_$top_eco}/layout/final.v ;;
   final) tile_netlist=build/dm_tile/6_final.v
-         top_netlist=build/dm_top/6_final.v ;;
-  *) tile_netlist=build/checks/dm_tile.$source.v
-     top_netlist=build/checks/dm_top.$source.v ;;
+         top_netlist=$top_build/6_final.v ;;
+  *) tile_netlist=$checks/dm_tile.$source.v
+     top_netlist=$checks/dm_top.$source.v ;;
 esac
+tile_report=build/dm_tile/reports/scan_chains.rpt
+top_report=$top_build/reports/scan_chains.rpt
 
 # Plusargs +lengthK=N of a level's chains, from the scan reports
 chain_lengths() {
-  python3 - "$1" build/dm_tile/reports/scan_chains.rpt <<'EOF'
+  python3 - "$1" "$tile_report" <<'EOF'
 import re
 import sys
 
@@ -62,14 +68,15 @@ for chain in sorted(lengths):
 EOF
 }
 
-# $1 level, $2 TOP parameter, $3 chains expected, then the source files
+# $1 level, $2 TOP parameter, $3 chains expected, $4 scan report, then the
+# source files
 simulate() {
-  local level=$1 top=$2 expected=$3
-  shift 3
+  local level=$1 top=$2 expected=$3 report=$4
+  shift 4
   local log=$out/$level.log
   local lengths
-  if ! lengths=$(chain_lengths "build/$level/reports/scan_chains.rpt" 2>"$log"); then
-    echo "FAIL scan_shift $level: the scan report could not be read, see $log"
+  if ! lengths=$(chain_lengths "$report" 2>"$log"); then
+    echo "FAIL scan_shift $level: the scan report $report could not be read, see $log"
     failed=$((failed + 1))
     return
   fi
@@ -79,7 +86,7 @@ simulate() {
     return
   fi
   rm -rf "$out/$level"
-  if ! verilator --binary --timing -j 4 --timescale 1ns/1ps --top-module scan_shift_tb -GTOP="$top" \
+  if ! verilator --binary --timing -j "${JOBS:-4}" --timescale 1ns/1ps --top-module scan_shift_tb -GTOP="$top" \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" -Wno-fatal -Wno-lint -Wno-style --Mdir "$out/$level" -o sim "$@" \
     >>"$log" 2>&1; then
     echo "FAIL scan_shift $level: the Verilator build failed, see $log"
@@ -118,11 +125,13 @@ if ! python3 tests/cell_models.py "$out/cells.v" "$tile_netlist" "$top_netlist" 
   exit 1
 fi
 
-simulate dm_tile 0 2 "$out/cells.v" "$tile_netlist" tests/scan_shift_tb.sv
-simulate dm_top 1 9 "$out/cells.v" rtl/macros/*.sv "$tile_netlist" "$top_netlist" tests/scan_shift_tb.sv
+echo "NOTE sim_scan_shift: netlists $tile_netlist $top_netlist, chain reports $tile_report $top_report"
+simulate dm_tile 0 2 "$tile_report" "$out/cells.v" "$tile_netlist" tests/scan_shift_tb.sv
+simulate dm_top 1 9 "$top_report" "$out/cells.v" rtl/macros/*.sv "$tile_netlist" "$top_netlist" tests/scan_shift_tb.sv
 
+basis="$source netlists${top_eco:+, dm_top of ECO $top_eco}"
 if ((failed)); then
-  echo "FAIL sim_scan_shift: $failed levels failed ($source netlists)"
+  echo "FAIL sim_scan_shift: $failed levels failed ($basis)"
   exit 1
 fi
-echo "PASS sim_scan_shift: every chain of both levels shifts ($source netlists)"
+echo "PASS sim_scan_shift: every chain of both levels shifts ($basis)"

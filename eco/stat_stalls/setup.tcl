@@ -4,8 +4,9 @@ set eco_start build/dm_top/6_final.odb
 set eco_edits $build_dir/eco_edits.tcl
 set eco_prefix stat_stalls_eco
 
-# Eight threads, so that a sign-off run of four jobs fits beside the ECO
-set eco_threads 8
+# Twelve threads, as the 1.0 stages have, with room for a sign-off run of
+# three jobs beside the ECO
+set eco_threads 12
 set_thread_count $eco_threads
 
 # Peers: the existing cell beside which each new register or clock gate is

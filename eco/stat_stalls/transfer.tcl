@@ -66,8 +66,16 @@ proc eco_changes {} {
   write_db $build_dir/eco_2_place.odb
 }
 
+# The detailed route of the changed nets alone stopped with DRT-1231 (a pin
+# without an access point) on flops' SE pins that the ECO did not touch,
+# three times in a row at the start of the router's second iteration, each
+# after some 25 minutes and on other pins (the first run of this stage), as
+# the 1.0 ECO stage's did on this top. The global route stays incremental,
+# and the detailed route is a whole one on its guides, as in the 1.0 ECO
+# stage (flow/dm_top/eco.tcl).
 rename detailed_route detailed_route_stock
 proc detailed_route {args} {
+  eco_destroy_wires
   eco_detailed_route $::eco_log {*}$args
 }
 set eco_log $build_dir/logs/eco_1_transfer.log
