@@ -165,7 +165,11 @@ can select, each as ``TABLE_LO`` and then ``TABLE_HI`` of the same entry, and
 then setting ``CTRL.ENABLE``. A frame whose selector (bits 5:0) names an entry
 that was not written gives undefined amplitudes, because the table is not
 cleared by either reset. The register map is in the interface description
-(Lacebark-DM interface, AHB-Lite registers).
+(Lacebark-DM interface, AHB-Lite registers). Release 1.1 adds ``STAT_STALLS``
+at 0x020, the count of ``core_clk`` cycles in which the macro offered a beat
+and ``out_ready`` refused it, which the FEC encoder's integration can read to
+size its input buffer. It is read like the other counters, also while
+``out_ready`` is held low. In release 1.0 the address returns ERROR.
 
 Resets
 ------
@@ -270,18 +274,21 @@ Scan
 
 The macro has a functional mode (``scan_en`` low) and a shift mode
 (``scan_en`` high, both clocks at 10 ns, 100 MHz). It has nine chains, from
-``scan_in[k]`` to ``scan_out[k]``. The lengths below are from the chain report
-of release 1.0's databases, and our scan shift simulation on their
-final netlists returned the stream of each chain (Sign-off checks of our
-own, Scan shift).
+``scan_in[k]`` to ``scan_out[k]``. The lengths below are from the chain
+reports of release 1.0's databases and of the ECO's database of release
+1.1, and our scan shift simulation on their final netlists returned the
+stream of each chain (Sign-off checks of our own, Scan shift). The ECO put
+its 33 new flops into chains 0 to 7, five into chain 0 and four into each
+of the others.
 
-====== ========= ========================================= ===========================================
-Chain  Clock     Path                                      Flops
-====== ========= ========================================= ===========================================
-0 to 7 core_clk  the top's core flops, then both chains of 295 + 2 x 2,091 = 4,477; chain 0: 4,476
-                 ``u_tile<k>``                            
-8      fab_clk   the top's fab_clk flops                   103
-====== ========= ========================================= ===========================================
+====== ========= =============================== ================================= =================================
+Chain  Clock     Path                            Flops, release 1.0                Flops, release 1.1
+====== ========= =============================== ================================= =================================
+0      core_clk  the top's core flops, then both 294 + 2 x 2,091 = 4,476           299 + 2 x 2,091 = 4,481
+                 chains of ``u_tile0``
+1 to 7 core_clk  the same, with ``u_tile<k>``    295 + 2 x 2,091 = 4,477           299 + 2 x 2,091 = 4,481
+8      fab_clk   the top's fab_clk flops         103                               103
+====== ========= =============================== ================================= =================================
 
 The kit's scan flop has only an inverting output, so each stage inverts, and
 a chain of odd length returns its stream inverted. The tiles' scan pins
@@ -437,29 +444,30 @@ With the two input delays of ``in_valid`` deleted from
 without a delay, one unconstrained endpoint), on the count of unconstrained
 endpoints, on the slack comparison and on the manifest checksum.
 
-Release 1.1 has not been handed off yet. ``make handoff TOP_ECO=stat_stalls``
-has not run on the ECO's database, so its file count, run time and load test
-are still to be entered here:
+For release 1.1, ``JOBS=2 make handoff TOP_ECO=stat_stalls`` on the ECO's
+final database of the build described in runs/eco-stat-stalls.rst wrote 49
+files into ``build/handoff-stat_stalls`` in 2 minutes 40 seconds, and every
+session of the load test passed, with no unconstrained endpoint and no slack
+more than 0.001 ps from the project's constraints:
 
 ======== ====== ====== ========== ========= =========
 Level    Mode   Corner Setup (ps) Hold (ps) Endpoints
 ======== ====== ====== ========== ========= =========
-dm_tile  func   SS     not run    not run   not run
-dm_tile  func   FF     not run    not run   not run
-dm_tile  shift  SS     not run    not run   not run
-dm_tile  shift  FF     not run    not run   not run
-dm_top   func   SS     not run    not run   not run
-dm_top   func   FF     not run    not run   not run
-dm_top   shift  SS     not run    not run   not run
-dm_top   shift  FF     not run    not run   not run
+dm_tile  func   SS     13.567     28.051    8777
+dm_tile  func   FF     318.553    9.904     8777
+dm_tile  shift  SS     6758.197   28.051    8777
+dm_tile  shift  FF     6864.553   9.904     8777
+dm_top   func   SS     8.484      23.657    6342
+dm_top   func   FF     212.852    9.238     6342
+dm_top   shift  SS     413.819    23.657    6342
+dm_top   shift  FF     609.434    9.238     6342
 ======== ====== ====== ========== ========= =========
 
-Only the selection of release 1.1 has been tried, with ``TOP_ECO`` naming a
-scratch folder in ``build/dm_top`` that held copies of the 1.0 top's
-``6_final.odb``, ``6_final.gds``, ``6_final.v``, ``6_final.hash`` and
-``logs/6_final.log``. It wrote 49 files, the manifest named that folder on
-every row of the top, and the load test passed all eight sessions with the
-slacks of release 1.0. Without the copied ``6_final.hash``, and with the
+The tile's rows are those of release 1.0. The top's setup at SS fell from
+29.1 ps to 8.5 ps, at the new counter's bit 31, and its hold at FF rose from
+8.2 ps to 9.2 ps. Before that database existed, the selection of release 1.1
+was tried with ``TOP_ECO`` naming a scratch folder that held copies of the
+1.0 top's final files, and without the copied ``6_final.hash``, or with the
 copied database dated before the 1.0 one, the hand-off stopped before it
 wrote anything.
 

@@ -121,3 +121,44 @@ Known limits
 - Three mutant survivors of ``dm_top`` (103, 104, 110) are argued
   unobservable at the ports (doc/verification.rst).
 - Capture cycles were not simulated and no test patterns were generated.
+
+Release 1.1
+===========
+
+Release 1.1 adds the ``STAT_STALLS`` counter at 0x020 (Lacebark-DM interface,
+AHB-Lite registers) as a functional ECO on the release 1.0 top. The tile,
+the pins, the outline and the place of every 1.0 cell stay as they were, so
+the chip's floorplan around the macro does not change. It is not released
+yet: its build and sign-off ran on one build folder, not by one ``make
+signoff`` on a clean checkout, and it has no tag.
+
+============================ ==================================================
+What                         Where
+============================ ==================================================
+RTL and bench change         ``eco/stat_stalls/rtl.patch`` and ``tb.patch``,
+                             applied to a copy; ``rtl/`` and ``tb/`` are 1.0's
+ECO stages                   ``make eco``: ``eco/stat_stalls/transfer.tcl``
+                             and ``repair.tcl``, then the 1.0 finish and
+                             view scripts on ``build/dm_top/stat_stalls``
+sign-off configuration       ``signoff/dm_top_stat_stalls.toml`` (the locked
+                             ``dm_top`` limits, a ``[frozen]`` table against
+                             the 1.0 database, goals on the ECO's size)
+record of the ECO            runs/eco-stat-stalls.rst
+============================ ==================================================
+
+On that build::
+
+    SIGNOFF PASS dm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS dm_top_stat_stalls: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+each with ``--record``, the first two with 1.0's figures unchanged. Every
+own script passed on the 1.1 database, and the 1.1 hand-off (``make handoff
+TOP_ECO=stat_stalls``, 49 files) loaded in all eight sessions
+(doc/integration.rst, Hand-off views).
+
+What changed against 1.0: setup at SS +8.5 ps (from +29.1 ps, at the new
+counter's bit 31), hold at FF +9.2 ps, flat skew 68.6 ps at SS, insertion
+501.7 ps, clock slew 56.8 ps, chains 0 to 7 of 299 top flops each (4,481
+with the tile's), wire length 153,566 um (the whole top was routed again),
+power and IR drop unchanged at 99.3 mW and 1.23%.

@@ -400,3 +400,75 @@ the one signal defined from the first edge, and the bench holds it low from
 time 0. Only assertions read the qualifier, so synthesis drops it and its
 two flops. A first version kept the qualifier in simulation-only code under
 ``translate_off``, which sign-off's design check refuses (``rtl/tool_switches``).
+
+Release 1.1: STAT_STALLS
+------------------------
+
+Release 1.1 is checked with the 1.0 bench and a patch to it,
+``eco/stat_stalls/tb.patch``, which ``make eco-sources`` applies to a copy
+together with the RTL patch. The receiver model counts the rising
+``core_clk`` edges that see ``out_valid`` = 1 and ``out_ready`` = 0 since the
+last core reset, and the bench reads ``STAT_STALLS`` over AHB after each run's
+own checks, with ``out_ready`` held high through the read so that no stall
+falls inside it. The read must return the count exactly. Every run of the
+list reads ``STAT_STALLS``. ``test=workload``, ``test=rewrite``, the case
+runs and ``test=starve`` end with an exact read, and ``test=backpressure``,
+``test=pulses`` and ``test=pressure`` (all three seeds) end with one after
+their back-pressure, where the count is large. The other runs add these
+phases (``test=backpressure`` the first two, ``test=core_reset``,
+``test=fab_reset`` and ``test=status_reset`` the resets, ``test=ahb`` the
+register map):
+
+================================ ===========================================================
+Phase                            What is checked
+================================ ===========================================================
+read during a stall              with ``out_ready`` held low and a beat waiting, the read
+                                 completes with OKAY and returns a count between the bench's
+                                 counts at its address phase and at its end
+read after traffic               a read right after the last stall cycle, then random
+                                 back-pressure until the stream drains, and an exact read
+core reset alone, mid-traffic    asserted during a stall; a read in the first fabric cycle
+                                 after the release gets ERROR if the handshake saw the reset,
+                                 else OKAY with the stalls since the release; later reads
+                                 return the stalls since the release alone
+fabric reset alone, mid-traffic  asserted at a random phase with ``out_ready`` moving at
+                                 random; the count is kept, and a read in the first cycle
+                                 after the release waits out the settle time and returns the
+                                 whole count
+register map                     a write to 0x020, every size but a word, and any access to
+                                 0x024 get ERROR and change nothing
+================================ ===========================================================
+
+The 1.0 list of ``test=ahb`` read 0x020 as an unlisted address and expected
+ERROR. From release 1.1 that is ``STAT_STALLS``, so the patch reads 0x024,
+the first unlisted word after it, in its place. The wrap at 2\ :sup:`32` is
+not simulated.
+
+``signoff run signoff/dm_top_stat_stalls.toml --record`` on the ECO's
+database (runs/eco-stat-stalls.rst) passed bench (15 of 15 items), coverage
+and mutants at the 1.0 bars:
+
+========================= ============================= ============================
+Figure                    dm_top, release 1.1           dm_top, release 1.0
+========================= ============================= ============================
+lines                     99.8 % (826/828)              99.8 %
+branches                  99.7 % (344/345)              99.7 %
+mutants, all              30 of 30 caught               30 of 30
+mutants, control          17 of 20 caught               17 of 20
+========================= ============================= ============================
+
+The three survivors are 103, 104 and 110, as in 1.0, with the arguments
+above. Mutant 110 now lies in the patched ``dm_table_port.sv``, at the same
+statement. No mutant of the new logic survived. The lines not reached are
+the two of the ``default`` arm, as in 1.0.
+
+A bad input was run once: a copy of the patched RTL whose event register
+takes ``~out_ready`` alone, through ``scripts/sim_backpressure.sh`` with
+``DESIGN`` naming that copy. Every run failed at its exact read, for
+example::
+
+    BENCH FAIL at 14449.127 ns, core cycle 15896: STAT_STALLS at the end returned 7737, the bench counted 6239 stall cycles since the core reset
+
+The fault patch ``tests/faults/stat_stalls_ready_only.patch`` describes the
+same bug as a change to the RTL patch. It is not listed as a ``[[fault]]``
+of the configuration, and it was not run through the sign-off command.

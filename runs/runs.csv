@@ -54,3 +54,7 @@ clean-build-8,both,own-checks,,,,,,,d9a48b5,make own-checks SOURCE=final: all pa
 clean-build-8,both,handoff,,,,,,,d9a48b5,make handoff: 49 files in 2 min 7 s; load test 8 of 8 sessions pass with the slacks of 50d6dd5
 clean-build-8,dm_tile,release,13.6,,9.9,,0,3464.4,d9a48b5,signoff run --release (by hand after the --record run; commands of scripts/signoff.sh at 312cf92): SIGNOFF PASS dm_tile 28 passed; record 16/16; 70 min at -j2
 clean-build-8,dm_top,release,29.1,,8.2,,0,1918.4,d9a48b5,signoff run --release after the --record run: SIGNOFF PASS dm_top 30 passed; record 17/17; levels passes; 36 min at -j10
+eco-1,dm_top,eco,8.5,,8.4,,0,1957.5,e948aa3,make eco: STAT_STALLS on the 1.0 final top; 618 cells transferred and 336 swept; whole detailed route on incremental guides after DRT-1231 stopped the changed-net route 3 times; repair round before setup -175.1 hold -4.8 slew 9 (runs/eco-stat-stalls.rst)
+eco-1,dm_top_stat_stalls,signoff,8.5,,9.2,,0,1957.5,e948aa3,signoff run --record with the bench patch: SIGNOFF PASS dm_top_stat_stalls 30 passed; 48 min at -j10; equiv and frozen pass; 701 added 336 removed 0 moved
+eco-1,dm_top_stat_stalls,own-checks,,,,,,,e948aa3,TOP_ECO=stat_stalls SOURCE=final own checks: flat 18/18 (setup 8.5 hold 23.7 SS 9.2 FF); skew 68.6/60.8 ps; insertion 501.7 ps; scan 9 chains; reset_x; back-pressure rtl and final; make check
+eco-1,dm_top_stat_stalls,handoff,,,,,,,e948aa3,make handoff TOP_ECO=stat_stalls: 49 files in 2 min 40 s; load test 8 of 8

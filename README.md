@@ -18,7 +18,22 @@ reorder's SRAMs on the east edge, the top's logic in the central channel
 and the side columns. M1, M2 (the rails) and M8, M9 (power only) are not
 drawn.*
 
-**Status: release 1.0 (tag `v1.0`), both levels signed off.** `make
+**Status: release 1.0 (tag `v1.0`) signed off; release 1.1 built and
+signed off on one build, not yet from a clean `make signoff`, and not
+tagged.** Release 1.1 adds the `STAT_STALLS` counter (0x020) as a
+functional ECO on the released top (`eco/stat_stalls`, doc/specification.rst,
+Release 1.1). On one build folder, the 1.0 levels made from empty by
+`make finish views LEVEL=dm_tile` and `make finish LEVEL=dm_top`, then
+`make eco`, gave `SIGNOFF PASS dm_tile: 27 passed`, `SIGNOFF PASS dm_top:
+29 passed` and `SIGNOFF PASS dm_top_stat_stalls: 30 passed`, each with
+`--record` (1.0's figures in `runs/signoff.csv` unchanged), and every own
+script passed on the 1.1 database (runs/eco-stat-stalls.rst). The 1.1
+hand-off views were written and loaded (`make handoff TOP_ECO=stat_stalls`,
+8 of 8 sessions). Still open for 1.1: one `make signoff` on a clean checkout
+of a single commit (which now builds and signs off all three), its
+`--release` runs, and the tag `v1.1`.
+
+Release 1.0: `make
 signoff` on a clean checkout of commit `d9a48b5`, with `build/` linked to an
 empty folder, built both levels from synthesis to GDS through the committed
 stages and gave `SIGNOFF PASS dm_tile: 27 passed` and, after it,
@@ -78,6 +93,28 @@ The build at `50d6dd5` gave every one of these figures too.
 | cells | about 182,000 | 8 x 21,370 + 9,512 = 180,472 at synthesis; 19,491 logic cells in the tile | tile; top |
 | release bars | nothing open; main figures within 2% of `runs/signoff.csv` | `SIGNOFF PASS dm_tile: 28 passed`, `SIGNOFF PASS dm_top: 30 passed`; `record` 16 of 16 and 17 of 17 | release |
 
+### Release 1.1
+
+*ECO* is `signoff run signoff/dm_top_stat_stalls.toml --record` on the
+ECO's database (runs/eco-stat-stalls.rst), *own 1.1* the own scripts with
+`TOP_ECO=stat_stalls SOURCE=final` on it. The tile is release 1.0's; every
+target not listed here reads as above.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| core_clk setup, func, SS | slack >= 0 | dm_top +8.5 ps (the new counter's bit 31) | ECO |
+| hold | slack >= 0 | dm_top +9.2 ps (FF) | ECO |
+| flat timing | slack >= 0 | setup +8.5 ps (SS), hold +23.7 ps (SS) and +9.2 ps (FF), both modes | own 1.1 |
+| clock skew, flat | 100 ps | 68.6 ps at SS, 60.8 ps at FF | own 1.1 |
+| clock insertion, flat | 595 ps | 501.7 ps (SS) | own 1.1 |
+| clock slew | 60 ps at TT | 56.8 ps | ECO |
+| scan chains | shares within one | chains 0 to 7 of 299 top flops each, all nine shift | own 1.1 |
+| SLVT share | 25% | 3.6% (dm_top) | own 1.1 |
+| static IR drop, power | 2%; - | 1.23% (8.6 mV); 99.3 mW | ECO |
+| ECO size | no 1.0 cell moved; net cells 223 to 446 | 0 moved; 701 added, 336 removed (365) | ECO |
+| equivalence | the ECO's netlist against the patched synthesis | `equiv` passes | ECO |
+| coverage, mutants | as 1.0 | 99.8% / 99.7%; 30/30, 17/20 | ECO |
+
 ## RTL freeze
 
 The RTL was declared frozen at commit `4c61d23`. Since then it changed once,
@@ -93,7 +130,10 @@ R3-1 (commit `461acc1`): the broadcast reciprocal `bc_recip`, the reciprocal
 ROM and the tile's port are `W` bits wide, since bit `W` was set only in
 `r(1)`, which only a forced step would use, and no tile read it
 (doc/design_review.rst). A later RTL change needs a reason from a report, a
-review or a failing test.
+review or a failing test. Release 1.1 leaves `rtl/` and `tb/` as they are:
+its change is the patch `eco/stat_stalls/rtl.patch` (with
+`eco/stat_stalls/tb.patch` for the bench), applied to a copy by `make
+eco-sources`.
 
 ## Open items
 
@@ -125,6 +165,18 @@ with its figure:
   all, read in sta at TT on the final database; the leaf split counts
   loads, not capacitance.
 
+For release 1.1:
+
+- It has not been built by one `make signoff` on a clean checkout; its
+  figures come from one build folder in which the 1.0 levels were built
+  from empty and the ECO after them, and its `--release` run had not been
+  recorded here when this was written. Tag `v1.1` is not set.
+- The ECO's detailed route is a whole one on incremental global routes: the
+  route of the changed nets alone stopped three times with DRT-1231 on
+  untouched flops' pins (runs/eco-stat-stalls.rst).
+- The top's setup slack at SS fell from +29.1 ps to +8.5 ps, at the new
+  counter's bit 31.
+
 ## Layout of the repository
 
 | Path | Contents |
@@ -135,6 +187,7 @@ with its figure:
 | `tb/` | self-checking `dm_top` testbench (eleven runs) |
 | `tests/` | model tests, generated test cases, Icarus and scan-shift benches |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `eco/` | functional ECOs: the netlist comparison and transfer, and `eco/stat_stalls/` (release 1.1's patches and stage scripts) |
 | `flow/` | the Tcl flow: `flow/common/` stage scripts, `flow/dm_tile/` and `flow/dm_top/` setup, floorplan, clock and ECO files |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `signoff/pending` lists what is open |
 | `scripts/` | the project's own checks (targets the sign-off command does not measure) and the CI driver |
@@ -153,7 +206,9 @@ the installed `signoff` command; only its `SIGNOFF PASS` counts as signed off.
 |---|---|
 | `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, `dm_tile` through placement with its floorplan and scan target check, and `signoff run --early` at both levels |
 | `make place LEVEL=dm_tile` | one level through a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `views`) |
-| `make signoff` | both levels from a clean checkout to GDS, each level's sign-off run with `--record` and then with `--release` (own folders), and the project's own checks (`make own-checks`) |
+| `make signoff` | both levels and the 1.1 ECO from a clean checkout to GDS, the sign-off runs of `dm_tile`, `dm_top` and `dm_top_stat_stalls`, each with `--record` and then with `--release` (own folders), and the project's own checks on the 1.1 database |
+| `make finish LEVEL=dm_top` | release 1.0's top (with `make finish views LEVEL=dm_tile` first); the RTL and scripts of 1.0 are unchanged |
+| `make eco` | release 1.1: the `STAT_STALLS` ECO (`eco/stat_stalls`) on the 1.0 top's final database, into `build/dm_top/stat_stalls` |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make handoff` | writes the hand-off views of both levels into `build/handoff` and loads them in fresh OpenROAD sessions (doc/integration.rst, Hand-off views) |
+| `make handoff` | writes the hand-off views of both levels into `build/handoff` and loads them in fresh OpenROAD sessions (doc/integration.rst, Hand-off views); `TOP_ECO=stat_stalls` does so for release 1.1 into `build/handoff-stat_stalls` |
 | `make sim-backpressure` | the back-pressure and starvation run (`test=pressure`, three seeds) on the RTL, with the mutant-argument assertions over the whole bench list, and on the final netlists |
