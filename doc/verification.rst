@@ -471,4 +471,108 @@ example::
 
 The fault patch ``tests/faults/stat_stalls_ready_only.patch`` describes the
 same bug as a change to the RTL patch. It is not listed as a ``[[fault]]``
-of the configuration, and it was not run through the sign-off command.
+of the configuration; a scratch copy of the configuration that lists it was
+run through the sign-off command (Bad input as a fault, below).
+
+How the exact reads are timed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At each falling ``core_clk`` edge the receiver drives ``out_ready`` for the
+next rising edge and adds one to its count when that edge will see
+``out_valid`` = 1 and ``out_ready`` = 0; a falling edge with ``core_rst_n``
+low sets the count to 0, and a fabric reset leaves it. An exact read sets
+``out_ready`` high, waits one falling edge and then starts its address
+phase, so the last stall comes before it. The STAT_STALLS steps run after
+each test's own steps: up to the first STAT_STALLS line every run of the list
+printed the same lines as the 1.0 bench on the patched RTL, ``FIGURE`` lines
+included (apart from the 1.0 bench's ``BENCH FAIL`` at 0x020 in
+``test=ahb``), and a phase that needs more cycles raises the run's cycle limit
+from the cycle where it starts. The wrap is not simulated because it needs
+2\ :sup:`32` stall cycles, about 3.9 s of ``core_clk``, and the longest run of
+the list lasts about 12,000 cycles; the bench compares the low 32 bits of its
+count.
+
+Runs of the bench patch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the patch as committed, on 22 December 2026 from 19:16 UTC::
+
+    make eco-sources && signoff run signoff/dm_top_stat_stalls.toml \
+      --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/stat_stalls-tb
+
+gave ``SIGNOFF PARTIAL dm_top_stat_stalls (not signed off): 5 passed``: bench
+15 of 15 items (10.2 s of processor time over the eleven runs), lines 99.8 %
+(826 of 828) and branches 99.7 % (344 of 345), mutants 30 of 30 and 17 of 20,
+the figures of the ``--record`` run above. The survivors are 103, 104 and
+110; the patch changes neither ``dm_feeder`` nor ``dm_feeder_loader``, and in
+``dm_table_port`` it only widens ``counter_select``, so their arguments stand.
+One drawn mutant lies in the new logic, 22 (bit 17 of the ``STAT_STALLS``
+counter stuck at 1), and ``test=status_reset`` caught it. The same command at
+16:53 UTC, with a first version of the patch that kept the 1.0 read of 0x020,
+gave ``SIGNOFF FAIL``: ``run/test=ahb`` failed on ``read 020 size 2: OKAY
+where ERROR was expected``, and coverage and mutants could not run.
+
+``test=pressure`` and the list with the argument assertions, at 20:33 UTC::
+
+    make eco-sources && TOP_ECO=stat_stalls SOURCE=rtl JOBS=3 \
+      OUT=build/signoff/stat_stalls-tb-pressure bash scripts/sim_backpressure.sh
+
+ended with ``PASS sim_backpressure rtl (ECO stat_stalls): 14 runs, 3 pressure
+seeds, no amplitude lost or repeated, freeze bound held``. ``STAT_STALLS``
+equalled the bench's count at the end of seeds 1, 2 and 3: 6,239, 5,432 and
+5,115. Falls of ``out_ready`` (987, 886, 1,003), ``STAT_EMPTY`` (104, 72,
+152), steps after a fall (3) and skid fill (4) are those of the 1.0 table, and
+the assertions counted 2,005, 495 and 184 checks, none failed.
+
+Changes of the new logic that the sign-off draw did not reach were tried by
+hand, each in a scratch copy of the patched RTL built with Verilator and run
+over the list with this bench:
+
+================================================= ===========================================
+Change                                            Result
+================================================= ===========================================
+event register takes ``~out_ready`` alone         all 11 runs fail (below)
+event register takes ``out_valid`` alone          all 11 runs fail
+event register takes ``out_valid && out_ready``   all 11 runs fail
+0x020 selects ``STAT_EMPTY``                      all 11 runs fail
+0x020 not decoded                                 all 11 runs fail, ``read 020 got ERROR``
+0x024 decoded instead of 0x020                    all 11 runs fail, ``read 024 size 2: OKAY
+                                                  where ERROR was expected``
+counter select bit 2 stuck at 1                   all 11 runs fail
+event register without its reset                  all 11 runs pass
+no event register (the count without the lag)     all 11 runs pass
+================================================= ===========================================
+
+The last two do not show at the ports. The core reset reaches the skid
+buffer through the two synchronizer flops and the reset pipeline, so it lasts
+at least two ``core_clk`` cycles there, and ``out_valid`` is 0 from the first
+of them: an event register without its reset is 0 again from the second,
+while the counter is still held at 0. The lag of one cycle is internal: the
+core samples the count at least two cycles after the address phase, by when
+both versions have taken every stall before it, and the word of a read
+during a stall is only bounded by the bench's counts at its start and end,
+which a count one cycle ahead stays within.
+
+Bad input as a fault
+~~~~~~~~~~~~~~~~~~~~
+
+A scratch copy of ``signoff/dm_top_stat_stalls.toml`` with this entry::
+
+    [[fault]]
+    patch = "tests/faults/stat_stalls_ready_only.patch"
+    build = "make eco-sources"
+    fails = "bench:run/test=backpressure,seed=1"
+
+was run from the repository root on 22 December 2026 at 20:03 UTC, with the
+bench patch as committed::
+
+    signoff run SCRATCH/dm_top_stat_stalls.toml --only faults -j 3 \
+      --out build/signoff/stat_stalls-tb-fault
+
+The faults check passed, 1 of 1. In the copy with the fault every one of the
+eleven runs failed at a STAT_STALLS read, and the named item with::
+
+    BENCH FAIL at 3576.627 ns, core cycle 3935: STAT_STALLS at the end returned 1825,
+    the bench counted 635 stall cycles since the core reset
+
+In a clean copy the same item passed.
