@@ -465,7 +465,10 @@ dm_top   shift  FF     609.434    9.238     6342
 
 The tile's rows are those of release 1.0. The top's setup at SS fell from
 29.1 ps to 8.5 ps, at the new counter's bit 31, and its hold at FF rose from
-8.2 ps to 9.2 ps. Before that database existed, the selection of release 1.1
+8.2 ps to 9.2 ps. ``make handoff TOP_ECO=stat_stalls`` on the release build
+(``make signoff`` at commit ``427e6ff`` from an empty folder) wrote the same
+49 files in 2 minutes 30 seconds, and its load test gave this table again,
+figure for figure. Before that database existed, the selection of release 1.1
 was tried with ``TOP_ECO`` naming a scratch folder that held copies of the
 1.0 top's final files, and without the copied ``6_final.hash``, or with the
 copied database dated before the 1.0 one, the hand-off stopped before it

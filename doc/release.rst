@@ -128,9 +128,8 @@ Release 1.1
 Release 1.1 adds the ``STAT_STALLS`` counter at 0x020 (Lacebark-DM interface,
 AHB-Lite registers) as a functional ECO on the release 1.0 top. The tile,
 the pins, the outline and the place of every 1.0 cell stay as they were, so
-the chip's floorplan around the macro does not change. It is not released
-yet: its build and sign-off ran on one build folder, not by one ``make
-signoff`` on a clean checkout, and it has no tag.
+the chip's floorplan around the macro does not change. It is tagged
+``v1.1``. Release 1.0 is still built by ``make`` without ``TOP_ECO``.
 
 ============================ ==================================================
 What                         Where
@@ -146,16 +145,29 @@ sign-off configuration       ``signoff/dm_top_stat_stalls.toml`` (the locked
 record of the ECO            runs/eco-stat-stalls.rst
 ============================ ==================================================
 
-On that build::
+``make signoff`` on a clean checkout of commit ``427e6ff``, with ``build/``
+linked to an empty folder, built the tile, the 1.0 top and the ECO to GDS
+and signed off all three (runs/eco-stat-stalls.rst, From an empty folder).
+The runs with ``--record``::
 
     SIGNOFF PASS dm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS dm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    SIGNOFF PASS dm_top_stat_stalls: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS dm_top_stat_stalls: 31 passed; not applicable: antenna, rebuilt, record
 
-each with ``--record``, the first two with 1.0's figures unchanged. Every
-own script passed on the 1.1 database, and the 1.1 hand-off (``make handoff
-TOP_ECO=stat_stalls``, 49 files) loaded in all eight sessions
-(doc/integration.rst, Hand-off views).
+left every figure of ``runs/signoff.csv`` as it was. The runs with
+``--release`` on the same databases::
+
+    SIGNOFF PASS dm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dm_top_stat_stalls: 32 passed; not applicable: antenna, rebuilt
+
+each with ``record`` passing (16, 17 and 18 items). The whole run took 303
+minutes.
+
+Every own script passed on the 1.1 database, and the 1.1 hand-off (``make
+handoff TOP_ECO=stat_stalls``, 49 files) written from this build loaded in
+all eight sessions (doc/integration.rst, Hand-off views). An earlier build
+on one folder gave the same reports, netlists and SPEF.
 
 What changed against 1.0: setup at SS +8.5 ps (from +29.1 ps, at the new
 counter's bit 31), hold at FF +9.2 ps, flat skew 68.6 ps at SS, insertion

@@ -58,3 +58,14 @@ eco-1,dm_top,eco,8.5,,8.4,,0,1957.5,e948aa3,make eco: STAT_STALLS on the 1.0 fin
 eco-1,dm_top_stat_stalls,signoff,8.5,,9.2,,0,1957.5,e948aa3,signoff run --record with the bench patch: SIGNOFF PASS dm_top_stat_stalls 30 passed; 48 min at -j10; equiv and frozen pass; 701 added 336 removed 0 moved
 eco-1,dm_top_stat_stalls,own-checks,,,,,,,e948aa3,TOP_ECO=stat_stalls SOURCE=final own checks: flat 18/18 (setup 8.5 hold 23.7 SS 9.2 FF); skew 68.6/60.8 ps; insertion 501.7 ps; scan 9 chains; reset_x; back-pressure rtl and final; make check
 eco-1,dm_top_stat_stalls,handoff,,,,,,,e948aa3,make handoff TOP_ECO=stat_stalls: 49 files in 2 min 40 s; load test 8 of 8
+clean-build-9,dm_tile,6_final,13.6,,9.9,,0,3464.4,427e6ff,make signoff from an empty build folder: tile synthesis to views in 37 min; netlist and SPEF equal to the earlier 1.1 build's
+clean-build-9,dm_top,6_final,29.1,,8.2,,0,1918.4,427e6ff,make signoff from an empty build folder: the 1.0 top synthesis to finish in 46 min; netlist and SPEF equal to the earlier build's
+clean-build-9,dm_top_stat_stalls,eco,8.5,,8.4,,0,1957.5,427e6ff,make eco eco-image in 39 min (12 threads): every ECO report byte for byte as eco-1; repair round before setup -175.1 hold -4.8
+clean-build-9,dm_tile,signoff,13.6,,9.9,,0,3464.4,427e6ff,signoff run --record then --release at -j3 beside the top's flow and the ECO (115 min for both): SIGNOFF PASS dm_tile 27 passed then 28 passed; runs/signoff.csv unchanged
+clean-build-9,dm_top,signoff,29.1,,8.2,,0,1918.4,427e6ff,signoff run --record at -j3: SIGNOFF PASS dm_top 29 passed; runs/signoff.csv unchanged
+clean-build-9,dm_top_stat_stalls,signoff,8.5,,9.2,,0,1957.5,427e6ff,signoff run --record at -j6 (61 min): SIGNOFF PASS dm_top_stat_stalls 31 passed with faults 1/1; runs/signoff.csv unchanged
+clean-build-9,dm_top_stat_stalls,own-checks,,,,,,,427e6ff,TOP_ECO=stat_stalls SOURCE=final make own-checks (38 min) and make check both levels: all pass; flat 18/18; skew 68.6/60.8 ps; insertion 501.7 ps; scan 9 chains
+clean-build-9,dm_top_stat_stalls,handoff,,,,,,,427e6ff,make handoff TOP_ECO=stat_stalls: 49 files in 2 min 30 s; load test 8 of 8 with the slacks of eco-1
+clean-build-9,dm_tile,release,13.6,,9.9,,0,3464.4,427e6ff,signoff run --release after the --record run: SIGNOFF PASS dm_tile 28 passed; record 16/16
+clean-build-9,dm_top,release,29.1,,8.2,,0,1918.4,427e6ff,signoff run --release after the --record run (189 min at -j3 for both): SIGNOFF PASS dm_top 30 passed; record 17/17
+clean-build-9,dm_top_stat_stalls,release,8.5,,9.2,,0,1957.5,427e6ff,signoff run --release after the --record run (150 min at -j6 for both): SIGNOFF PASS dm_top_stat_stalls 32 passed; record 18/18; whole make signoff 303 min with release: exit 0

@@ -18,20 +18,20 @@ reorder's SRAMs on the east edge, the top's logic in the central channel
 and the side columns. M1, M2 (the rails) and M8, M9 (power only) are not
 drawn.*
 
-**Status: release 1.0 (tag `v1.0`) signed off; release 1.1 built and
-signed off on one build, not yet from a clean `make signoff`, and not
-tagged.** Release 1.1 adds the `STAT_STALLS` counter (0x020) as a
-functional ECO on the released top (`eco/stat_stalls`, doc/specification.rst,
-Release 1.1). On one build folder, the 1.0 levels made from empty by
-`make finish views LEVEL=dm_tile` and `make finish LEVEL=dm_top`, then
-`make eco`, gave `SIGNOFF PASS dm_tile: 27 passed`, `SIGNOFF PASS dm_top:
-29 passed` and `SIGNOFF PASS dm_top_stat_stalls: 30 passed`, each with
-`--record` (1.0's figures in `runs/signoff.csv` unchanged), and every own
-script passed on the 1.1 database (runs/eco-stat-stalls.rst). The 1.1
-hand-off views were written and loaded (`make handoff TOP_ECO=stat_stalls`,
-8 of 8 sessions). Still open for 1.1: one `make signoff` on a clean checkout
-of a single commit (which now builds and signs off all three), its
-`--release` runs, and the tag `v1.1`.
+**Status: release 1.1 (tag `v1.1`) signed off.** Release 1.1 adds the
+`STAT_STALLS` counter (0x020) as a functional ECO on the released 1.0 top
+(`eco/stat_stalls`, doc/specification.rst, Release 1.1). `make signoff` on a
+clean checkout of commit `427e6ff`, with `build/` linked to an empty folder,
+built the tile, the 1.0 top and the ECO to GDS and gave `SIGNOFF PASS
+dm_tile: 27 passed`, `SIGNOFF PASS dm_top: 29 passed` and `SIGNOFF PASS
+dm_top_stat_stalls: 31 passed`, each with `--record` (every figure of
+`runs/signoff.csv` unchanged), then `SIGNOFF PASS dm_tile: 28 passed`,
+`SIGNOFF PASS dm_top: 30 passed` and `SIGNOFF PASS dm_top_stat_stalls: 32
+passed` with `--release`; every own script passed on the 1.1 database
+(runs/eco-stat-stalls.rst, From an empty folder). The 1.1 hand-off views were
+written from that build and loaded (`make handoff TOP_ECO=stat_stalls`, 8 of
+8 sessions). `make` with no `TOP_ECO` still builds and hands off release 1.0
+(tag `v1.0`), whose record follows.
 
 Release 1.0: `make
 signoff` on a clean checkout of commit `d9a48b5`, with `build/` linked to an
@@ -96,9 +96,11 @@ The build at `50d6dd5` gave every one of these figures too.
 ### Release 1.1
 
 *ECO* is `signoff run signoff/dm_top_stat_stalls.toml --record` on the
-ECO's database (runs/eco-stat-stalls.rst), *own 1.1* the own scripts with
-`TOP_ECO=stat_stalls SOURCE=final` on it. The tile is release 1.0's; every
-target not listed here reads as above.
+ECO's database within `make signoff` at commit `427e6ff` from an empty build
+folder (runs/eco-stat-stalls.rst, From an empty folder), *own 1.1* the own
+scripts with `TOP_ECO=stat_stalls SOURCE=final` in the same run. The earlier
+build of runs/eco-stat-stalls.rst gave every figure too. The tile is release
+1.0's; every target not listed here reads as above.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -114,6 +116,7 @@ target not listed here reads as above.
 | ECO size | no 1.0 cell moved; net cells 223 to 446 | 0 moved; 701 added, 336 removed (365) | ECO |
 | equivalence | the ECO's netlist against the patched synthesis | `equiv` passes | ECO |
 | coverage, mutants | as 1.0 | 99.8% / 99.7%; 30/30, 17/20 | ECO |
+| release bars | nothing open; main figures within 2% of `runs/signoff.csv` | `SIGNOFF PASS dm_top_stat_stalls: 32 passed`; `record` 18 of 18 | `--release` after ECO |
 
 ## RTL freeze
 
@@ -167,10 +170,6 @@ with its figure:
 
 For release 1.1:
 
-- It has not been built by one `make signoff` on a clean checkout; its
-  figures come from one build folder in which the 1.0 levels were built
-  from empty and the ECO after them, and its `--release` run had not been
-  recorded here when this was written. Tag `v1.1` is not set.
 - The ECO's detailed route is a whole one on incremental global routes: the
   route of the changed nets alone stopped three times with DRT-1231 on
   untouched flops' pins (runs/eco-stat-stalls.rst).
