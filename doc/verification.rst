@@ -38,6 +38,12 @@ The bench has three parts:
   ``out_valid``. Every accepted frame is queued, and each beat is compared with
   the next beat of ``expect.hex`` for the frame at the head of the queue.
 
+Each test is a task, started from an initial block of its own once the
+common setup (the case load and the power-up) has finished. Verilator builds
+one initial block into one C++ function, and with all twelve tests behind one
+block that function had about 200,000 lines and took most of each bench
+build (runs/ci-time.rst).
+
 The checks below hold in every run.
 
 ==================================== ==========================================================

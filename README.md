@@ -203,7 +203,7 @@ the installed `signoff` command; only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, `dm_tile` through placement with its floorplan and scan target check, and `signoff run --early` at both levels |
+| `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels and on release 1.1's patched copy (`dm_top_stat_stalls`), `dm_tile` through placement with its floorplan and scan target check, and `signoff run --early` at both levels; about 12 minutes on 15 cores (runs/ci-time.rst) |
 | `make place LEVEL=dm_tile` | one level through a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `views`) |
 | `make signoff` | both levels and the 1.1 ECO from a clean checkout to GDS, the sign-off runs of `dm_tile`, `dm_top` and `dm_top_stat_stalls`, each with `--record` and then with `--release` (own folders), and the project's own checks on the 1.1 database |
 | `make finish LEVEL=dm_top` | release 1.0's top (with `make finish views LEVEL=dm_tile` first); the RTL and scripts of 1.0 are unchanged |
