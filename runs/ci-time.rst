@@ -63,6 +63,10 @@ top_flow        1 min 26 s    2 min 20 s    PARTIAL dm_top, as before
 whole run       26 min 43 s   11 min 53 s   9 passed, 0 failed
 =============== ============= ============= =================================
 
+On a clean clone of commit ``5c56e95`` with an empty ``HOME`` and nothing
+else running, ``.ci/run`` passed 9 of 9 in 8 min 43 s, the ECO's mutant run
+being the longest step.
+
 The survivors are the same three as before (103, 104 and 110, in both
 top-level configurations). The mutant runs are now the longest steps; their
 job counts in ``scripts/ci.sh`` were left as they were.
