@@ -132,20 +132,10 @@ $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_ss.lib $(BUILD)/$(LEVEL)_tt.lib $(BUILD)
 # Continuous integration
 #
 
-# Floorplan and scan targets of a placed level. The ECO of the top has only
-# its finished database, which is judged instead, and nothing is built.
-ifneq ($(and $(TOP_ECO),$(filter dm_top,$(LEVEL))),)
-check:
-	@mkdir -p build/checks-$(TOP_ECO)/targets
-	TOP_ECO=$(TOP_ECO) openroad -no_init -no_splash -exit scripts/check_targets.tcl \
-	  > build/checks-$(TOP_ECO)/targets/$(LEVEL).log 2>&1 \
-	  || { tail -40 build/checks-$(TOP_ECO)/targets/$(LEVEL).log; exit 1; }
-	@grep -E '^(PASS|FAIL|NOTE)' build/checks-$(TOP_ECO)/targets/$(LEVEL).log
-else
+# Floorplan and scan targets of a placed level
 check: place
 	$(call run,check,openroad -no_init -no_splash -exit scripts/check_targets.tcl)
 	@grep -E '^(PASS|FAIL|NOTE)' $(LOGS)/check.log
-endif
 
 ci-flow:
 	$(MAKE) place LEVEL=dm_tile
@@ -174,17 +164,12 @@ cases:
 #
 # The project's own sign-off scripts (doc/signoff.rst). SOURCE selects the
 # netlists and parasitics: signoff (default, the sign-off runs' own), final,
-# or a stage such as 3_place. TOP_ECO selects the top's release: empty for
-# 1.0, or an ECO's name (stat_stalls for 1.1), whose top is read from
-# build/dm_top/TOP_ECO and build/signoff/dm_top_TOP_ECO with the 1.0 tiles.
-# The results then go to build/checks-TOP_ECO instead of build/checks.
+# or a stage such as 3_place. The results go to build/checks.
 #
 
 .PHONY: flat-export flat-timing check-clock-tree check-slvt sim-reset-x sim-scan sim-backpressure own-checks
 
 STAGE ?= 6_final
-TOP_ECO ?=
-export TOP_ECO
 
 flat-export:
 	LEVEL=dm_tile STAGE=$(STAGE) openroad -no_init -no_splash -exit scripts/flat_export.tcl
@@ -230,119 +215,7 @@ signoff:
 
 .PHONY: handoff
 
-# TOP_ECO names the ECO whose folder build/dm_top/TOP_ECO gives the top
-# (stat_stalls for release 1.1); left empty, the hand-off is release 1.0
-TOP_ECO ?=
-HANDOFF_DIR ?= build/handoff$(TOP_ECO:%=-%)
+HANDOFF_DIR ?= build/handoff
 
 handoff:
-	HANDOFF_DIR=$(HANDOFF_DIR) TOP_ECO=$(TOP_ECO) bash scripts/handoff.sh
-
-#
-# Release 1.1: the STAT_STALLS counter as an ECO on the released top. The
-# patches in eco/stat_stalls go to a copy of rtl/, tb/ and flow/ in the ECO's
-# folder, the top is synthesized again from that copy with the 1.0 script,
-# and the ECO script changes the 1.0 final database. The 1.0 finish and view
-# scripts then run on the ECO's folder (VARIANT).
-#
-
-.PHONY: eco-sources eco-synth
-
-ECO ?= stat_stalls
-ECO_DIR := build/dm_top/$(ECO)
-ECO_SRC := $(ECO_DIR)/src
-ECO_LOGS := $(ECO_DIR)/logs
-eco_env := LEVEL=dm_top VARIANT=$(ECO) SET=
-ECO_SETUP := flow/common/setup.tcl flow/dm_top/setup.tcl
-
-eco-sources: $(ECO_SRC)/patched
-eco-synth: $(ECO_DIR)/1_synth.v
-
-$(ECO_DIR)/0_sources.hash: FORCE
-	@$(STAMP) $@ $(wildcard eco/$(ECO)/*.patch) $(RTL) $(wildcard rtl/macros/*) $(wildcard tb/*.sv) \
-	  $(wildcard flow/common/*) $(wildcard flow/dm_top/*)
-
-$(ECO_SRC)/patched: $(ECO_DIR)/0_sources.hash
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb flow $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < eco/$(ECO)/rtl.patch
-	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < eco/$(ECO)/tb.patch
-	touch $@
-
-$(ECO_DIR)/1_synth.hash: $(ECO_SRC)/patched FORCE
-	@$(STAMP) $@ $(wildcard $(ECO_SRC)/rtl/*.sv) $(ECO_SRC)/flow/common/synth.tcl "$$(yosys -V)"
-
-$(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.hash
-	mkdir -p $(ECO_LOGS)
-	cd $(ECO_SRC) && LEVEL=dm_top VARIANT= SET= yosys -c flow/common/synth.tcl > $(CURDIR)/$(ECO_LOGS)/1_synth.log 2>&1 \
-	  || { tail -40 $(CURDIR)/$(ECO_LOGS)/1_synth.log; exit 1; }
-	cp $(ECO_SRC)/build/dm_top/1_synth.v $@
-	cp $(ECO_SRC)/build/dm_top/reports/1_synth_stat.rpt $(ECO_DIR)/1_synth_stat.rpt
-
-# The patch: registers whose inputs changed, and their new cones
-$(ECO_DIR)/eco_edits.hash: $(ECO_DIR)/1_synth.v FORCE
-	@$(STAMP) $@ $< $(RTL) $(wildcard $(ECO_SRC)/rtl/*.sv) $(ECO_SETUP) eco/netlists.tcl eco/cones.py "$$(yosys -V)"
-
-$(ECO_DIR)/eco_edits.tcl: $(ECO_DIR)/eco_edits.hash
-	mkdir -p $(ECO_LOGS) $(ECO_DIR)/reports
-	$(eco_env) OLD_ROOT=. NEW_ROOT=$(ECO_SRC) NETLIST=$(ECO_DIR)/1_synth.v \
-	  OLD_GENERIC=$(ECO_DIR)/old_generic.json NEW_GENERIC=$(ECO_DIR)/new_generic.json \
-	  NEW_MAPPED=$(ECO_DIR)/new_mapped.json yosys -c eco/netlists.tcl > $(ECO_LOGS)/eco_0_netlists.log 2>&1 \
-	  || { tail -40 $(ECO_LOGS)/eco_0_netlists.log; exit 1; }
-	python3 eco/cones.py $(ECO_DIR)/old_generic.json $(ECO_DIR)/new_generic.json $(ECO_DIR)/new_mapped.json \
-	  $(ECO)_eco $@ $(ECO_DIR)/reports/eco_cones.rpt
-	head -3 $(ECO_DIR)/reports/eco_cones.rpt
-
-# The 1.0 top, built as usual
-.PHONY: eco-start
-eco-start:
-	$(MAKE) finish LEVEL=dm_top VARIANT= SET=
-
-# Transfer, placement, clock leaves, scan and the incremental route, then
-# the repair rounds; each on the database of the one before
-ECO_OPEN := $(ECO_SETUP) flow/common/open.tcl flow/common/checks.tcl flow/common/reroute.tcl \
-  $(wildcard constraints/dm_top.*.sdc) eco/functional.tcl eco/$(ECO)/setup.tcl
-
-$(ECO_DIR)/eco_3_route.hash: $(ECO_DIR)/eco_edits.tcl eco-start FORCE
-	@$(STAMP) $@ $< build/dm_top/6_final.odb $(ECO_OPEN) eco/$(ECO)/transfer.tcl "$$(openroad -version)"
-
-$(ECO_DIR)/eco_3_route.odb: $(ECO_DIR)/eco_3_route.hash
-	$(eco_env) openroad -no_init -no_splash -exit eco/$(ECO)/transfer.tcl > $(ECO_LOGS)/eco_1_transfer.log 2>&1 \
-	  || { tail -40 $(ECO_LOGS)/eco_1_transfer.log; exit 1; }
-
-$(ECO_DIR)/7_eco.hash: $(ECO_DIR)/eco_3_route.odb FORCE
-	@$(STAMP) $@ $< $(ECO_OPEN) eco/$(ECO)/repair.tcl flow/dm_top/eco.tcl "$$(openroad -version)"
-
-$(ECO_DIR)/7_eco.odb: $(ECO_DIR)/7_eco.hash
-	$(eco_env) CORNERS="SS FF" openroad -no_init -no_splash -exit eco/$(ECO)/repair.tcl > $(ECO_LOGS)/eco_4_repair.log 2>&1 \
-	  || { tail -40 $(ECO_LOGS)/eco_4_repair.log; exit 1; }
-
-# Finish and views with the 1.0 scripts, on the ECO's folder
-$(ECO_DIR)/6_final.hash: $(ECO_DIR)/7_eco.odb FORCE
-	@$(STAMP) $@ $< $(ECO_OPEN) flow/common/finish.tcl flow/common/stream.py build/dm_tile/6_final.gds \
-	  "$$(openroad -version)" "$$(klayout -v)"
-
-$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef \
-  $(ECO_DIR)/6_final.gds &: $(ECO_DIR)/6_final.hash
-	$(eco_env) openroad -no_init -no_splash -exit flow/common/finish.tcl > $(ECO_LOGS)/6_final.log 2>&1 \
-	  || { tail -40 $(ECO_LOGS)/6_final.log; exit 1; }
-
-$(ECO_DIR)/6_views.hash: $(ECO_DIR)/6_final.gds FORCE
-	@$(STAMP) $@ $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef $(ECO_OPEN) flow/common/abstract.tcl \
-	  "$$(openroad -version)"
-
-$(ECO_DIR)/dm_top.lef $(ECO_DIR)/dm_top_ss.lib $(ECO_DIR)/dm_top_tt.lib $(ECO_DIR)/dm_top_ff.lib &: \
-  $(ECO_DIR)/6_views.hash
-	for corner in SS TT FF; do \
-	  $(eco_env) CORNER=$$corner openroad -no_init -no_splash -exit flow/common/abstract.tcl \
-	    > $(ECO_LOGS)/6_views_$$corner.log 2>&1 || { tail -40 $(ECO_LOGS)/6_views_$$corner.log; exit 1; }; \
-	done
-
-$(ECO_DIR)/6_final.png: $(ECO_DIR)/6_final.gds flow/common/gds_image.py
-	klayout -zz -r flow/common/gds_image.py -rd gds=$< -rd png=$@ -rd width=2400 -rd lowest=3 > $(ECO_LOGS)/6_image.log 2>&1
-
-.PHONY: eco eco-edits eco-image
-eco-edits: $(ECO_DIR)/eco_edits.tcl
-eco: $(ECO_DIR)/dm_top.lef
-eco-image: $(ECO_DIR)/6_final.png
+	HANDOFF_DIR=$(HANDOFF_DIR) bash scripts/handoff.sh

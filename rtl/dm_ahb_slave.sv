@@ -72,7 +72,7 @@ module dm_ahb_slave (
   assign word_size = ahb_hsize == 3'd2;
   assign select_ctrl = ahb_haddr == 12'h000;
   assign select_status = ahb_haddr == 12'h004;
-  assign select_counter = ahb_haddr[11:4] == 8'h01 && ahb_haddr[1:0] == 2'b00;
+  assign select_counter = (ahb_haddr[11:4] == 8'h01 || ahb_haddr == 12'h020) && ahb_haddr[1:0] == 2'b00;
   assign select_table = ahb_haddr[11:9] == 3'b100 && ahb_haddr[1:0] == 2'b00;
 
   assign write_ctrl = select_ctrl & ahb_hwrite;

@@ -30,6 +30,7 @@ module dm_regs (
   input  logic        count_block,
   input  logic        count_cleaned,
   input  logic        count_empty,
+  input  logic        count_stall,
   input  logic        scan_en
 );
 
@@ -144,7 +145,7 @@ module dm_regs (
   );
 
   // Core side
-  logic [1:0] counter_select;
+  logic [2:0] counter_select;
   logic [31:0] counter_value;
   logic read_enable;
   logic [5:0] read_address;
@@ -178,7 +179,7 @@ module dm_regs (
     .core_clk   (core_clk),
     .core_reset (core_reset),
     .scan_en    (scan_en),
-    .increment  ({count_empty, count_cleaned, count_block, count_frame}),
+    .increment  ({count_stall, count_empty, count_cleaned, count_block, count_frame}),
     .select     (counter_select),
     .value      (counter_value)
   );

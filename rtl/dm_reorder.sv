@@ -17,7 +17,8 @@ module dm_reorder (
   input  logic              out_ready,
   output logic              out_valid,
   output logic [15:0]       out_data,
-  output logic              count_block
+  output logic              count_block,
+  output logic              count_stall
 );
 
   logic             write_pending;
@@ -113,7 +114,8 @@ module dm_reorder (
     .out_ready  (out_ready),
     .out_valid  (out_valid),
     .out_data   (out_data),
-    .block_done (count_block)
+    .block_done  (count_block),
+    .stall_event (count_stall)
   );
 
 endmodule

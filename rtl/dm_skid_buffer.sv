@@ -14,7 +14,8 @@ module dm_skid_buffer (
   input  logic        out_ready,
   output logic        out_valid,
   output logic [15:0] out_data,
-  output logic        block_done
+  output logic        block_done,
+  output logic        stall_event
 );
 
   localparam int ENTRIES = 3;
@@ -103,6 +104,16 @@ module dm_skid_buffer (
         out_valid <= (entry_count != 2'd0) || push;
       end
       block_done <= pop && port_last;
+    end
+  end
+
+  // Stall event for STAT_STALLS, on the ungated clock: the port's own cycle
+  // with a beat offered and refused
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      stall_event <= 1'b0;
+    end else begin
+      stall_event <= out_valid && !out_ready;
     end
   end
 

@@ -1,16 +1,18 @@
-// Status counters STAT_FRAMES, STAT_BLOCKS, STAT_CLEANED and STAT_EMPTY
+// Status counters STAT_FRAMES, STAT_BLOCKS, STAT_CLEANED, STAT_EMPTY and
+// STAT_STALLS. The select is the word offset's low three bits: 0x010 to 0x01C
+// give 4 to 7, and 0x020 gives 0.
 module dm_status_counters (
   input  logic        core_clk,
   input  logic        core_reset,
   input  logic        scan_en,
-  input  logic [3:0]  increment,
-  input  logic [1:0]  select,
+  input  logic [4:0]  increment,
+  input  logic [2:0]  select,
   output logic [31:0] value
 );
 
-  logic [3:0][31:0] counts;
+  logic [4:0][31:0] counts;
 
-  for (genvar index = 0; index < 4; index++) begin : counter
+  for (genvar index = 0; index < 5; index++) begin : counter
     logic counter_clk;
     logic [31:0] count;
 
@@ -32,6 +34,6 @@ module dm_status_counters (
     assign counts[index] = count;
   end
 
-  assign value = counts[select];
+  assign value = select[2] ? counts[select[1:0]] : counts[4];
 
 endmodule

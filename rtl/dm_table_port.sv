@@ -16,7 +16,7 @@ module dm_table_port (
   output logic        acknowledge,
   output logic [31:0] response_data,
   output logic        response_error,
-  output logic [1:0]  counter_select,
+  output logic [2:0]  counter_select,
   input  logic [31:0] counter_value,
   input  logic        lookup_req,
   input  logic [5:0]  lookup_index,
@@ -108,7 +108,7 @@ module dm_table_port (
   logic response_load;
   logic response_clk;
 
-  assign counter_select = request_word[1:0];
+  assign counter_select = request_word[2:0];
   assign response_load = !core_reset && (state == IDLE && request && !request_commit && !request_table || state == CAPTURE);
 
   dm_clock_gate u_response_gate (

@@ -48,6 +48,7 @@ module dm_top (
   logic             count_block;
   logic             count_cleaned;
   logic             count_empty;
+  logic             count_stall;
 
   logic [7:0]       feeder_valid;
   logic [2:0]       feeder_addr;
@@ -155,6 +156,7 @@ module dm_top (
     .count_block   (count_block),
     .count_cleaned (count_cleaned),
     .count_empty   (count_empty),
+    .count_stall   (count_stall),
     .scan_en       (scan_en)
   );
 
@@ -316,7 +318,8 @@ module dm_top (
     .out_ready     (out_ready),
     .out_valid     (out_valid),
     .out_data      (out_data),
-    .count_block   (count_block)
+    .count_block   (count_block),
+    .count_stall   (count_stall)
   );
 
 endmodule

@@ -60,17 +60,6 @@ step model python3 -m unittest discover -s tests -p 'test_*.py'
 function_run top signoff/dm_top.toml 2 4
 function_run tile signoff/dm_tile.toml 2 2
 
-# Release 1.1's top on its patched copy of the sources. The copy must exist
-# before either run starts.
-if make eco-sources > "$out/eco_sources.log" 2>&1; then
-  function_run eco signoff/dm_top_stat_stalls.toml 2 4
-else
-  echo 1 > "$out/eco_bench.status"
-  echo 1 > "$out/eco_mutants.status"
-  cp "$out/eco_sources.log" "$out/eco_bench.log"
-  cp "$out/eco_sources.log" "$out/eco_mutants.log"
-fi
-
 # Flow: dm_tile through placement with its target check and early sign-off,
 # and beside it the top's synthesis and early sign-off. The top's early run
 # has no tile Liberty in CI, so paths into the tiles are judged only by
@@ -89,7 +78,7 @@ step top_flow top_flow
 wait
 
 verdict model '^OK'
-for name in top tile eco; do
+for name in top tile; do
   verdict ${name}_bench 'SIGNOFF PARTIAL'
   verdict ${name}_mutants 'SIGNOFF PARTIAL'
 done

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Release build: both levels and the ECO to GDS, the sign-off runs and the
-# own scripts.
+# Release build: both levels to GDS, the sign-off runs and the own scripts.
 # Every step runs; the exit status is non-zero if any step failed. Each
 # sign-off run goes alongside the next flow or the own scripts, each with
 # its own log under build/release.
@@ -35,27 +34,22 @@ stage() {
 }
 
 # Tile, then its sign-off run beside the top's flow, and the top's beside
-# the ECO. The ECO's run waits for the tile's, whose report its levels check
-# reads. The own scripts run on the release 1.1 databases.
+# the own scripts. The top's run waits for the tile's, whose report its
+# levels and power checks read.
 stage tile_flow make finish views LEVEL=dm_tile || failed=1
-stage tile_signoff signoff_run dm_tile 3 > $logs/dm_tile.signoff.log 2>&1 &
+stage tile_signoff signoff_run dm_tile 4 > $logs/dm_tile.signoff.log 2>&1 &
 tile_signoff=$!
-stage top_flow make finish LEVEL=dm_top || failed=1
-stage top_signoff signoff_run dm_top 3 > $logs/dm_top.signoff.log 2>&1 &
-top_signoff=$!
-stage eco_flow make eco eco-image > $logs/eco.log 2>&1 || failed=1
+stage top_flow make finish final-image LEVEL=dm_top || failed=1
 wait $tile_signoff || failed=1
 cat $logs/dm_tile.signoff.log
 
-stage eco_signoff signoff_run dm_top_stat_stalls 6 > $logs/dm_top_stat_stalls.signoff.log 2>&1 &
-eco_signoff=$!
-stage own_checks env TOP_ECO=stat_stalls SOURCE=final JOBS=4 make -k own-checks > $logs/own-checks.log 2>&1 || failed=1
+stage top_signoff signoff_run dm_top 8 > $logs/dm_top.signoff.log 2>&1 &
+top_signoff=$!
+stage own_checks env SOURCE=final JOBS=4 make -k own-checks > $logs/own-checks.log 2>&1 || failed=1
 stage targets_tile make check LEVEL=dm_tile >> $logs/own-checks.log 2>&1 || failed=1
-stage targets_top make check LEVEL=dm_top TOP_ECO=stat_stalls >> $logs/own-checks.log 2>&1 || failed=1
+stage targets_top make check LEVEL=dm_top >> $logs/own-checks.log 2>&1 || failed=1
 wait $top_signoff || failed=1
 cat $logs/dm_top.signoff.log
-wait $eco_signoff || failed=1
-cat $logs/dm_top_stat_stalls.signoff.log
 grep -E '^(PASS|FAIL|NOTE|FIGURE)' $logs/own-checks.log
 
 echo "release: exit $failed"

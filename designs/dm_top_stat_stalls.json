@@ -1,109 +1,0 @@
-{
-  "top": "dm_top",
-  "files": [
-    "rtl/dm_pkg.sv",
-    "rtl/dm_clock_gate.sv",
-    "rtl/dm_compressor.sv",
-    "rtl/dm_booth.sv",
-    "rtl/dm_matcher_lzc.sv",
-    "rtl/dm_matcher_adder.sv",
-    "rtl/dm_matcher.sv",
-    "rtl/dm_preload.sv",
-    "rtl/dm_slot_state.sv",
-    "rtl/dm_packer.sv",
-    "rtl/dm_recip_table.sv",
-    "rtl/dm_tile.sv",
-    "rtl/dm_sync_bit.sv",
-    "rtl/dm_reset_sync.sv",
-    "rtl/dm_sram_128x64.sv",
-    "rtl/dm_regfile_64x64.sv",
-    "rtl/dm_entry_clean.sv",
-    "rtl/dm_field_extract.sv",
-    "rtl/dm_feeder_lookup.sv",
-    "rtl/dm_feeder_loader.sv",
-    "rtl/dm_feeder.sv",
-    "build/dm_top/stat_stalls/src/rtl/dm_status_counters.sv",
-    "build/dm_top/stat_stalls/src/rtl/dm_table_port.sv",
-    "build/dm_top/stat_stalls/src/rtl/dm_ahb_slave.sv",
-    "build/dm_top/stat_stalls/src/rtl/dm_regs.sv",
-    "rtl/dm_reset_pipeline.sv",
-    "rtl/dm_broadcast.sv",
-    "rtl/dm_reorder_write.sv",
-    "rtl/dm_reorder_read.sv",
-    "build/dm_top/stat_stalls/src/rtl/dm_reorder.sv",
-    "build/dm_top/stat_stalls/src/rtl/dm_skid_buffer.sv",
-    "build/dm_top/stat_stalls/src/rtl/dm_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 0.909,
-      "target_ns": 0.909
-    },
-    {
-      "port": "fab_clk",
-      "period_ns": 2.5,
-      "target_ns": 2.5
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "fab_rst_n",
-      "active": "low",
-      "sync": true
-    }
-  ],
-  "bench": {
-    "top": "dm_top_tb",
-    "files": [
-      "build/dm_top/stat_stalls/src/tb/dm_top_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=backpressure +seed=1",
-      "+test=pulses",
-      "+test=core_reset +seed=2",
-      "+test=fab_reset +seed=3",
-      "+test=status_reset",
-      "+test=rewrite +seed=4",
-      "+test=dirty",
-      "+test=varied",
-      "+test=ahb",
-      "+test=starve +seed=5"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "model/dm_model.py",
-  "macros": [
-    "fakeram7_128x64",
-    "fakeregfile_64x64",
-    "dm_tile"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/dm_top/setup.tcl",
-    "sdc": [
-      "constraints/dm_top.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_amplitudes_per_cycle",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
