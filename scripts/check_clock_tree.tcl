@@ -1,9 +1,9 @@
 #!/usr/bin/env tclsh
 # core_clk tree of dm_top and its tiles, flat, at SS and FF (tclsh).
 # Skew at most 100 ps and insertion delay at most 595 ps from the core_clk
-# port to every flop, and no register without a clock. SOURCE, SPEF and
-# TOP_ECO as in scripts/flat_kit.tcl. Before the tree is built the clocks
-# are propagated all the same, and fail.
+# port to every flop, and no register without a clock. SOURCE and SPEF as
+# in scripts/flat_kit.tcl. Before the tree is built the clocks are
+# propagated all the same, and fail.
 source [file join [file dirname [info script]] flat_sessions.tcl]
 
 set max_skew 100.0

@@ -1,8 +1,7 @@
 # SLVT share of each level's standard cells, at most 25% (openroad).
 # SOURCE=signoff or final (the default) reads build/LEVEL/6_final.odb, which
 # signoff reads too, and a stage such as SOURCE=3_place reads that stage's
-# database. TOP_ECO=NAME takes the top's from build/dm_top/NAME. TILE_DB or
-# TOP_DB name another database of a level.
+# database. TILE_DB or TOP_DB name another database of a level.
 #
 # Cells without a signal pin (taps, fillers, decaps) and macros are left out
 # of the count. SLVT cells are those whose master ends in _SL.
@@ -41,16 +40,10 @@ proc count_cells {block} {
   return [list $cells $slvt $excluded]
 }
 
-set top_eco [expr {[info exists ::env(TOP_ECO)] ? $::env(TOP_ECO) : ""}]
-set folders [dict create dm_tile build/dm_tile dm_top build/dm_top]
-if {$top_eco ne ""} {
-  dict set folders dm_top build/dm_top/$top_eco
-}
-
 set total_cells 0
 set total_slvt 0
 foreach {level variable copies} {dm_tile TILE_DB 8 dm_top TOP_DB 1} {
-  set path [expr {[info exists ::env($variable)] ? $::env($variable) : "[dict get $folders $level]/$stage.odb"}]
+  set path [expr {[info exists ::env($variable)] ? $::env($variable) : "build/$level/$stage.odb"}]
   if {![file readable $path]} {
     puts "FAIL slvt_share $level: no database at $path"
     incr failed

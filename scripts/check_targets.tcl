@@ -2,14 +2,7 @@
 source flow/common/open.tcl
 source flow/common/checks.tcl
 
-# An ECO of the top (TOP_ECO) has no placed database of its own, so its
-# finished one is judged
-set top_eco [expr {[info exists ::env(TOP_ECO)] ? $::env(TOP_ECO) : ""}]
-if {$level eq "dm_top" && $top_eco ne ""} {
-  set database build/dm_top/$top_eco/6_final.odb
-} else {
-  set database $build_dir/3_place.odb
-}
+set database $build_dir/3_place.odb
 if {![file readable $database]} {
   puts "FAIL database: $database not found"
   exit 1

@@ -5,7 +5,7 @@ source scripts/flat_kit.tcl
 
 set level $::env(LEVEL)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
-set database [require_file [level_build $level]/$stage.odb "$level database"]
+set database [require_file build/$level/$stage.odb "$level database"]
 puts "NOTE $level: $database of [clock format [file mtime $database] -format {%Y-%m-%d %H:%M}]"
 read_db $database
 foreach lib [kit_liberty SS] {

@@ -2,35 +2,8 @@
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
-
-# Release of the top: empty for 1.0, or the name of an ECO whose files sit in
-# build/dm_top/NAME and build/signoff/dm_top_NAME. The tiles are the same in
-# every release.
-set top_eco [expr {[info exists ::env(TOP_ECO)] ? $::env(TOP_ECO) : ""}]
-if {$top_eco ne "" && ![regexp {^\w+$} $top_eco]} {
-  error "TOP_ECO must be a folder name such as stat_stalls, not $top_eco"
-}
-set checks_dir [expr {$top_eco eq "" ? "build/checks" : "build/checks-$top_eco"}]
-if {[info exists ::env(CHECKS_DIR)]} {
-  set checks_dir $::env(CHECKS_DIR)
-}
+set checks_dir [expr {[info exists ::env(CHECKS_DIR)] ? $::env(CHECKS_DIR) : "build/checks"}]
 file mkdir $checks_dir
-
-proc level_build {level} {
-  global top_eco
-  if {$level eq "dm_top" && $top_eco ne ""} {
-    return build/dm_top/$top_eco
-  }
-  return build/$level
-}
-
-proc level_signoff {level} {
-  global top_eco
-  if {$level eq "dm_top" && $top_eco ne ""} {
-    return build/signoff/dm_top_$top_eco
-  }
-  return build/signoff/$level
-}
 
 # A missing input ends the session with an error, never with a partial result
 proc require_file {path what} {
@@ -63,9 +36,9 @@ proc kit_liberty {corner} {
 
 # Netlists and parasitics of the levels, by SOURCE:
 #   signoff  the last whole signoff run of each level (the default)
-#   final    the flow's 6_final.v and 6_final.spef of each level
+#   final    the flow's build/LEVEL/6_final.v and 6_final.spef
 #   STAGE    a stage such as 3_place or 4_cts, whose netlists
-#            scripts/flat_export.tcl wrote from the level's STAGE.odb, with
+#            scripts/flat_export.tcl wrote from build/LEVEL/STAGE.odb, with
 #            the placement estimate of the parasitics if SPEF=estimated
 set source [expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : "signoff"}]
 if {$source ni {signoff final} && ![regexp {^\d_\w+$} $source]} {
@@ -76,8 +49,8 @@ set clock_tree_built [expr {$source ni {1_synth 2_floorplan 3_place}}]
 proc level_netlist {level} {
   global source checks_dir
   switch $source {
-    signoff { return [require_file [level_signoff $level]/layout/final.v "$level final netlist"] }
-    final { return [require_file [level_build $level]/6_final.v "$level final netlist"] }
+    signoff { return [require_file build/signoff/$level/layout/final.v "$level final netlist"] }
+    final { return [require_file build/$level/6_final.v "$level final netlist"] }
   }
   return [require_file $checks_dir/$level.$source.v "$level $source netlist"]
 }
@@ -86,9 +59,9 @@ proc level_spef {level corner} {
   global source checks_dir
   switch $source {
     signoff {
-      return [require_file [level_signoff $level]/parasitics/$corner.spef "$level $corner parasitics"]
+      return [require_file build/signoff/$level/parasitics/$corner.spef "$level $corner parasitics"]
     }
-    final { return [require_file [level_build $level]/6_final.spef "$level parasitics"] }
+    final { return [require_file build/$level/6_final.spef "$level parasitics"] }
   }
   if {[info exists ::env(SPEF)] && $::env(SPEF) eq "estimated"} {
     return [require_file $checks_dir/$level.$source.spef "$level estimated parasitics"]

@@ -2,17 +2,13 @@
 
 set jobs [expr {[info exists env(JOBS)] ? $env(JOBS) : 4}]
 set source [expr {[info exists env(SOURCE)] ? $env(SOURCE) : "signoff"}]
-set top_eco [expr {[info exists env(TOP_ECO)] ? $env(TOP_ECO) : ""}]
-set checks_dir [expr {$top_eco eq "" ? "build/checks" : "build/checks-$top_eco"}]
-if {[info exists env(CHECKS_DIR)]} {
-  set checks_dir $env(CHECKS_DIR)
-}
+set checks_dir [expr {[info exists env(CHECKS_DIR)] ? $env(CHECKS_DIR) : "build/checks"}]
 set lines {}
 set failed 0
 set checks 0
 
 # What the figures rest on, for the verdict lines and the excerpts. SOURCE
-# and TOP_ECO are read as in scripts/flat_kit.tcl.
+# is read as in scripts/flat_kit.tcl.
 set clock_tree_built [expr {$source ni {1_synth 2_floorplan 3_place}}]
 switch -glob $source {
   signoff { set basis "signoff's final netlists and extracted parasitics" }
@@ -28,9 +24,6 @@ switch -glob $source {
 }
 if {!$clock_tree_built} {
   append basis ", no clock tree"
-}
-if {$top_eco ne ""} {
-  append basis ", dm_top of ECO $top_eco"
 }
 
 # Runs SCRIPT once for each session, a list of {NAME {VARIABLE VALUE ...}},

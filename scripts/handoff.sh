@@ -4,31 +4,14 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-top_eco=${TOP_ECO:-}
-handoff_dir=${HANDOFF_DIR:-build/handoff${top_eco:+-$top_eco}}
+handoff_dir=${HANDOFF_DIR:-build/handoff}
 jobs=${JOBS:-3}
 start=$SECONDS
 
-# A release after 1.0 takes the top from an ECO's folder (build/dm_top/TOP_ECO),
-# written on the 1.0 database, and keeps the 1.0 tile
-top_build=build/dm_top
-eco_files=()
-if [ -n "$top_eco" ]; then
-  if [[ ! $top_eco =~ ^[A-Za-z0-9_][A-Za-z0-9_.-]*$ ]]; then
-    echo "handoff: TOP_ECO=$top_eco is not the name of a folder in build/dm_top"
-    exit 1
-  fi
-  top_build=build/dm_top/$top_eco
-  eco_files=(build/dm_top/6_final.{odb,hash} $top_build/6_final.hash $top_build/logs/6_final.log)
-  echo "handoff: dm_top from $top_build (ECO $top_eco on build/dm_top/6_final.odb)"
-fi
-declare -A build=([dm_tile]=build/dm_tile [dm_top]=$top_build)
-declare -A variant=([dm_tile]= [dm_top]=$top_eco)
-
 # Final files of both levels, and the tile's views written from the same database
 missing=0
-for file in build/dm_tile/6_final.{odb,gds,v} $top_build/6_final.{odb,gds,v} "${eco_files[@]}" \
-  build/dm_tile/dm_tile.lef build/dm_tile/dm_tile_{ss,ff}.lib; do
+for file in build/{dm_tile,dm_top}/6_final.{odb,gds,v} build/dm_tile/dm_tile.lef \
+  build/dm_tile/dm_tile_{ss,ff}.lib; do
   if [ ! -s "$file" ]; then
     echo "handoff: missing $file"
     missing=1
@@ -41,10 +24,6 @@ for view in build/dm_tile/dm_tile.lef build/dm_tile/dm_tile_{ss,ff}.lib; do
     exit 1
   fi
 done
-if [ -n "$top_eco" ] && [ $top_build/6_final.odb -ot build/dm_top/6_final.odb ]; then
-  echo "handoff: $top_build/6_final.odb is older than build/dm_top/6_final.odb, which its ECO must start from"
-  exit 1
-fi
 
 # The folder is emptied first, so it must be new, empty or an earlier
 # hand-off folder, which run/commit marks
@@ -72,8 +51,8 @@ echo "$commit" > "$handoff_dir/run/commit"
 export HANDOFF_DIR=$handoff_dir HANDOFF_COMMIT=$commit
 
 for level in dm_tile dm_top; do
-  cp ${build[$level]}/6_final.gds "$handoff_dir/$level.gds"
-  cp ${build[$level]}/6_final.v "$handoff_dir/$level.v"
+  cp build/$level/6_final.gds "$handoff_dir/$level.gds"
+  cp build/$level/6_final.v "$handoff_dir/$level.v"
 done
 cp build/dm_tile/dm_tile.lef build/dm_tile/dm_tile_ss.lib build/dm_tile/dm_tile_ff.lib "$handoff_dir/"
 
@@ -117,7 +96,7 @@ run_all() {
 sessions=()
 for level in dm_tile dm_top; do
   for corner in SS FF; do
-    sessions+=("extract.$level.${corner,,} handoff_extract.tcl LEVEL=$level VARIANT=${variant[$level]} CORNER=$corner")
+    sessions+=("extract.$level.${corner,,} handoff_extract.tcl LEVEL=$level CORNER=$corner")
   done
 done
 run_all "${sessions[@]}"
@@ -125,19 +104,19 @@ run_all "${sessions[@]}"
 
 sessions=()
 for corner in SS FF; do
-  sessions+=("views.dm_top.${corner,,} handoff_views.tcl LEVEL=dm_top VARIANT=$top_eco CORNER=$corner")
+  sessions+=("views.dm_top.${corner,,} handoff_views.tcl LEVEL=dm_top CORNER=$corner")
 done
 for level in dm_tile dm_top; do
   for mode in func shift; do
     for corner in SS FF; do
-      sessions+=("sdc.$level.$mode.${corner,,} handoff_sdc.tcl LEVEL=$level VARIANT=${variant[$level]} MODE=$mode CORNER=$corner")
+      sessions+=("sdc.$level.$mode.${corner,,} handoff_sdc.tcl LEVEL=$level MODE=$mode CORNER=$corner")
     done
   done
 done
 run_all "${sessions[@]}"
 [ $failed = 0 ] || exit 1
 
-python3 scripts/handoff_manifest.py "$handoff_dir" "$commit" ${top_eco:+--top-eco "$top_eco"} || exit 1
+python3 scripts/handoff_manifest.py "$handoff_dir" "$commit" || exit 1
 
 # Load test, from the folder alone
 sessions=()

@@ -13,7 +13,6 @@ CORNERS = ("SS", "FF")
 MODES = ("func", "shift")
 COLUMNS = ("file", "bytes", "sha256", "level", "view", "corner", "mode", "source",
            "stage_log", "stage_time", "stage_hash", "made_by", "commit")
-ECO_COLUMNS = ("eco", "eco_base", "eco_base_hash")
 
 
 def sha256(path):
@@ -29,10 +28,10 @@ def modified(path):
     return stamp.strftime("%Y-%m-%dT%H:%M:%SZ")
 
 
-def stage(build, log_name, hash_name):
-    """Log, log time and input hash of a flow stage in a build folder."""
-    log = f"{build}/logs/{log_name}.log"
-    stamp = f"{build}/{hash_name}.hash"
+def stage(level, log_name, hash_name):
+    """Log, log time and input hash of a flow stage of build/LEVEL."""
+    log = f"build/{level}/logs/{log_name}.log"
+    stamp = f"build/{level}/{hash_name}.hash"
     for path in (log, stamp):
         if not os.path.isfile(path):
             raise SystemExit(f"manifest: missing {path}")
@@ -40,19 +39,8 @@ def stage(build, log_name, hash_name):
         return log, modified(log), handle.read().strip()
 
 
-def hand_off_rows(handoff_dir, commit, top_eco):
+def hand_off_rows(handoff_dir, commit):
     rows = []
-    builds = dict(dm_tile="build/dm_tile", dm_top="build/dm_top")
-
-    # The ECO'd top names its ECO and the 1.0 database under it
-    eco = {}
-    if top_eco:
-        builds["dm_top"] = f"build/dm_top/{top_eco}"
-        base = "build/dm_top/6_final.odb"
-        if not os.path.isfile(base):
-            raise SystemExit(f"manifest: missing {base}")
-        eco["dm_top"] = dict(eco=top_eco, eco_base=base,
-                             eco_base_hash=stage("build/dm_top", "6_final", "6_final")[2])
 
     def add(name, level, view, corner, mode, source, stage_name, made_by):
         path = os.path.join(handoff_dir, name)
@@ -62,14 +50,14 @@ def hand_off_rows(handoff_dir, commit, top_eco):
         log_name = stage_name
         if stage_name == "6_views":
             log_name = f"6_views_{(corner or 'SS').lower()}"
-        log, time, digest = stage(builds[level], log_name, stage_name)
+        log, time, digest = stage(level, log_name, stage_name)
         rows.append(dict(file=name, bytes=os.path.getsize(path), sha256=sha256(path),
                          level=level, view=view, corner=corner, mode=mode, source=source,
                          stage_log=log, stage_time=time, stage_hash=digest,
-                         made_by=made_by, commit=commit, **eco.get(level, {})))
+                         made_by=made_by, commit=commit))
 
     for level in LEVELS:
-        build = builds[level]
+        build = f"build/{level}"
         add(f"{level}.gds", level, "gds", "", "", f"{build}/6_final.gds", "6_final", "copy")
         add(f"{level}.v", level, "netlist", "", "", f"{build}/6_final.v", "6_final", "copy")
         if level == "dm_tile":
@@ -133,11 +121,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("handoff_dir")
     parser.add_argument("commit")
-    parser.add_argument("--top-eco", default="",
-                        help="ECO whose folder build/dm_top/TOP_ECO gives the top")
     arguments = parser.parse_args()
 
-    rows = hand_off_rows(arguments.handoff_dir, arguments.commit, arguments.top_eco)
+    rows = hand_off_rows(arguments.handoff_dir, arguments.commit)
     rows += kit_rows(arguments.handoff_dir, arguments.commit)
     for row in rows:
         for value in row.values():
@@ -146,8 +132,7 @@ def main():
 
     path = os.path.join(arguments.handoff_dir, "manifest.csv")
     with open(path, "w", newline="") as handle:
-        columns = COLUMNS + ECO_COLUMNS if arguments.top_eco else COLUMNS
-        writer = csv.DictWriter(handle, fieldnames=columns, lineterminator="\n")
+        writer = csv.DictWriter(handle, fieldnames=COLUMNS, lineterminator="\n")
         writer.writeheader()
         writer.writerows(rows)
     print(f"manifest: {len(rows)} files in {path}")

@@ -4,18 +4,16 @@
 # dm_top_freeze_check.sv bound into dm_top. SOURCE=rtl (the default) runs
 # the RTL, and also every run of the design's bench list with the
 # mutant-argument assertions of dm_top_argument_checks.sv bound. Both are
-# read from the bench's folder, tb/ in release 1.0.
+# read from the bench's folder (tb/).
 # SOURCE=final runs test=pressure on the final netlists of both levels.
-# TOP_ECO=NAME takes the design description designs/dm_top_NAME.json and
-# the top's final netlist from build/dm_top/NAME, and DESIGN names another
-# description. OUT moves the output folder.
+# DESIGN names another description than designs/dm_top.json, and OUT moves
+# the output folder.
 set -u
 cd "$(dirname "$0")/.."
 
 source=${SOURCE:-rtl}
-top_eco=${TOP_ECO:-}
-description=${DESIGN:-designs/dm_top${top_eco:+_$top_eco}.json}
-out=${OUT:-${CHECKS_DIR:-build/checks${top_eco:+-$top_eco}}/backpressure}/$source
+description=${DESIGN:-designs/dm_top.json}
+out=${OUT:-${CHECKS_DIR:-build/checks}/backpressure}/$source
 seeds=(${SEEDS:-1 2 3})
 mkdir -p "$out"
 
@@ -48,7 +46,7 @@ case $source in
     checks=("$bench_dir/dm_top_argument_checks.sv")
     ;;
   final)
-    design=(build/dm_tile/6_final.v "build/dm_top${top_eco:+/$top_eco}/6_final.v")
+    design=(build/dm_tile/6_final.v build/dm_top/6_final.v)
     defines=(-DNETLIST)
     checks=()
     if ! ls "${design[@]}" >/dev/null 2>&1; then
@@ -137,9 +135,8 @@ if [[ $source == rtl ]]; then
   done
 fi
 
-label=$source${top_eco:+ (ECO $top_eco)}
 if ((failed)); then
-  echo "FAIL sim_backpressure $label: $failed failures in $runs runs"
+  echo "FAIL sim_backpressure $source: $failed failures in $runs runs"
   exit 1
 fi
-echo "PASS sim_backpressure $label: $runs runs, ${#seeds[@]} pressure seeds, no amplitude lost or repeated, freeze bound held"
+echo "PASS sim_backpressure $source: $runs runs, ${#seeds[@]} pressure seeds, no amplitude lost or repeated, freeze bound held"

@@ -1,17 +1,15 @@
 #!/usr/bin/env bash
 # Four-state reset check of dm_top in Icarus (tests/reset_x_tb.sv), on the RTL
-# and then on the gate-level netlists of both levels. SOURCE and TOP_ECO pick
-# the netlists as in scripts/flat_kit.tcl: signoff (the default), final, or a
-# stage such as 3_place. The RTL is that of designs/dm_top.json, or of
-# designs/dm_top_NAME.json for TOP_ECO=NAME, and DESIGN names another. GATES=0
-# leaves the gate-level run out, and says so.
+# and then on the gate-level netlists of both levels. SOURCE picks the
+# netlists as in scripts/flat_kit.tcl: signoff (the default), final, or a
+# stage such as 3_place. DESIGN names another description than
+# designs/dm_top.json. GATES=0 leaves the gate-level run out, and says so.
 set -u
 cd "$(dirname "$0")/.."
 
 source=${SOURCE:-signoff}
-top_eco=${TOP_ECO:-}
-checks=${CHECKS_DIR:-build/checks${top_eco:+-$top_eco}}
-design=${DESIGN:-designs/dm_top${top_eco:+_$top_eco}.json}
+checks=${CHECKS_DIR:-build/checks}
+design=${DESIGN:-designs/dm_top.json}
 out=$checks/reset_x/$source
 mkdir -p "$out"
 failed=0
@@ -64,8 +62,8 @@ if [[ ${GATES:-1} == 0 ]]; then
   echo "NOTE reset_x gates: not run (GATES=0)"
 else
   case $source in
-    signoff) netlists=(build/signoff/dm_tile/layout/final.v "build/signoff/dm_top${top_eco:+_$top_eco}/layout/final.v") ;;
-    final) netlists=(build/dm_tile/6_final.v "build/dm_top${top_eco:+/$top_eco}/6_final.v") ;;
+    signoff) netlists=(build/signoff/dm_tile/layout/final.v build/signoff/dm_top/layout/final.v) ;;
+    final) netlists=(build/dm_tile/6_final.v build/dm_top/6_final.v) ;;
     *) netlists=("$checks/dm_tile.$source.v" "$checks/dm_top.$source.v") ;;
   esac
   if ! ls "${netlists[@]}" >/dev/null 2>&1; then
@@ -81,7 +79,7 @@ else
 fi
 
 if ((failed)); then
-  echo "FAIL sim_reset_x: $failed runs failed${top_eco:+ (dm_top of ECO $top_eco)}"
+  echo "FAIL sim_reset_x: $failed runs failed"
   exit 1
 fi
-echo "PASS sim_reset_x: no X or Z on the control outputs after reset${top_eco:+ (dm_top of ECO $top_eco)}"
+echo "PASS sim_reset_x: no X or Z on the control outputs after reset"

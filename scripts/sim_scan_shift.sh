@@ -1,32 +1,29 @@
 #!/usr/bin/env bash
 # Scan shift through every chain of the gate-level netlists in Verilator
 # (tests/scan_shift_tb.sv): dm_tile alone, then dm_top with its eight tiles.
-# Chain lengths come from each level's reports/scan_chains.rpt, and a top
-# chain that runs on through a tile adds that tile's chains. SOURCE and
-# TOP_ECO pick the netlists as in scripts/flat_kit.tcl: signoff (the
-# default), final, or a stage such as 3_place. An ECO's chain report is read
-# from its own folder.
+# Chain lengths come from each level's build/LEVEL/reports/scan_chains.rpt,
+# and a top chain that runs on through a tile adds that tile's chains.
+# SOURCE picks the netlists as in scripts/flat_kit.tcl: signoff (the
+# default), final, or a stage such as 3_place.
 set -u
 cd "$(dirname "$0")/.."
 
 source=${SOURCE:-signoff}
-top_eco=${TOP_ECO:-}
-checks=${CHECKS_DIR:-build/checks${top_eco:+-$top_eco}}
+checks=${CHECKS_DIR:-build/checks}
 out=$checks/scan/$source
 mkdir -p "$out"
 failed=0
 
-top_build=build/dm_top${top_eco:+/$top_eco}
 case $source in
   signoff) tile_netlist=build/signoff/dm_tile/layout/final.v
-           top_netlist=build/signoff/dm_top${top_eco:+_$top_eco}/layout/final.v ;;
+           top_netlist=build/signoff/dm_top/layout/final.v ;;
   final) tile_netlist=build/dm_tile/6_final.v
-         top_netlist=$top_build/6_final.v ;;
+         top_netlist=build/dm_top/6_final.v ;;
   *) tile_netlist=$checks/dm_tile.$source.v
      top_netlist=$checks/dm_top.$source.v ;;
 esac
 tile_report=build/dm_tile/reports/scan_chains.rpt
-top_report=$top_build/reports/scan_chains.rpt
+top_report=build/dm_top/reports/scan_chains.rpt
 
 # Plusargs +lengthK=N of a level's chains, from the scan reports
 chain_lengths() {
@@ -129,9 +126,8 @@ echo "NOTE sim_scan_shift: netlists $tile_netlist $top_netlist, chain reports $t
 simulate dm_tile 0 2 "$tile_report" "$out/cells.v" "$tile_netlist" tests/scan_shift_tb.sv
 simulate dm_top 1 9 "$top_report" "$out/cells.v" rtl/macros/*.sv "$tile_netlist" "$top_netlist" tests/scan_shift_tb.sv
 
-basis="$source netlists${top_eco:+, dm_top of ECO $top_eco}"
 if ((failed)); then
-  echo "FAIL sim_scan_shift: $failed levels failed ($basis)"
+  echo "FAIL sim_scan_shift: $failed levels failed ($source netlists)"
   exit 1
 fi
-echo "PASS sim_scan_shift: every chain of both levels shifts ($basis)"
+echo "PASS sim_scan_shift: every chain of both levels shifts ($source netlists)"
