@@ -220,23 +220,25 @@ at SS inside a tile as before.
 Clock leaves of release 1.1
 ---------------------------
 
-Release 1.1 adds a fifth counter behind its own clock gate, by ECO on the
+Release 1.1 added a fifth counter behind its own clock gate, by ECO on the
 1.0 database. A gate hung on a register leaf with its 32 flops straight on
 its output would give a slow edge and late flops (design review, E1-1), so
-the ECO taps the new gate on the leaf net of the fourth counter's gate and
-copies that gate's tree below it: a root buffer, four leaf buffers of 10,
+the ECO tapped the new gate on the leaf net of the fourth counter's gate and
+copied that gate's tree below it: a root buffer, four leaf buffers of 10,
 6, 6 and 10 flops and two balance loads, each placed among the flops it
-drives. The new counter's bit ``i`` hangs on the twin of the leaf that
-drives the fourth counter's bit ``i``, and its flops stand beside the fourth
-counter's. The stall-event register at the east edge hangs on the leaf of
+drove. The new counter's bit ``i`` hung on the twin of the leaf that
+drives the fourth counter's bit ``i``, and its flops stood beside the fourth
+counter's. The stall-event register at the east edge hung on the leaf of
 the skid buffer's block-done register.
 
-Flat timing of the ECO's final netlist with the 1.0 tiles
-(``SOURCE=final TOP_ECO=stat_stalls make own-checks``) read a skew of 68.6 ps
-at SS and 60.8 ps at FF over 35,855 flops, against 68.1 and 60.8 ps in 1.0,
-and an insertion of 501.7 ps at SS (500.6 ps in 1.0). The ECO's sign-off run
-read a clock slew of 56.8 ps at TT (56.7 ps in 1.0)
-(runs/eco-stat-stalls.rst).
+Flat timing of the ECO's final netlist with the 1.0 tiles, run at release
+1.1 as ``SOURCE=final TOP_ECO=stat_stalls make own-checks``, read a skew of
+68.6 ps at SS and 60.8 ps at FF over 35,855 flops, against 68.1 and 60.8 ps
+in 1.0, and an insertion of 501.7 ps at SS (500.6 ps in 1.0). The ECO's
+sign-off run read a clock slew of 56.8 ps at TT (56.7 ps in 1.0)
+(runs/eco-stat-stalls.rst). That build is made again from a clean checkout
+of commit ``718e9a8`` with ``make signoff``. From release 1.2 the counter is
+synthesized with the rest of the top, so no ECO places these leaves.
 
 Power grid
 ----------

@@ -314,30 +314,39 @@ into a folder of their own and then loads the folder as an integrator would.
 It builds nothing, and it stops if a file is missing or if the tile's views
 are older than the tile's final database. None of these files is committed.
 
-The make variable ``TOP_ECO`` selects the release. Release 1.1 is the 1.0
-tile with a top that carries the ``STAT_STALLS`` counter, added by the ECO
-``stat_stalls`` on the 1.0 final database of the top, so only the top's
-files change:
+The tile's files come from ``build/dm_tile`` and the top's from
+``build/dm_top``, and ``HANDOFF_DIR`` names another folder than
+``build/handoff``. From release 1.2 the ``STAT_STALLS`` counter is part of
+the top's RTL, so the top is built by the normal flow and there is nothing
+to select.
 
-======= ====================================== ============================== =============================
-Release Command                                Folder                         Top from
-======= ====================================== ============================== =============================
-1.0     ``make handoff``                       ``build/handoff``              ``build/dm_top``
-1.1     ``make handoff TOP_ECO=stat_stalls``   ``build/handoff-stat_stalls``  ``build/dm_top/stat_stalls``
-======= ====================================== ============================== =============================
+A released hand-off is written again from a clean checkout of its own
+commit, after ``make signoff`` there:
 
-The tile's files come from ``build/dm_tile`` in both releases, and
-``HANDOFF_DIR`` names another folder. With ``TOP_ECO`` set, the hand-off also
-needs the ECO folder's ``6_final.hash`` and ``logs/6_final.log`` (which the
-1.0 finish step writes there) and the 1.0 database ``build/dm_top/6_final.odb``
-with its ``6_final.hash``. It stops if the ECO's database is older than the
-1.0 database. The top's LEF and Liberty are written by the hand-off from the
-ECO's database, as they are from the 1.0 one, so ``make views`` is not needed
-on the ECO folder. The manifest of release 1.1 has three more columns,
-filled in on the top's rows: ``eco`` (``stat_stalls``), ``eco_base``
-(``build/dm_top/6_final.odb``) and ``eco_base_hash`` (the input hash of that
-database's finish stage). Its ``commit`` column is the checkout that ran the
-hand-off, with the ECO's files in ``eco/stat_stalls``.
+======= ================== ====================================== =============================
+Release Checkout           Command                                Folder
+======= ================== ====================================== =============================
+1.0     ``d9a48b5``        ``make handoff``                       ``build/handoff``
+1.1     ``718e9a8``        ``make handoff TOP_ECO=stat_stalls``   ``build/handoff-stat_stalls``
+======= ================== ====================================== =============================
+
+Release 1.1 was the 1.0 tile with a top that carries the ``STAT_STALLS``
+counter, added by the ECO ``stat_stalls`` on the 1.0 final database of the
+top, so only the top's files changed. At ``718e9a8`` the make variable
+``TOP_ECO`` took the top from ``build/dm_top/stat_stalls``. The hand-off
+then also needed the ECO folder's ``6_final.hash`` and ``logs/6_final.log``
+(which the 1.0 finish step wrote there) and the 1.0 database
+``build/dm_top/6_final.odb`` with its ``6_final.hash``, and it stopped if
+the ECO's database was older than the 1.0 database. The top's LEF and
+Liberty were written by the hand-off from the ECO's database, as they are
+from the 1.0 one, so ``make views`` was not needed on the ECO folder. The
+manifest of release 1.1 had three more columns, filled in on the top's
+rows: ``eco`` (``stat_stalls``), ``eco_base`` (``build/dm_top/6_final.odb``)
+and ``eco_base_hash`` (the input hash of that database's finish stage). Its
+``commit`` column was the checkout that ran the hand-off, with the ECO's
+files in ``eco/stat_stalls``.
+
+The folder holds these files:
 
 =============================== ===============================================
 File                            Contents

@@ -125,11 +125,16 @@ Known limits
 Release 1.1
 ===========
 
-Release 1.1 adds the ``STAT_STALLS`` counter at 0x020 (Lacebark-DM interface,
-AHB-Lite registers) as a functional ECO on the release 1.0 top. The tile,
-the pins, the outline and the place of every 1.0 cell stay as they were, so
-the chip's floorplan around the macro does not change. It is tagged
-``v1.1``. Release 1.0 is still built by ``make`` without ``TOP_ECO``.
+Release 1.1 added the ``STAT_STALLS`` counter at 0x020 (Lacebark-DM
+interface, AHB-Lite registers) as a functional ECO on the release 1.0 top.
+The tile, the pins, the outline and the place of every 1.0 cell stayed as
+they were, so the chip's floorplan around the macro does not change. It is
+the commit ``718e9a8``, tagged ``v1.1``, and it is built again from a clean
+checkout of that commit with ``make signoff``, which there builds the tile,
+the 1.0 top and the ECO and signs off all three. Release 1.0 is built again
+in the same way from a clean checkout of ``d9a48b5``.
+
+The files of the release, as they are at ``v1.1``:
 
 ============================ ==================================================
 What                         Where
@@ -144,6 +149,9 @@ sign-off configuration       ``signoff/dm_top_stat_stalls.toml`` (the locked
                              the 1.0 database, goals on the ECO's size)
 record of the ECO            runs/eco-stat-stalls.rst
 ============================ ==================================================
+
+The patches were later folded into ``rtl/`` and ``tb/``, and the ECO's own
+files, make targets and configuration were removed (README, RTL freeze).
 
 ``make signoff`` on a clean checkout of commit ``427e6ff``, with ``build/``
 linked to an empty folder, built the tile, the 1.0 top and the ECO to GDS

@@ -9,8 +9,7 @@ those targets. Each prints a PASS or FAIL line for every item it judges, with
 the figure, and a last line with its verdict, and it exits with 1 on any
 failure. A script that cannot run (a missing file, a crashed session, a
 report it cannot read) fails in the same way. Everything they write goes to
-``build/checks/``, or to ``build/checks-NAME/`` when ``TOP_ECO=NAME`` selects
-an ECO of the top (below).
+``build/checks/``.
 
 Which netlists are read
 -----------------------
@@ -45,12 +44,28 @@ netlists of a signoff run are read as they are.
 Release 1.0 and release 1.1
 ---------------------------
 
-Release 1.1 adds the ``STAT_STALLS`` counter to ``dm_top`` as an ECO on the
-1.0 final database, and keeps the 1.0 tile. The ECO's files sit in folders of
-their own, so one build folder holds both releases, and the make variable
-``TOP_ECO`` picks the top that the scripts read. Left empty it selects 1.0,
-and ``TOP_ECO=stat_stalls`` selects 1.1. The tile is read from
-``build/dm_tile/`` and ``build/signoff/dm_tile/`` in both cases.
+The scripts read each level from its own folders, ``build/LEVEL/`` and
+``build/signoff/LEVEL/``, and the RTL runs of the top take their file lists
+from ``designs/dm_top.json`` (``DESIGN`` names another description). From
+release 1.2 the ``STAT_STALLS`` counter is part of ``rtl/`` and ``tb/``, so
+the top is built by the normal flow and there is one top to read. ``make
+signoff`` runs the scripts on the final databases, and the target check of
+each level, as::
+
+    SOURCE=final JOBS=4 make -k own-checks
+    make check LEVEL=dm_tile
+    make check LEVEL=dm_top
+
+``make check`` judges the level's ``3_place.odb`` after ``make place``. With
+the default ``SOURCE=signoff`` the scripts read the recorded sign-off runs in
+``build/signoff/``. A missing folder, netlist, chain report or description
+fails the check.
+
+Release 1.1 added the counter as an ECO on the 1.0 final database and kept
+the 1.0 tile. The ECO's files sat in folders of their own, so one build
+folder held both releases, and the make variable ``TOP_ECO`` picked the top
+that the scripts read. Left empty it selected 1.0, and ``TOP_ECO=stat_stalls``
+selected 1.1:
 
 =================== =============================== ==========================================
 Input or output     Release 1.0 (``TOP_ECO`` empty) Release 1.1 (``TOP_ECO=stat_stalls``)
@@ -63,34 +78,24 @@ target check reads  ``build/dm_top/3_place.odb``    ``build/dm_top/stat_stalls/6
 results             ``build/checks/``               ``build/checks-stat_stalls/``
 =================== =============================== ==========================================
 
-The design description gives the RTL and the testbench of the four-state
-reset run and of the back-pressure run. For 1.1 it names the patched files
-in ``build/dm_top/stat_stalls/src/``, which ``make eco-sources`` writes, and
-the unchanged ones in ``rtl/``. The back-pressure run reads the freeze
-monitor and the argument assertions from the testbench's folder, so 1.1
-gets the patched copies of those as well. ``DESIGN`` names another
-description. The scripts read ``TOP_ECO`` from the environment, so it can
-also be given to a script run by hand.
+For 1.1 the design description named the patched files that ``make
+eco-sources`` wrote into ``build/dm_top/stat_stalls/src/``, and the
+back-pressure run took the patched freeze monitor and argument assertions
+from there as well. The ECO had no placed database, so its target check judged the final
+one: outline, layers, pins, macros, channels, halos, the SLVT share and the
+scan chains, which had to carry every scan flop, the 33 new ones included,
+with the chains on one clock differing in length by one flop at most.
+The 1.1 build ran the scripts as ``SOURCE=final TOP_ECO=stat_stalls make -k
+own-checks`` and ``make check LEVEL=dm_top TOP_ECO=stat_stalls``. Its build
+is made again from a clean checkout of commit ``718e9a8`` with ``make
+signoff``, which there builds the ECO and runs both.
 
-The ECO has no placed database, so ``make check LEVEL=dm_top
-TOP_ECO=stat_stalls`` judges its final one and builds nothing, while 1.0
-keeps judging ``3_place.odb`` after ``make place``. Every item of the top's
-target check applies to the final database: outline, layers, pins, macros,
-channels, halos, the SLVT share and the scan chains. The chains must carry
-every scan flop, the 33 that the ECO adds included, and the chains on one
-clock may differ in length by one flop at most.
-
-The commands for 1.0, and then for 1.1, are::
-
-    SOURCE=final make -k own-checks
-    make check LEVEL=dm_top
-    SOURCE=final TOP_ECO=stat_stalls make -k own-checks
-    make check LEVEL=dm_top TOP_ECO=stat_stalls
-
-With the default ``SOURCE=signoff``, 1.1 reads the netlist and parasitics of
-the ECO's recorded sign-off run in ``build/signoff/dm_top_stat_stalls/``. A
-missing folder, netlist, chain report or description fails the check, as
-it does for 1.0.
+The selection was removed for release 1.2 (commit ``d749a90``). On copies of
+the 1.1 databases laid out as a 1.2 build, ``SOURCE=final JOBS=4 make -k
+own-checks`` then gave the 1.1 figures: flat setup +8.5 ps and hold +23.7 ps
+at SS, hold +9.2 ps at FF, skew 68.6 ps (SS) and 60.8 ps (FF), insertion
+501.7 ps, SLVT 3.6% at the top, and the reset, scan and back-pressure runs
+passed.
 
 Flat timing
 -----------
@@ -249,7 +254,7 @@ released after 16 core cycles. From the end of the minimum core reset (eight
 cycles) to 400 cycles after the release, ``in_ready``, ``out_valid``,
 ``ahb_hreadyout`` and ``ahb_hresp`` are sampled at every falling edge of
 ``core_clk`` and ``fab_clk``, and a single X or Z fails the run. The RTL is
-run first, with the file list of the release's design description, and then
+run first, with the file list of the design description, and then
 the gate netlists of both levels. ``GATES=0`` leaves the gate-level run out and says
 so. The check covers a quiet start only, with no traffic and no access on the
 bus.
@@ -272,9 +277,9 @@ with its eight tiles (9 chains). With ``scan_en`` high, each ``scan_in`` gets
 its own pseudo-random stream, and 256 bits of each ``scan_out`` are compared
 with that stream, delayed by the chain's length in flops. Every SDFH flop
 drives its chain from QN, so the stream comes back inverted when the length
-is odd. The lengths come from ``reports/scan_chains.rpt`` of each level (of
-the ECO's folder for 1.1), and a top chain adds the lengths of the tile
-chains that its ``then`` line names. On a mismatch the
+is odd. The lengths come from ``reports/scan_chains.rpt`` of each level (in
+release 1.1, the ECO's own for the top), and a top chain adds the lengths of
+the tile chains that its ``then`` line names. On a mismatch the
 testbench searches for the length and polarity at which the output does follow
 the input, and prints it. Both clocks run together in the top, so chain 8 on
 ``fab_clk`` shifts too. The top takes about four minutes to build.
@@ -296,11 +301,13 @@ dm_top  8       103                                  returned inverted
 Runs of the release selection
 -----------------------------
 
-The scripts with ``TOP_ECO`` were first run on the final databases of the
-release 1.0 rebuild with ``TOP_ECO`` empty (``SOURCE=final``, one sta session
-at a time, two jobs for the simulations), and then with ``TOP_ECO=plumbing``
-on a copy of the 1.0 top's ``6_final.odb``, ``6_final.v``, ``6_final.spef``
-and ``reports/scan_chains.rpt`` in ``build/dm_top/plumbing/``, since the ECO's
+These runs are the record of the ``TOP_ECO`` selection of release 1.1, which
+release 1.2 no longer has. The scripts with ``TOP_ECO`` were first run on the
+final databases of the release 1.0 rebuild with ``TOP_ECO`` empty
+(``SOURCE=final``, one sta session at a time, two jobs for the simulations),
+and then with ``TOP_ECO=plumbing`` on a copy of the 1.0 top's
+``6_final.odb``, ``6_final.v``, ``6_final.spef`` and
+``reports/scan_chains.rpt`` in ``build/dm_top/plumbing/``, since the ECO's
 database did not exist yet. The copy was deleted afterwards. Its reports
 named the copy's files and ``build/checks-plumbing/``, and every figure
 equalled that of 1.0:
@@ -326,7 +333,7 @@ target check    ``3_place.odb``, 11 items passed             ``6_final.odb``, 11
                                                              of 294 and 295 flops)
 =============== ============================================ =========================
 
-The copy has no design description, so its RTL runs were given the 1.0 one
+The copy had no design description, so its RTL runs were given the 1.0 one
 with ``DESIGN``. The RTL runs of 1.1 read ``designs/dm_top_stat_stalls.json``
 and the patched copy of the sources. The four-state reset run passed with 558
 samples. The back-pressure run passed its three pressure seeds (400 frames
@@ -337,9 +344,10 @@ failed::
     BENCH FAIL at 276.627 ns, core cycle 304: read 020 size 2: OKAY where ERROR was expected
     FAIL sim_backpressure rtl (ECO stat_stalls): 1 failures in 14 runs
 
-The bench patch ``eco/stat_stalls/tb.patch`` is still empty, so the bench
-expects ERROR at 0x020, where 1.1 has ``STAT_STALLS``. That run stands
-failed until the patched bench reads the new register.
+The bench patch ``eco/stat_stalls/tb.patch`` was still empty then, so the
+bench expected ERROR at 0x020, where 1.1 has ``STAT_STALLS``. Once the
+patched bench read the new register, the same run passed 14 of 14
+(Verification, Runs of the bench patch).
 
 Not run: ``SOURCE=signoff``, because no sign-off run of either release had
 been made in that build folder, and every check of the ECO's own final
@@ -370,8 +378,9 @@ scan shift     a copy of the tile's netlist with one flop bypassed in chain 0
                widened (commit ``1091f93``)
 ============== =================================================================
 
-The selection by ``TOP_ECO`` was seen to fail on bad copies of its inputs,
-all in ``build/dm_top/plumbing/`` or named by ``TOP_ECO=plumbing``:
+In release 1.1 the selection by ``TOP_ECO`` was seen to fail on bad copies
+of its inputs, all in ``build/dm_top/plumbing/`` or named by
+``TOP_ECO=plumbing``:
 
 ============== =================================================================
 Check          Bad input and result

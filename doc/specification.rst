@@ -329,10 +329,12 @@ the output and refused (``out_valid`` = 1, ``out_ready`` = 0). The FEC encoder's
 integration reads it to size its input buffer. Its behaviour at the register
 port is in ``doc/interface.rst`` (AHB-Lite registers, and Requests that meet).
 
-The counter was added as a functional ECO on the released top, so pins, pin
-order, outline, the eight tiles and the place of every 1.0 cell stay as they
-were. The 1.0 RTL is unchanged in ``rtl/``, and the change is a patch in
-``eco/stat_stalls/`` that the build applies to a copy. The logic sits as
+In release 1.1 the counter was added as a functional ECO on the released
+top, so pins, pin order, outline, the eight tiles and the place of every 1.0
+cell stayed as they were. The change was then a patch in ``eco/stat_stalls/``
+that the build applied to a copy of the 1.0 RTL. From release 1.2 the counter
+is part of the RTL in ``rtl/`` and the top is synthesized with it, while the
+pins, pin order and outline of release 1.1 are kept. The logic sits as
 follows:
 
 - A stall-event register beside the output skid buffer at the east edge, on
@@ -349,6 +351,7 @@ follows:
   crosses to ``core_clk``, and the response multiplexer gets one input. The
   slave decodes 0x020 as a *core* read.
 
-The design adds 33 flops, all scan flops on ``core_clk``, spread over chains 0
-to 7. Its placement, clock leaves and chains are described in
-``doc/clocking.rst`` and in the ECO's run record.
+The design adds 33 flops, all scan flops on ``core_clk``. In release 1.1 the
+ECO spread them over chains 0 to 7, and their placement, clock leaves and
+chains there are described in ``doc/clocking.rst`` (Clock leaves of release
+1.1) and in ``runs/eco-stat-stalls.rst``.

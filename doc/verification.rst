@@ -410,13 +410,15 @@ two flops. A first version kept the qualifier in simulation-only code under
 Release 1.1: STAT_STALLS
 ------------------------
 
-Release 1.1 is checked with the 1.0 bench and a patch to it,
-``eco/stat_stalls/tb.patch``, which ``make eco-sources`` applies to a copy
-together with the RTL patch. The receiver model counts the rising
-``core_clk`` edges that see ``out_valid`` = 1 and ``out_ready`` = 0 since the
-last core reset, and the bench reads ``STAT_STALLS`` over AHB after each run's
-own checks, with ``out_ready`` held high through the read so that no stall
-falls inside it. The read must return the count exactly. Every run of the
+The ``STAT_STALLS`` checks are part of ``tb/dm_top_tb.sv`` from release
+1.2, and the testbench and ``tests/cases/`` are locked for that release. In
+release 1.1 they were a patch to the 1.0 bench, ``eco/stat_stalls/tb.patch``,
+which ``make eco-sources`` applied to a copy together with the RTL patch.
+
+The receiver model counts the rising ``core_clk`` edges that see
+``out_valid`` = 1 and ``out_ready`` = 0 since the last core reset, and the
+bench reads ``STAT_STALLS`` over AHB after each run's own checks, with
+``out_ready`` held high through the read so that no stall falls inside it. The read must return the count exactly. Every run of the
 list reads ``STAT_STALLS``. ``test=workload``, ``test=rewrite``, the case
 runs and ``test=starve`` end with an exact read, and ``test=backpressure``,
 ``test=pulses`` and ``test=pressure`` (all three seeds) end with one after
@@ -446,13 +448,13 @@ register map                     a write to 0x020, every size but a word, and an
 ================================ ===========================================================
 
 The 1.0 list of ``test=ahb`` read 0x020 as an unlisted address and expected
-ERROR. From release 1.1 that is ``STAT_STALLS``, so the patch reads 0x024,
+ERROR. From release 1.1 that is ``STAT_STALLS``, so the bench reads 0x024,
 the first unlisted word after it, in its place. The wrap at 2\ :sup:`32` is
 not simulated.
 
-``signoff run signoff/dm_top_stat_stalls.toml --record`` on the ECO's
-database (runs/eco-stat-stalls.rst) passed bench (15 of 15 items), coverage
-and mutants at the 1.0 bars:
+In release 1.1, ``signoff run signoff/dm_top_stat_stalls.toml --record`` on
+the ECO's database (runs/eco-stat-stalls.rst) passed bench (15 of 15 items),
+coverage and mutants at the 1.0 bars:
 
 ========================= ============================= ============================
 Figure                    dm_top, release 1.1           dm_top, release 1.0
@@ -464,7 +466,7 @@ mutants, control          17 of 20 caught               17 of 20
 ========================= ============================= ============================
 
 The three survivors are 103, 104 and 110, as in 1.0, with the arguments
-above. Mutant 110 now lies in the patched ``dm_table_port.sv``, at the same
+above. Mutant 110 lay in the patched ``dm_table_port.sv``, at the same
 statement. No mutant of the new logic survived. The lines not reached are
 the two of the ``default`` arm, as in 1.0.
 
@@ -476,9 +478,13 @@ example::
     BENCH FAIL at 14449.127 ns, core cycle 15896: STAT_STALLS at the end returned 7737, the bench counted 6239 stall cycles since the core reset
 
 The fault patch ``tests/faults/stat_stalls_ready_only.patch`` describes the
-same bug as a change to the RTL patch. It is not listed as a ``[[fault]]``
-of the configuration; a scratch copy of the configuration that lists it was
-run through the sign-off command (Bad input as a fault, below).
+same bug. It is now a patch on ``rtl/dm_skid_buffer.sv``, listed as a
+``[[fault]]`` of ``signoff/dm_top.toml``, and
+``bench:run/test=backpressure,seed=1`` must fail with it. No run of the
+faults check with that entry is recorded yet. In release 1.1 the fault was a
+change to the RTL patch and was not listed in the ECO's configuration. A
+scratch copy of that configuration which listed it was run through the
+sign-off command (Bad input as a fault, below).
 
 How the exact reads are timed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -500,6 +506,11 @@ count.
 
 Runs of the bench patch
 ~~~~~~~~~~~~~~~~~~~~~~~
+
+These runs were made on the release 1.1 sources, where the bench and RTL
+changes were still patches. Their commands need a checkout of release 1.1
+(commit ``718e9a8``), since ``make eco-sources``, ``TOP_ECO`` and the ECO's
+configuration are gone from later commits.
 
 With the patch as committed, on 22 December 2026 from 19:16 UTC::
 
@@ -562,7 +573,8 @@ which a count one cycle ahead stays within.
 Bad input as a fault
 ~~~~~~~~~~~~~~~~~~~~
 
-A scratch copy of ``signoff/dm_top_stat_stalls.toml`` with this entry::
+This run, too, was made on the release 1.1 sources. A scratch copy of
+``signoff/dm_top_stat_stalls.toml`` with this entry::
 
     [[fault]]
     patch = "tests/faults/stat_stalls_ready_only.patch"

@@ -132,11 +132,17 @@ the qualifier, so the synthesized netlists carry none of it
 R3-1 (commit `461acc1`): the broadcast reciprocal `bc_recip`, the reciprocal
 ROM and the tile's port are `W` bits wide, since bit `W` was set only in
 `r(1)`, which only a forced step would use, and no tile read it
-(doc/design_review.rst). A later RTL change needs a reason from a report, a
-review or a failing test. Release 1.1 leaves `rtl/` and `tb/` as they are:
-its change is the patch `eco/stat_stalls/rtl.patch` (with
-`eco/stat_stalls/tb.patch` for the bench), applied to a copy by `make
-eco-sources`.
+(doc/design_review.rst).
+
+Release 1.1 left `rtl/` and `tb/` as they were. Its change was the patch
+`eco/stat_stalls/rtl.patch` (with `eco/stat_stalls/tb.patch` for the
+bench), which `make eco-sources` applied to a copy. Release 1.2 folds that
+patch into `rtl/` and the bench patch into `tb/` (commit `e6895b3`), so the
+RTL changed a third time. The reason for it is release 1.1 itself, in which
+the counter was specified, reviewed (E1-1 to E1-5 in doc/design_review.rst)
+and signed off, and 1.2 keeps its function and its interface. The
+testbench and `tests/cases/` are locked for release 1.2. A later RTL change
+still needs a reason from a report, a review or a failing test.
 
 ## Open items
 
@@ -183,12 +189,12 @@ For release 1.1:
 | `doc/` | specification (the plan), interface, floorplan, clocking, integration notes, release notes, verification plan, design review, sign-off scripts |
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds simulation models of the SRAM views |
 | `model/` | bit-exact Python reference model and the generator of `tests/cases/` |
-| `tb/` | self-checking `dm_top` testbench (eleven runs) |
+| `tb/` | self-checking `dm_top` testbench (eleven runs, the `STAT_STALLS` reads included), locked for release 1.2 |
 | `tests/` | model tests, generated test cases, Icarus and scan-shift benches |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `eco/` | functional ECOs: the netlist comparison and transfer, and `eco/stat_stalls/` (release 1.1's patches and stage scripts) |
+| `eco/` | scripts for a functional ECO on a finished top: netlist comparison (`netlists.tcl`, `cones.py`), transfer and placement (`functional.tcl`) and the frozen exceptions (`frozen_except.py`); the Makefile rules that drove them for release 1.1 are at commit `718e9a8` |
 | `flow/` | the Tcl flow: `flow/common/` stage scripts, `flow/dm_tile/` and `flow/dm_top/` setup, floorplan, clock and ECO files |
-| `designs/`, `signoff/` | design descriptions and sign-off configurations; `signoff/pending` lists what is open |
+| `designs/`, `signoff/` | design descriptions and sign-off configurations of both levels, each with a `[frozen]` table against the release 1.1 interface in `signoff/interface/` (DEF); `signoff/pending` lists what is open |
 | `scripts/` | the project's own checks (targets the sign-off command does not measure) and the CI driver |
 | `runs/` | run table and records of the runs that decided something |
 
@@ -203,11 +209,17 @@ the installed `signoff` command; only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels and on release 1.1's patched copy (`dm_top_stat_stalls`), `dm_tile` through placement with its floorplan and scan target check, and `signoff run --early` at both levels; about 12 minutes on 15 cores (runs/ci-time.rst) |
+| `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, `dm_tile` through placement with its floorplan and scan target check, and `signoff run --early` at both levels; about 12 minutes on 15 cores while it still ran release 1.1's patched copy as well (runs/ci-time.rst) |
 | `make place LEVEL=dm_tile` | one level through a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `views`) |
-| `make signoff` | both levels and the 1.1 ECO from a clean checkout to GDS, the sign-off runs of `dm_tile`, `dm_top` and `dm_top_stat_stalls`, each with `--record` and then with `--release` (own folders), and the project's own checks on the 1.1 database |
-| `make finish LEVEL=dm_top` | release 1.0's top (with `make finish views LEVEL=dm_tile` first); the RTL and scripts of 1.0 are unchanged |
-| `make eco` | release 1.1: the `STAT_STALLS` ECO (`eco/stat_stalls`) on the 1.0 top's final database, into `build/dm_top/stat_stalls` |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off runs of `dm_tile` and `dm_top`, each with `--record` and then with `--release` (own folders), and the project's own checks with the target checks of both levels on the final databases |
+| `make finish LEVEL=dm_top` | the top to GDS (with `make finish views LEVEL=dm_tile` first) |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make handoff` | writes the hand-off views of both levels into `build/handoff` and loads them in fresh OpenROAD sessions (doc/integration.rst, Hand-off views); `TOP_ECO=stat_stalls` does so for release 1.1 into `build/handoff-stat_stalls` |
+| `make handoff` | writes the hand-off views of both levels from `build/dm_tile` and `build/dm_top` into `build/handoff` and loads them in fresh OpenROAD sessions (doc/integration.rst, Hand-off views) |
 | `make sim-backpressure` | the back-pressure and starvation run (`test=pressure`, three seeds) on the RTL, with the mutant-argument assertions over the whole bench list, and on the final netlists |
+
+A released build is made again from a clean checkout of its own commit,
+not from main. Release 1.0 is commit `d9a48b5` (its records are at tag
+`v1.0`, commit `515e534`), built with `make signoff` and handed off with
+`make handoff`. Release 1.1 is commit `718e9a8` (tag `v1.1`), where `make
+signoff` also builds the ECO and `make handoff TOP_ECO=stat_stalls` writes
+its views into `build/handoff-stat_stalls`.
