@@ -43,6 +43,19 @@ set report [open $report_dir/7_eco.rpt w]
 set round 0
 set items [open_items]
 puts $report "before: $items"
+
+# Power recovery: cells on paths with slack above the margin at every
+# loaded corner are sized down, then the repairs below run as before
+if {$recover_power_percent > 0} {
+  repair_round [list [list repair_timing -recover_power $recover_power_percent \
+    -setup_margin $recover_margin]] $route_args
+  extract_corners $spef
+  read_constraints
+  free_scan_enable
+  set items [open_items]
+  puts $report "power recovery: $items"
+  puts $report "  router violations: [route_violations $report_dir/7_eco_drc.rpt]"
+}
 while {[items_open $items] && $round < $eco_rounds} {
   incr round
   repair_round $eco_repairs $route_args
@@ -53,7 +66,7 @@ while {[items_open $items] && $round < $eco_rounds} {
   puts $report "round $round: $items"
   puts $report "  router violations: [route_violations $report_dir/7_eco_drc.rpt]"
 }
-if {$round == 0} {
+if {$round == 0 && $recover_power_percent == 0} {
   puts $report "nothing open: the routed database passes on unchanged"
 } elseif {[items_open $items]} {
   puts $report "still open after $round rounds"

@@ -90,6 +90,11 @@ set repair_free_ports {scan_en}
 set route_adjustment 0.25
 set route_start_slack 20
 
+# Power recovery in the ECO stage: the share of paths with positive slack
+# that may be sized down (percent), and the setup slack they keep (ps)
+set recover_power_percent 0
+set recover_margin 20
+
 source flow/$level/setup.tcl
 
 if {[info exists ::env(SET)]} {

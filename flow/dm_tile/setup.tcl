@@ -21,8 +21,17 @@ set max_routing_layer M5
 # Placement
 set place_density 0.70
 
+# Clock tree cells. The builder takes the root buffer for the root and the
+# leaves of every gated tree and for its delay chains, so that one cell sets
+# most of the tree. BUFx6f is about as fast as BUFx12f at a leaf's load, with
+# half its input capacitance and internal power.
+set tree_root_buffer BUFx6f_ASAP7_75t_L
+set tree_buffer BUFx6f_ASAP7_75t_L
+set tree_leaf_buffer BUFx6f_ASAP7_75t_L
+set tree_buffers {BUFx6f_ASAP7_75t_L}
+
 # Scan chains: clock, first chain, chains
 set scan_plan {{core_clk 0 2}}
 set sync_first_stages {}
 
-set threads 12
+set threads 8

@@ -140,6 +140,7 @@ foreach iterm [$core_net getITerms] {
 # Each region's root stands at the middle of its sinks, fed from the
 # nearest trunk or column buffer
 set tree_nets {}
+set early_feeds {}
 dict for {region sinks} $region_sinks {
   set sum_x 0
   set sum_y 0
@@ -170,7 +171,12 @@ dict for {region sinks} $region_sinks {
   set feed [add_buffer clock_feed_$region $clock_buffer $tap_x [expr {$tap_y + 0.27 * $dbu}] $best]
   set root [add_buffer clock_region_$region $clock_buffer $x $y $feed]
   foreach iterm $sinks {
-    $iterm connect $root
+    if {[[$iterm getInst] getName] in $early_gates} {
+      $iterm connect $feed
+      lappend early_feeds $feed
+    } else {
+      $iterm connect $root
+    }
   }
   lappend tree_nets $root
   puts "region $region: [llength $sinks] sinks, root at\
@@ -181,19 +187,22 @@ dict for {region sinks} $region_sinks {
 # The register trees: each region, fab_clk from its pin, and every net
 # behind a clock gate, which the builder treats only if listed
 lappend tree_nets [dict get $clock_nets fab_clk]
-foreach net $tree_nets {
+set gated_nets {}
+foreach net [concat $tree_nets $early_feeds] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [cell_class [$inst getMaster]] eq "icg"} {
-      lappend tree_nets [[$inst findITerm GCLK] getNet]
+      lappend gated_nets [[$inst findITerm GCLK] getNet]
     }
   }
 }
+lappend tree_nets {*}$gated_nets
 # Leaf clusters at most 15 um across. The stock clusters of 15 sinks spread
 # over up to 30 um, and their far clock pins broke the 60 ps slew limit once
 # routed.
-clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] -root_buf $clock_buffer \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -repair_clock_nets \
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] \
+  -root_buf $tree_root_buffer -tree_buf $tree_buffer -sink_clustering_buffer $tree_leaf_buffer \
+  -buf_list $tree_buffers -repair_clock_nets \
   -sink_clustering_enable -sink_clustering_size 15 -sink_clustering_max_diameter 15
 
 # Leaf clusters again. The builder fills its clusters to 15 sinks but does
@@ -354,6 +363,13 @@ foreach entry $sram_pins {
     set best [add_buffer clock_[[$iterm getInst] getName] $clock_buffer $x $y $best]
   }
   $iterm connect $best
+
+  # An SRAM's clock pin (25 fF) is as much as a leaf of 15 flops, so its
+  # driver takes the largest buffer
+  set driver [[$best getFirstOutput] getInst]
+  if {[cell_class [$driver getMaster]] eq "buffer" && [[$driver getMaster] getName] ne $clock_buffer} {
+    $driver swapMaster [[ord::get_db] findMaster $clock_buffer]
+  }
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName],\
     [format %.1f [expr {double($best_distance) / $dbu}]] um from the tree"
 }
@@ -370,8 +386,11 @@ proc route_estimate {} {
 }
 
 route_estimate
-set step 26.0
-foreach round {1 2 3} {
+set step $pad_step
+set round_fab_target $pad_fab_target
+set round_tile_stages $pad_tile_stages
+foreach round $pad_rounds target $pad_targets {
+  set round_target $target
   pad_clocks "padding round $round" $step [expr {$round == 1}]
   detailed_placement
   route_estimate

@@ -1,7 +1,7 @@
 # dm_top clock padding, shared by the tree stage and the ECO stage
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set delay_buffer BUFx4_ASAP7_75t_L
+set delay_buffer $pad_cell
 set leaf_buffer BUFx12f_ASAP7_75t_L
 
 set tiles {}
@@ -104,11 +104,17 @@ proc arrivals_below {net arrivals} {
 
 # A chain of delay buffers ahead of some loads of a net. A chain ahead of
 # one tree cell stands beside it. A chain ahead of a group of sinks stands at
-# their middle and ends in a BUFx12f, since a BUFx4 driving a leaf of flops
-# and an SRAM broke the clock slew limit once routed. Returns the chain's
-# input.
+# their middle and ends in a buffer for the group, a BUFx12f where an SRAM
+# is among them, since a BUFx4 driving a leaf of flops and an SRAM broke the
+# clock slew limit once routed. Returns the chain's input.
 set delay_count 0
 set delay_prefix clock_delay
+
+# Fixed targets (ps) and tile stages of a padding round; empty, the round
+# pads up to the tiles' latest flops and to fab_clk's latest sink
+set round_target ""
+set round_fab_target ""
+set round_tile_stages ""
 set pad_dry 0
 set pad_needed 0
 proc delay_chain {net loads count} {
@@ -133,7 +139,12 @@ proc delay_chain {net loads count} {
   for {set index 0} {$index < $count} {incr index} {
     set master $delay_buffer
     if {$index == $count - 1 && [llength $loads] > 1} {
-      set master $leaf_buffer
+      set master $::pad_end_cell
+      foreach load $loads {
+        if {[[[$load getInst] getMaster] isBlock]} {
+          set master $leaf_buffer
+        }
+      }
     }
     set net [add_buffer $delay_prefix[incr delay_count] $master $x $y $net]
   }
@@ -260,6 +271,9 @@ proc pad_clocks {label step pad_tiles} {
   set before $delay_count
   set tile_latest [tile_arrival]
   set count [stages [expr {[latest_below $core_net $arrivals] - $tile_latest}] $step]
+  if {$pad_tiles && $::round_tile_stages ne ""} {
+    set count $::round_tile_stages
+  }
   if {$pad_tiles && $count > 0} {
     set pairs [dict create]
     foreach tile $tiles {
@@ -271,9 +285,16 @@ proc pad_clocks {label step pad_tiles} {
     }
   }
   set target [expr {$tile_latest + ($pad_tiles ? max($count, 0) * $step : 0)}]
+  if {$::round_target ne ""} {
+    set target $::round_target
+  }
   pad_tree $core_net $target $arrivals $step
   set fab_net [dict get $clock_nets fab_clk]
-  pad_tree $fab_net [latest_below $fab_net $arrivals] $arrivals $step
+  set fab_target [latest_below $fab_net $arrivals]
+  if {$::round_fab_target ne ""} {
+    set fab_target $::round_fab_target
+  }
+  pad_tree $fab_net $fab_target $arrivals $step
   puts [format "%s: target %.1f ps, delay buffer %.1f ps, %d buffers added" $label $target $step \
     [expr {$delay_count - $before}]]
   return [expr {$delay_count - $before}]

@@ -247,7 +247,7 @@ foreach inst [$block getInsts] {
     incr count
   }
 }
-set step [expr {$count ? $sum / $count : 26.0}]
+set step [expr {$count ? $sum / $count : $pad_step}]
 
 # The flat skew is estimated from the top's flops and the tiles' pins. A
 # tile's earliest flop is taken from the view's shortest clock tree path,

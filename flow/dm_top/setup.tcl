@@ -35,6 +35,34 @@ set sync_first_stages {*_sync.stage1*}
 
 set threads 12
 
+# Clock padding: the chains' cells, the delay of one stage (ps at SS on
+# global routes) for the first round, and each round's target. The tiles
+# get one stage ahead of their pins and the targets are release 1.1's, so
+# that the mean arrival at the top's registers stays where the integration
+# notes give it. 1.1's tree stage padded to 527.0 ps in its first round, the
+# tiles' latest flops after a stage of 26 ps, and to the tiles' latest flops
+# measured again (510.2 ps) in the other two. Measured afresh, the tiles'
+# latest flops moved by up to 14 ps between tree stages of one placement.
+set pad_cell BUFx4_ASAP7_75t_L
+set pad_end_cell BUFx6f_ASAP7_75t_L
+set pad_step 26.0
+set pad_rounds {1 2 3}
+set pad_targets {527.0 510.2 510.2}
+set pad_fab_target 177.8
+set pad_tile_stages 1
+
+# Register tree cells, as in the tile: BUFx6f is about as fast as BUFx12f
+# at a leaf's load, for half its input capacitance and internal power
+set tree_root_buffer BUFx6f_ASAP7_75t_L
+set tree_buffer BUFx6f_ASAP7_75t_L
+set tree_leaf_buffer BUFx6f_ASAP7_75t_L
+set tree_buffers {BUFx6f_ASAP7_75t_L}
+
+# Clock gates hung on their region's feed instead of its register tree. The
+# reorder's channel gate drives the deepest tree of the top, whose flops came
+# 63 ps after the tiles' latest flops when hung at the region's leaves.
+set early_gates {u_reorder.u_write.u_channel_gate.u_icg}
+
 # Repair sessions leave scan_en free (flow/common/open.tcl). Its own paths
 # into the flops' SE pins and the tiles' scan_en pins then count from the
 # port's budget at the core_clk mean arrival, through the scan enable tree,
