@@ -95,16 +95,33 @@ the top's timing against the tile needs nothing more.
 The script pads the top's early branches with chains of BUFx4 delay buffers,
 placed beside the branch's first cell, up to the tiles' latest flops, so that
 the top's flops fall inside the tiles' range. A chain that drives a group of
-sinks stands at their middle and ends in a BUFx12f. The trunk and the H-tree
-are never padded, because the tiles hang on them. One branch is later than
-the tiles by itself: the reorder's 512-bit event register behind its clock
-gate, some 80 ps after the tiles' latest flops when nothing is padded. The
-first round therefore delays the tiles by whole delay buffers, between each
-column buffer and its two tile pins, up to that branch, and later rounds pad
-only the top's branches. A tree that chased that branch in every round put the
-latest flops at 590 ps, close to the 595 ps limit. Every count is rounded
-down, so that no branch overshoots, and each round measures a delay buffer in
-the chains it added (26 to 32 ps at SS).
+sinks stands at their middle and ends in a BUFx6f, or in a BUFx12f where an
+SRAM's clock pin is among the loads. The trunk and the H-tree are never
+padded, because the tiles hang on them. The first round delays the tiles by
+one stage (a BUFx12f between each column buffer and its two tile pins) and
+pads the top to 527.0 ps, and the two later rounds pad only the top's
+branches, to 510.2 ps. These are the targets that release 1.1's tree stage
+found (the tiles' latest flops after that stage, and measured again), and
+they are kept fixed from release 1.2 on: the mean arrival at the top's
+registers, which the port budgets and the integration notes count from,
+follows the target, and measured afresh in each run the tiles' latest flops
+moved by up to 14 ps between runs of one placement. Every count is rounded
+down, so that no branch overshoots, and each round measures a delay buffer
+in the chains it added (26 to 39 ps at SS). ``fab_clk``'s branches are
+padded to 177.8 ps, its latest sink in 1.1's tree stage.
+
+One branch would be later than the tiles by itself: the reorder's 512-bit
+event register behind its channel gate, 63 ps after the tiles' latest flops
+in the 1.2 top with nothing padded, because its tree is the deepest of the
+top. In 1.1 it set the tiles' padding. From 1.2 the gate's clock pin hangs
+on the east region's feed buffer instead of a leaf of the region's tree, so
+the branch starts early and is padded like the others.
+
+The register trees below the region roots and the clock gates are built
+from BUFx6f, as in the tile (runs/power-recovery.rst): BUFx6f is about as
+fast as BUFx12f at a leaf's load for half its input capacitance and internal
+power. A leaf that takes an SRAM's clock pin (25 fF) is changed to a BUFx12f
+when the pin joins it.
 
 The arrivals come from global routes. Padded on placement parasitics, the
 earlier build's early branches came out about 28 ps earlier once routed and

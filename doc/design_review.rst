@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it, each working concrete cases through it. A
 second reading of the plan added R2-1 to R2-5, and R3-1 was raised against
 the frozen RTL. The plan of release 1.1 (the ``STAT_STALLS`` counter, added by
-ECO) had the same review, which gave E1-1 to E1-5. Each row gives the failing case,
+ECO) had the same review, which gave E1-1 to E1-5, and so did the plan of
+release 1.2 (power and area recovery), which gave PR-1 to PR-5. Each row gives the failing case,
 its severity, the fix now in the specification or the reason for none, and the
 run or test that covers it. Bench runs are named by their plusargs
 (``doc/verification.rst``).
@@ -233,3 +234,58 @@ run or test that covers it. Bench runs are named by their plusargs
        same trip across the die in one cycle in 1.0.
      - Setup of the ECO's routed database; the bench's exact count after
        traffic settles.
+   * - PR-1
+     - serious
+     - The top's padding target moved from the tiles' latest flops into the
+       tiles' range (158.5 to 210.3 ps after a tile's pin). The flat skew of
+       68.6 ps in 1.1 is already the top's own spread, so lowering the padded
+       branches by 22 to 74 ps gives a skew of 80 to 132 ps against 100 ps.
+     - The target stays at the tiles' latest flops, as release 1.1's tree
+       stage measured them, and the saving comes from the cells: BUFx6f
+       register trees, sized chain ends, the tile's tree in BUFx6f. The
+       tile's insertion to its latest flop stays within a few ps of 1.1's
+       (+1.9 ps in the SS view).
+     - Flat skew and insertion on the 1.2 routed netlists at SS and FF
+       (``make own-checks``); the tree stage's arrival report
+       (runs/power-recovery.rst, Tile tree and Top padding).
+   * - PR-2
+     - serious
+     - The port budgets and the integration notes count from the mean
+       arrival at the top's registers (442.9 ps at SS, 271.2 ps at FF for
+       ``core_clk``). Nearly every top register is padded, so a move of the
+       target moves the mean by about as much, and sign-off, which budgets
+       from the new mean, would not see it.
+     - Goals on sign-off's ``clock_arrival_*_func_SS_ns`` and ``_FF_ns``
+       figures for both clocks, within 5 ps of 1.1's. The padding keeps 1.1's
+       tile stage and round targets, since the 1.1 flow on the 1.2 top
+       padded the tiles by two stages and moved the mean 30 ps.
+     - The goals in ``signoff/dm_top.toml``.
+   * - PR-3
+     - moderate
+     - The top's ``power_mw`` holds eight tiles and the SRAMs, so cheaper
+       tiles alone could meet its target while the top's own cells grow.
+     - A goal on ``power_mw - macro_power_mw`` at 95% of its baseline. That
+       baseline is 4.614 mW, not the plan's 21.15 mW, which summed the
+       instance table with the SRAMs' Liberty power in it.
+     - The goal in ``signoff/dm_top.toml``.
+   * - PR-4
+     - moderate
+     - The tile's 8.14 mW came from the bench before the STAT_STALLS patch,
+       whose workload run ends with one more register read, so an unchanged
+       tile reads less power against it.
+     - The baseline is the 1.1 databases measured again with the testbench of
+       1.2 and the 1.1 power settings (tile 8.1231 mW, top 99.139 mW,
+       workload 3,396.627 ns), and a goal holds the workload time.
+     - runs/power-recovery.rst, Baseline; the ``workload_ns`` goals.
+   * - PR-5
+     - moderate
+     - Folding the ECO in leaves the old releases checked beside the new
+       lock, the fault of an event register that counts ``~out_ready`` alone
+       without its patch, and a pin comparison that a LEF cannot feed with
+       the core outline.
+     - Old releases are rebuilt from clean checkouts of their commits. The
+       fault is a patch on the folded RTL in ``signoff/dm_top.toml``. Each
+       level's ``[frozen]`` table keeps ports, pins, pin order and outline
+       against a DEF of the 1.1 interface in ``signoff/interface/``, which
+       ``scripts/interface_def.tcl`` wrote from the 1.1 final databases.
+     - ``faults`` in the top's run; ``frozen`` at both levels.

@@ -1,18 +1,18 @@
 name,figure,value
 dm_tile,bench_amplitudes_per_cycle,8
 dm_tile,bench_cycles,3692
-dm_tile,cell_area_um2,3464.41
+dm_tile,cell_area_um2,3387.3
 dm_tile,core_area_um2,5418.86
 dm_tile,die_area_um2,5615.52
 dm_tile,excepted_endpoints,0
 dm_tile,exceptions,2
-dm_tile,hold_slack_ns,0.009904
+dm_tile,hold_slack_ns,0.009911
 dm_tile,period_ns,0.909
-dm_tile,power_mw,8.14192
-dm_tile,setup_slack_ns,0.013567
+dm_tile,power_mw,7.45789
+dm_tile,setup_slack_ns,0.006482
 dm_tile,synth_cells,21370
 dm_tile,timed_endpoints,16966
-dm_tile,wire_length_um,102173
+dm_tile,wire_length_um,101500
 dm_top,bench_amplitudes_per_cycle,8
 dm_top,bench_cycles,3692
 dm_top,cell_area_um2,1918.36

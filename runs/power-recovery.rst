@@ -1,0 +1,408 @@
+Power and area recovery (release 1.2)
+=====================================
+
+Release 1.2 builds the 1.1 function again from synthesis at the same clock,
+corners, modes and locked limits, for 5% less power and no more cell area,
+with the interface of 1.1 kept (architecture, "Release 1.2: power and area
+recovery at 1.1 GHz"). This record starts from a baseline of the 1.1
+databases measured with the testbench of 1.2, and follows each lever from
+the stage that shows it to the final database.
+
+Baseline
+--------
+
+The 1.1 databases are the 1.0 tile and the ECO'd top of the clean build of
+commit ``427e6ff`` (its stage inputs equal those of ``718e9a8``). They were
+laid out as a 1.2 build folder (``dm_tile`` and ``dm_top`` holding the tile
+and the ECO's folder) and measured from a checkout of ``e6895b3``, whose
+``tb/`` and ``tests/cases/`` equal the locked testbench, with the power
+settings of 1.1 (mode ``func``, corner TT, the ``test=workload`` run, no
+window, the SRAMs' stated 3 mW and 1 mW)::
+
+    signoff run signoff/dm_tile.toml --only power -j 4 --out build/signoff/dm_tile
+    signoff run signoff/dm_top.toml --only power -j 6 --out build/signoff/dm_top
+
+The top's power counts each tile with the power of a tile run that says
+PASS. The tile's ``--only power`` run says PARTIAL, so the top's first run
+counted the tiles at the nothing their Liberty states (34.155 mW, "the power
+of ... dm_tile is only what Liberty and power.macro_mw state"). The whole
+tile run on the same database (``signoff run signoff/dm_tile.toml -j 3``,
+``SIGNOFF PASS dm_tile: 28 passed``, 8.1231 mW, record 16 of 16) was then
+made, and the top's ``--only power`` again gave 99.139 mW ("each dm_tile
+counts with the 8.123 mW of its own run").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - dm_tile
+     - dm_top
+   * - ``power_mw``
+     - 8.1231 (8.1419 with the 1.1 bench)
+     - 99.139 (34.1545 without the tiles)
+   * - ``macro_power_mw``
+     - 0
+     - 29.5407 (SRAMs by Liberty 16.5407, stated 13.0)
+   * - own cells, ``power_mw - macro_power_mw``
+     - 8.1231
+     - 4.6138
+   * - ``clock_power_mw``
+     - 2.3305
+     - 2.1828
+   * - ``sequential_power_mw``
+     - 2.6655
+     - 1.4123
+   * - ``combinational_power_mw``
+     - 3.1271
+     - 1.0187
+   * - ``leakage_power_mw``
+     - 0.0424
+     - 0.6691 (SRAMs 0.6445)
+   * - ``internal_power_mw``
+     - 4.9475
+     - 18.8694
+   * - ``switching_power_mw``
+     - 3.1331
+     - 1.6161
+   * - ``workload_ns``
+     - 3396.627 (3376.627 with the 1.1 bench)
+     - 3396.627
+   * - ``workload_energy_nj``
+     - 27.591
+     - 116.010 (without the tiles)
+
+The locked testbench ends its workload run with one more exact register
+read, 20 ns later, so the tile's power falls by 0.23% against the 1.1
+record. The top's own figures equal the 1.1 record, whose run already used
+the patched testbench.
+
+The clock network was split with ``scripts/power_estimate.tcl`` from each
+run's ``power/instances.tsv`` (``INSTANCES``), classing every instance on
+the final database. Tree buffers are the buffers on clock nets; delay
+buffers are the builder's ``delaybuf`` cells in the tile and the padding
+chains (``clock_delay``) in the top; dummy loads are the builder's
+``clkload`` cells. The registers' clock pins are the registers' power with
+their data pins held (activity 0 on every pin but CLK), from a second pass
+of the same session. The sums equal the tables' totals (8.1231 and
+21.1545 mW).
+
+.. list-table:: Baseline by part (mW)
+   :header-rows: 1
+
+   * - Part
+     - dm_tile
+     - dm_top
+   * - tree buffers
+     - 1.9394 (566 cells: 554 BUFx12f, 12 BUFx8)
+     - 1.6585 (394 cells)
+   * - delay buffers
+     - 0.2026 (24 BUFx12f)
+     - 0.4327 (132 cells, BUFx4 chains that end in a BUFx12f)
+   * - dummy loads
+     - 0.1235 (294)
+     - 0.0671 (125)
+   * - clock gates
+     - 0.0650 (47)
+     - 0.0244 (34)
+   * - registers
+     - 2.6655 (4,182), of it 1.7267 at the clock pins
+     - 1.4123 (2,497), of it 1.1258 at the clock pins
+   * - SRAMs
+     - 0
+     - 16.5407
+   * - other logic
+     - 3.1271
+     - 1.0187
+   * - total
+     - 8.1231
+     - 21.1545
+
+Leakage is 0.5% of the tile and, without the SRAMs, 0.5% of the top's own
+cells, so a Vt swap can win next to nothing and is not taken. The tile's
+tree buffers are the largest part that placement and the tree builder set:
+the builder used BUFx12f for every leaf of the 47 gated trees and for its
+delay chains. At the top, the padding chains cost 0.43 mW, 9% of the top's
+own cells, for delay alone.
+
+Targets
+-------
+
+Each goal is 95% of its baseline, in the levels' configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Baseline
+     - Release 1.2
+   * - dm_tile ``power_mw``
+     - 8.1231
+     - at most 7.717
+   * - dm_top ``power_mw``
+     - 99.139
+     - at most 94.18
+   * - dm_top ``power_mw - macro_power_mw``
+     - 4.6138
+     - at most 4.383
+   * - ``cell_area_um2``
+     - 3,464.41 and 1,957.54
+     - at most the same
+   * - ``workload_ns``
+     - 3,396.627
+     - the same
+   * - mean clock arrival at the top, core_clk SS and FF, fab_clk SS and FF
+     - 442.9, 271.2, 142.3 and 83.7 ps
+     - within 5 ps of each
+
+The plan gives about 21.15 mW for the top's own cells. That is the sum of
+the top's instance table, which holds the SRAMs at their Liberty power
+(16.54 mW); ``macro_power_mw`` counts them, so the top's own cells are
+4.61 mW and their goal is 4.383 mW, not 20.1 mW.
+
+Tile tree
+---------
+
+The tile's tree stage was run again on the placed database of the 1.2
+build (identical to 1.1's, since neither the tile's RTL nor its placement
+scripts changed) with the tree cells as settings (``flow/dm_tile/setup.tcl``,
+``SET`` on ``flow/common/cts.tcl`` in folders of their own, 4 threads).
+Arrivals are the stage's own report (``logs/4_cts.log``, after the repair,
+placement parasitics, every register); power is ``scripts/power_estimate.tcl``
+on the stage's database with the baseline workload's activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Root, tree, leaf cells
+     - SS min / mean / max (ps)
+     - Spread SS / FF (ps)
+     - Estimate (mW)
+   * - 1.1
+     - BUFx12f, builder's choice (BUFx12f), BUFx8
+     - 219.6 / 236.0 / 259.6
+     - 39.9 / 26.9
+     - 8.134
+   * - A
+     - BUFx12f, BUFx4, BUFx4
+     - 240.2 / 260.7 / 280.6
+     - 40.4 / 26.9
+     - 7.993
+   * - B
+     - BUFx12f, BUFx8, BUFx4
+     - 233.1 / 251.1 / 271.7
+     - 38.6 / 29.1
+     - 8.032
+   * - C
+     - BUFx4 throughout
+     - 294.3 / 325.9 / 366.9
+     - 72.6 / 41.0
+     - not run
+   * - D
+     - BUFx8, BUFx8, BUFx4
+     - 236.6 / 272.8 / 300.5
+     - 63.8 / 37.4
+     - 7.584
+   * - E
+     - as 1.1, then every leaf resized to BUFx6f
+     - 207.9 / 232.2 / 282.8
+     - 74.9 / 39.5
+     - 7.701
+   * - H
+     - BUFx6f throughout
+     - 219.1 / 238.3 / 263.4
+     - 44.3 / 28.0
+     - 7.464
+
+Runs A and B showed the cause. The builder sizes the root and the leaves
+of every gated tree, and its latency-balancing delay cells, with the root
+buffer, so that 334 of A's leaves were still BUFx12f. Smaller cells
+throughout (C, D) made the tree slower and its spread wider. Resizing the
+leaves after the builder (E) left its balance behind: the port registers,
+balanced to the old leaves, came 50 ps late. BUFx6f has about the speed of
+BUFx12f at a leaf's load (26.0 against 21.3 ps at SS for 11.5 fF in the
+kit's tables) with half its input capacitance and internal power, so
+throughout (H) it keeps the tree as it was: the insertion to the latest flop
+grows by 3.8 ps at the stage and the spread by 4.4 ps, for 0.67 mW less.
+The 1.2 tile is built with H. Its SS view gives a ``max_clock_tree_path`` of
+219.50 ps against 217.59 ps in 1.1 (+1.9 ps), and 161.52 against 160.76 ps
+for the shortest; at FF 126.25 against 134.98 ps.
+
+Top padding and register trees
+------------------------------
+
+The top's tree stage was run on the 1.2 top's placed database (the folded
+RTL synthesized afresh), with the 1.1 tile views, in folders of their own.
+The mean arrival is over the top's flops at the end of the stage, on
+placement parasitics; on the 1.0 top's tree-stage database the same
+measure reads 492.8 ps (``core_clk``) and 163.0 ps (``fab_clk``), for final
+figures of 442.9 and 142.3 ps. The own-cell estimate is the stage's total
+less the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change against 1.1's flow
+     - Padding cells
+     - core_clk / fab_clk mean (ps)
+     - Own cells (mW)
+   * - ref
+     - none
+     - 167
+     - 522.9 / 152.4
+     - 4.800
+   * - T1
+     - HB1xp67 chains, one tile stage
+     - 105
+     - 478.0 / 147.0
+     - 4.507
+   * - T2
+     - T1, reorder's channel gate on its region's feed
+     - 168
+     - 479.0 / 147.0
+     - 4.554
+   * - T3
+     - T2, BUFx6f register trees, chain ends sized
+     - 147
+     - 474.6 / 138.1
+     - 4.144
+   * - T4
+     - T3, core target fixed at 510.2 ps
+     - 198
+     - 468.6 / 138.1
+     - not run
+   * - T5
+     - T4 with BUFx4 chains, fab_clk target 177.8 ps
+     - 141
+     - 479.8 / 161.9
+     - 4.357
+   * - T6
+     - T5 with BUFx2 chains
+     - 189
+     - 480.3 / 157.5
+     - 4.259
+   * - T7
+     - T5 with 1.1's round targets (527.0, 510.2, 510.2 ps)
+     - 183
+     - 491.4 / 161.8
+     - 4.415
+
+Run ref is the 1.1 flow on the 1.2 top. Its latest unpadded branch, the
+reorder's channel gate, came 63 ps after the tiles' latest flops (569.2
+against 506.3 ps on global routes), against 47 ps in 1.1, so the first
+round delayed the tiles by two stages instead of one, and every padded
+branch with them: the mean moved 30 ps later. A 5 ps goal on the mean
+(design review, PR-2) rules that out.
+
+The HB1xp67 delay cell costs a ninth of a BUFx4's internal power per
+picosecond, but its chains read faster on placement parasitics than on the
+global routes that the padding aims on: with the same fixed target the mean
+came out 11.2 ps earlier than with BUFx4 (T4 against T5), and where the
+routed delay would fall between the two estimates is not known without a
+route, so the chains stay BUFx4 (T5, T7). BUFx2 (T6) saved 0.1 mW more but moved
+the ``fab_clk`` mean by 4.4 ps. Hanging the reorder's channel gate on its
+region's feed takes it ahead of the target, so it is padded like the other
+branches and no longer sets the tiles' padding (T2). The BUFx6f register
+trees (T3) are the largest step at the top, 0.41 mW. The leaf that takes an
+SRAM's clock pin is kept at BUFx12f for the slew limit.
+
+What is left is to hold the mean. Padded to the tiles' latest flops as
+measured in each run, the target moved by up to 14 ps between runs of one
+placement (tiles' latest 505.6 to 527.9 ps), through the global-route
+estimate of the tile stage. With 1.1's round targets fixed (T7), the mean
+lands within 1.4 ps of 1.0's at both clocks. The 1.2 top is built with T7.
+
+Sizing, Vt and RTL
+------------------
+
+Sizing was tried on the 1.1 tile's routed database: the ECO stage with
+``recover_power_percent=100`` (``repair_timing -recover_power 100
+-setup_margin 20`` at SS and FF, then the stage's usual repairs, 4 threads).
+The recovery downsized 705 cells for 0.2% less area and took the worst
+setup slack from +13.6 to +8.0 ps, below the 20 ps margin it was given.
+The incremental route of the moved cells then started from 5,162
+violations and stopped with DRT-1231 after about an hour, so no power
+figure was read. The tree levers meet every power goal without it,
+so the stage keeps the round (``recover_power_percent``, 0 by default) and
+1.2 does not use it.
+
+Leakage is 0.5% of the tile's power and of the top's own cells at the power
+corner (TT), so no Vt swap is made.
+
+In the tile, 4,095 of the 4,182 registers sit behind the 47 clock gates.
+The 87 ungated port registers take about 0.04 mW at their clock pins (87 of
+the registers' 1.73 mW). No register bank was found that is clocked while
+its value holds, and the RTL is not changed for power.
+
+Final tile
+----------
+
+The 1.2 tile (``make finish views LEVEL=dm_tile`` at commit ``dca2411``,
+then ``signoff run signoff/dm_tile.toml -j 4 --record``) passed sign-off with
+every goal met: ``SIGNOFF PASS dm_tile: 28 passed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Baseline (1.1)
+     - 1.2
+   * - ``power_mw``
+     - 8.1231
+     - 7.4579 (-8.2%, goal 7.717)
+   * - ``clock_power_mw``
+     - 2.3305
+     - 1.6590
+   * - ``sequential_power_mw``
+     - 2.6655
+     - 2.6638
+   * - ``combinational_power_mw``
+     - 3.1271
+     - 3.1351
+   * - ``internal_power_mw`` / ``switching_power_mw``
+     - 4.9475 / 3.1331
+     - 4.3900 / 3.0270
+   * - ``leakage_power_mw``
+     - 0.0424
+     - 0.0409
+   * - ``workload_ns`` / ``workload_energy_nj``
+     - 3396.627 / 27.591
+     - 3396.627 / 25.332
+   * - ``cell_area_um2``
+     - 3,464.41
+     - 3,387.30
+   * - setup / hold slack (ps)
+     - +13.6 / +9.9
+     - +6.5 / +9.9
+   * - ``clock_skew_ns`` / ``clock_slew_ps``
+     - 45.1 ps / 26.9
+     - 45.2 ps / 39.5
+   * - SS view ``max_clock_tree_path``
+     - 217.59 ps
+     - 219.50 ps
+
+.. list-table:: Tile by part (mW), from each run's instance table
+   :header-rows: 1
+
+   * - Part
+     - Baseline
+     - 1.2
+   * - tree buffers
+     - 1.9394 (554 BUFx12f, 12 BUFx8)
+     - 1.3848 (566 BUFx6f)
+   * - delay buffers
+     - 0.2026 (24 BUFx12f)
+     - 0.1287 (26 BUFx6f)
+   * - dummy loads
+     - 0.1235
+     - 0.0920
+   * - clock gates
+     - 0.0650
+     - 0.0535
+   * - registers (of it at the clock pins)
+     - 2.6655 (1.7267)
+     - 2.6638 (1.7266)
+   * - other logic
+     - 3.1271
+     - 3.1351
