@@ -28,19 +28,3 @@ dm_top,setup_slack_ns,0.029128
 dm_top,synth_cells,9512
 dm_top,timed_endpoints,12206
 dm_top,wire_length_um,145168
-dm_top_stat_stalls,bench_amplitudes_per_cycle,8
-dm_top_stat_stalls,bench_cycles,3692
-dm_top_stat_stalls,cell_area_um2,1957.54
-dm_top_stat_stalls,core_area_um2,66092
-dm_top_stat_stalls,die_area_um2,66664
-dm_top_stat_stalls,eco_net_cells,365
-dm_top_stat_stalls,excepted_endpoints,336
-dm_top_stat_stalls,exceptions,14
-dm_top_stat_stalls,hold_slack_ns,0.009238
-dm_top_stat_stalls,max_delays_ns,0.909
-dm_top_stat_stalls,period_ns,0.909
-dm_top_stat_stalls,power_mw,99.2899
-dm_top_stat_stalls,setup_slack_ns,0.008484
-dm_top_stat_stalls,synth_cells,9735
-dm_top_stat_stalls,timed_endpoints,12340
-dm_top_stat_stalls,wire_length_um,153566
