@@ -99,16 +99,19 @@ sinks stands at their middle and ends in a BUFx6f, or in a BUFx12f where an
 SRAM's clock pin is among the loads. The trunk and the H-tree are never
 padded, because the tiles hang on them. The first round delays the tiles by
 one stage (a BUFx12f between each column buffer and its two tile pins) and
-pads the top to 527.0 ps, and the two later rounds pad only the top's
-branches, to 510.2 ps. These are the targets that release 1.1's tree stage
-found (the tiles' latest flops after that stage, and measured again), and
-they are kept fixed from release 1.2 on: the mean arrival at the top's
-registers, which the port budgets and the integration notes count from,
-follows the target, and measured afresh in each run the tiles' latest flops
-moved by up to 14 ps between runs of one placement. Every count is rounded
-down, so that no branch overshoots, and each round measures a delay buffer
-in the chains it added (26 to 39 ps at SS). ``fab_clk``'s branches are
-padded to 177.8 ps, its latest sink in 1.1's tree stage.
+pads the top to 528.5 ps, and the two later rounds pad only the top's
+branches, to 511.7 ps. The targets are kept fixed from release 1.2 on,
+because the mean arrival at the top's registers, which the port budgets and
+the integration notes count from, follows the target, and measured afresh in
+each run the tiles' latest flops moved by up to 14 ps between runs of one
+placement. They are release 1.1's (527.0 and 510.2 ps: the tiles' latest
+flops after that stage, and measured again) plus 1.5 ps, since with 1.1's
+own targets the first 1.2 top read its ``core_clk`` mean 4.4 ps early at FF
+and 0.6 ps late at SS: its BUFx6f register trees gain more at FF than
+BUFx12f ones. Every count is rounded down, so that no branch overshoots, and
+each round measures a delay buffer in the chains it added (26 to 46 ps at
+SS). ``fab_clk``'s branches are padded to 177.8 ps, its latest sink in
+1.1's tree stage.
 
 One branch would be later than the tiles by itself: the reorder's 512-bit
 event register behind its channel gate, 63 ps after the tiles' latest flops
@@ -121,7 +124,12 @@ The register trees below the region roots and the clock gates are built
 from BUFx6f, as in the tile (runs/power-recovery.rst): BUFx6f is about as
 fast as BUFx12f at a leaf's load for half its input capacitance and internal
 power. A leaf that takes an SRAM's clock pin (25 fF) is changed to a BUFx12f
-when the pin joins it.
+when the pin joins it. ``fab_clk``'s tree is built with the others and its
+buffers are then changed to BUFx12f, as in 1.1, before the padding: from
+BUFx6f its 103 flops came 3.8 ps (SS) and 5.2 ps (FF) ahead of 1.1's mean,
+and every branch was already within one padding stage of its target, so
+the padding could not take that up. A second builder run for ``fab_clk``
+alone stopped with CTS-0065.
 
 The arrivals come from global routes. Padded on placement parasitics, the
 earlier build's early branches came out about 28 ps earlier once routed and

@@ -406,3 +406,66 @@ every goal met: ``SIGNOFF PASS dm_tile: 28 passed``.
    * - other logic
      - 3.1271
      - 3.1351
+
+First 1.2 top
+-------------
+
+The first top with the tile of 1.2 (``make finish LEVEL=dm_top`` at commit
+``dca2411``) came out of the tree stage with its means on placement
+parasitics at 493.0 ps (``core_clk``) and 160.7 ps (``fab_clk``), against
+492.8 and 163.0 ps for 1.0, and the ECO stage estimated the flat skew at
+62.0 ps (``reports/7_eco_clock.rpt``; 63.1 ps in 1.1), so no trim. Its one
+repair round then failed setup::
+
+    before: setup_ps 65.6 hold_ps -13.4 slew 4 capacitance 0
+    round 1: setup_ps -24.6 hold_ps 5.0 slew 0 capacitance 0
+    still open after 1 rounds
+
+The hold repair, timed with the flat correction (inputs' minimum delay from
+20 ps before the mean), put four BUFx2 on ``out_ready``'s fanout for a miss
+of 13.4 ps at FF, and once they were placed and routed the path from
+``out_ready`` to ``u_reorder.u_skid.entry_count[1]_reg`` missed setup at SS
+by 24.6 ps. The top's round had no setup repair, since 1.0 never needed
+one. Its hold repair now keeps 30 ps of setup slack, a setup repair follows
+it, and the stage has two rounds.
+
+A partial sign-off run on a copy of that database (``--only
+power,clocks,slack,frozen,goals``) gave the first figures of the 1.2 top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - First 1.2 top
+   * - ``power_mw``
+     - at most 94.18
+     - 93.567
+   * - own cells
+     - at most 4.383
+     - 4.3633
+   * - ``core_clk`` mean, SS / FF (ps)
+     - 437.9 to 447.9 / 266.2 to 276.2
+     - 443.5 / 266.8
+   * - ``fab_clk`` mean, SS / FF (ps)
+     - 137.3 to 147.3 / 78.7 to 88.7
+     - 138.5 / 78.5 (fails)
+   * - setup / hold (ps)
+     - at least 0
+     - -27.0 / +5.0
+   * - ``frozen``
+     - 
+     - 4 of 4
+
+The means at FF came out 4.4 ps (``core_clk``) and 5.2 ps (``fab_clk``)
+early while those at SS were within 3.8 ps: the BUFx6f register trees gain
+more at FF than the BUFx12f trees of 1.1. A first correction moved the
+padding targets 2.5 ps (``core_clk``) and 4.0 ps (``fab_clk``) later. At the
+tree stage it moved the ``core_clk`` mean on placement parasitics by 4.2 ps
+(to 497.2 ps, which would put the final SS mean near its upper bound) and
+the ``fab_clk`` mean not at all, because every ``fab_clk`` branch already
+lay within one stage of either target and got the same single stage. That
+run was stopped after its tree stage. The ``core_clk`` targets now lie
+1.5 ps after 1.1's, and ``fab_clk``'s tree buffers are changed to BUFx12f
+after the builder, as 1.1 had them, and padded to 1.1's target. A builder
+run of its own for ``fab_clk`` was tried first and stopped with CTS-0065.

@@ -186,17 +186,21 @@ dict for {region sinks} $region_sinks {
 
 # The register trees: each region, fab_clk from its pin, and every net
 # behind a clock gate, which the builder treats only if listed
-lappend tree_nets [dict get $clock_nets fab_clk]
-set gated_nets {}
-foreach net [concat $tree_nets $early_feeds] {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [cell_class [$inst getMaster]] eq "icg"} {
-      lappend gated_nets [[$inst findITerm GCLK] getNet]
+proc gated_nets {nets} {
+  set gated {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [cell_class [$inst getMaster]] eq "icg"} {
+        lappend gated [[$inst findITerm GCLK] getNet]
+      }
     }
   }
+  return $gated
 }
-lappend tree_nets {*}$gated_nets
+lappend tree_nets [dict get $clock_nets fab_clk]
+lappend tree_nets {*}[gated_nets [concat $tree_nets $early_feeds]]
+
 # Leaf clusters at most 15 um across. The stock clusters of 15 sinks spread
 # over up to 30 um, and their far clock pins broke the 60 ps slew limit once
 # routed.
@@ -204,6 +208,38 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] \
   -root_buf $tree_root_buffer -tree_buf $tree_buffer -sink_clustering_buffer $tree_leaf_buffer \
   -buf_list $tree_buffers -repair_clock_nets \
   -sink_clustering_enable -sink_clustering_size 15 -sink_clustering_max_diameter 15
+
+# fab_clk's tree takes BUFx12f again, as in 1.1, before the padding evens it
+# out. Built from BUFx6f, its 103 flops came 3.8 ps (SS) and 5.2 ps (FF)
+# ahead of 1.1's mean, which the AHB master is clocked to, and every branch
+# lay within one padding stage of the target, so the padding could not take
+# that up. A second builder run for fab_clk alone stops with CTS-0065.
+proc upsize_tree {net master} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    switch [cell_class [$inst getMaster]] {
+      buffer {
+        if {[[$inst findITerm Y] getNet] eq "NULL"} {
+          continue
+        }
+        if {[[$inst getMaster] getName] ne $master} {
+          $inst swapMaster [[ord::get_db] findMaster $master]
+          incr count
+        }
+        incr count [upsize_tree [[$inst findITerm Y] getNet] $master]
+      }
+      icg {
+        incr count [upsize_tree [[$inst findITerm GCLK] getNet] $master]
+      }
+    }
+  }
+  return $count
+}
+puts "fab_clk tree: [upsize_tree [dict get $clock_nets fab_clk] $clock_buffer] buffers to $clock_buffer"
 
 # Leaf clusters again. The builder fills its clusters to 15 sinks but does
 # not hold their diameter, while it reports the diameter as met (CTS-0204):

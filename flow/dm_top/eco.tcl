@@ -156,15 +156,22 @@ proc read_constraints {} {
 }
 flat_hold_view
 
+# Hold buffers keep this much setup slack (ps), and setup is repaired after
+# them. With neither, the 1.2 top's round put four hold buffers on
+# out_ready's fanout for a hold miss of 13.4 ps at FF, and setup at SS fell
+# from +65.6 ps to -24.6 ps once the buffers were placed and routed.
+set eco_hold_setup_margin 30
+
 # repair_design works on the global routes' estimate, and the first round
 # at 0 margin left the broadcast reciprocal's bit 15 (an INVx2 driving the
 # eight tiles along the 200 um channel) at 337.7 ps against the 320 ps limit
 # once routed. It repairs with a margin of 20% of the limits.
-set eco_rounds 1
+set eco_rounds 2
 set eco_repairs [list \
   [list split_clock_leaves 60.0 10.0] \
   [list repair_design -slew_margin 20 -cap_margin 20] \
-  [list repair_timing -hold -hold_margin $hold_margin]]
+  [list repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_hold_setup_margin] \
+  [list repair_timing -setup -setup_margin $setup_margin]]
 
 # Detailed routing on the routed top stopped with DRT-1231 (a pin without an
 # access point) on nets that the round did not touch: on two flops' D pins

@@ -37,17 +37,21 @@ set threads 12
 
 # Clock padding: the chains' cells, the delay of one stage (ps at SS on
 # global routes) for the first round, and each round's target. The tiles
-# get one stage ahead of their pins and the targets are release 1.1's, so
+# get one stage ahead of their pins and the targets follow release 1.1's, so
 # that the mean arrival at the top's registers stays where the integration
 # notes give it. 1.1's tree stage padded to 527.0 ps in its first round, the
 # tiles' latest flops after a stage of 26 ps, and to the tiles' latest flops
-# measured again (510.2 ps) in the other two. Measured afresh, the tiles'
-# latest flops moved by up to 14 ps between tree stages of one placement.
+# measured again (510.2 ps) in the other two, and fab_clk to 177.8 ps.
+# Measured afresh, the tiles' latest flops moved by up to 14 ps between tree
+# stages of one placement. With 1.1's targets the first 1.2 top read its
+# core_clk mean 4.4 ps early at FF and 0.6 ps late at SS, since its BUFx6f
+# register trees gain more at FF than BUFx12f ones, so the core_clk targets
+# are 1.5 ps later.
 set pad_cell BUFx4_ASAP7_75t_L
 set pad_end_cell BUFx6f_ASAP7_75t_L
 set pad_step 26.0
 set pad_rounds {1 2 3}
-set pad_targets {527.0 510.2 510.2}
+set pad_targets {528.5 511.7 511.7}
 set pad_fab_target 177.8
 set pad_tile_stages 1
 
