@@ -182,3 +182,49 @@ counter's bit 31), hold at FF +9.2 ps, flat skew 68.6 ps at SS, insertion
 501.7 ps, clock slew 56.8 ps, chains 0 to 7 of 299 top flops each (4,481
 with the tile's), wire length 153,566 um (the whole top was routed again),
 power and IR drop unchanged at 99.3 mW and 1.23%.
+
+Release 1.2
+===========
+
+Release 1.2 implements the function of 1.1 again from synthesis, for 5% less
+power and no more cell area at the same clock, corners, modes and limits
+(architecture, "Release 1.2: power and area recovery at 1.1 GHz"). The
+macro's interface stays exactly as in 1.1: the outline, the pins and their
+order, the routing layers, and the mean clock arrivals that the integration
+notes give the framer, the FEC encoder and the AHB master. Release 1.2 is not
+yet released: this section lists what it changes and how far it has come.
+
+The changes against 1.1:
+
+================================ ==============================================
+What                             Where
+================================ ==============================================
+``STAT_STALLS`` in the RTL       ``rtl/``, ``tb/`` (1.1's patches folded in);
+                                 the stall-event fault in ``signoff/dm_top.toml``
+frozen interface                 ``[frozen]`` in both configurations, against
+                                 ``signoff/interface/dm_tile.def`` and
+                                 ``dm_top.def`` (``scripts/interface_def.tcl``)
+goals                            power, own-cell power, cell area, workload time
+                                 and mean clock arrivals, in both configurations
+tile tree                        BUFx6f root, tree and leaves
+                                 (``flow/dm_tile/setup.tcl``)
+top tree and padding             BUFx6f register trees, sized chain ends, the
+                                 reorder's channel gate on its region's feed,
+                                 fixed padding targets, ``fab_clk``'s tree in
+                                 BUFx12f (``flow/dm_top/``)
+ECO stage                        the top's hold repair keeps 30 ps of setup and
+                                 a setup repair follows it; an optional power
+                                 recovery round, not used
+power estimate                   ``scripts/power_estimate.tcl``
+record                           runs/power-recovery.rst
+================================ ==============================================
+
+The tile of the working build passed sign-off with every goal met, 7.458 mW
+against its 8.123 mW baseline and 3,387.3 um2 against 3,464.4 um2
+(runs/power-recovery.rst, Final tile). The top of the working build passed
+every check but one goal: the whole top draws 93.61 mW against 99.14 mW,
+its cell area is 1,911.5 um2, every mean clock arrival lies within its
+5 ps, and the frozen interface holds, but its own cells draw 4.409 mW
+against a goal of 4.383 mW (runs/power-recovery.rst, Second 1.2 top). That
+goal, the clean build of one commit, the hand-off views and the tag are
+open (README, Open items).

@@ -469,3 +469,125 @@ run was stopped after its tree stage. The ``core_clk`` targets now lie
 1.5 ps after 1.1's, and ``fab_clk``'s tree buffers are changed to BUFx12f
 after the builder, as 1.1 had them, and padded to 1.1's target. A builder
 run of its own for ``fab_clk`` was tried first and stopped with CTS-0065.
+
+Second 1.2 top
+--------------
+
+The top was built again with those changes (``make finish final-image
+LEVEL=dm_top`` at commit ``aa9e3b0``, on the tile of Final tile). Its tree
+stage put the means on placement parasitics at 494.6 ps (``core_clk``) and
+160.4 ps (``fab_clk``) at SS and 294.9 and 92.9 ps at FF, against 492.8,
+163.0, 300.1 and 94.2 ps on 1.0's tree-stage database. The ECO stage
+estimated the flat skew at 56.7 ps and needed both rounds::
+
+    before: setup_ps 56.7 hold_ps -15.2 slew 3 capacitance 0
+    round 1: setup_ps 13.2 hold_ps 4.2 slew 2 capacitance 0
+    round 2: setup_ps 14.3 hold_ps 9.4 slew 0 capacitance 0
+
+``signoff run signoff/dm_top.toml -j 10 --record`` on it gave ``SIGNOFF FAIL
+dm_top: 30 passed; failed: goals``: every check passed, and of the 15 goals
+only the top's own cells missed, by 0.6%. The run wrote the top's rows of
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Baseline (1.1)
+     - Second 1.2 top
+   * - ``power_mw``
+     - at most 94.18
+     - 99.139
+     - 93.614 (-5.6%)
+   * - own cells
+     - at most 4.383
+     - 4.6138
+     - 4.4093 (-4.4%, misses)
+   * - ``cell_area_um2``
+     - at most 1,957.54
+     - 1,957.54
+     - 1,911.45
+   * - ``core_clk`` mean, SS / FF (ps)
+     - 437.9 to 447.9 / 266.2 to 276.2
+     - 444.4 / 271.9
+     - 444.6 / 266.6
+   * - ``fab_clk`` mean, SS / FF (ps)
+     - 137.3 to 147.3 / 78.7 to 88.7
+     - 142.4 / 83.8
+     - 139.8 / 82.3
+   * - setup / hold (ps)
+     - at least 0
+     - +8.5 / +9.2
+     - +12.2 / +9.4
+   * - ``clock_skew_ns`` / ``clock_slew_ps``
+     -
+     - 56.3 ps / 56.8
+     - 52.9 ps / 34.9
+   * - static drop
+     - 2%
+     - 1.23%
+     - 1.23% (8.6 mV)
+
+.. list-table:: Top's own cells by part (mW), from each run's instance table
+   :header-rows: 1
+
+   * - Part
+     - Baseline
+     - Second 1.2 top
+   * - tree buffers
+     - 1.6585 (394)
+     - 1.3935 (407)
+   * - delay buffers
+     - 0.4327 (132)
+     - 0.5057 (205)
+   * - dummy loads
+     - 0.0671
+     - 0.0477
+   * - clock gates
+     - 0.0244
+     - 0.0219
+   * - registers (of it at the clock pins)
+     - 1.4123 (1.1258)
+     - 1.4057 (1.1247)
+   * - other logic
+     - 1.0187
+     - 1.0348
+   * - own cells
+     - 4.6138
+     - 4.4093
+
+The register trees gave back 0.27 mW, but the padding cost 0.07 mW more
+than in 1.1: 205 chain cells against 132, because the reorder's channel gate
+is now padded up to the target like every other branch instead of standing
+after it, and because the targets lie 1.5 ps after 1.1's. The first 1.2 top,
+with 1.1's targets and 186 chain cells, read 4.3633 mW. The ``core_clk``
+mean at FF is 0.4 ps inside its goal.
+
+The project's own scripts on these databases (``SOURCE=final JOBS=4 make -k
+own-checks``, then ``make check`` at both levels) all passed:
+
+- flat timing 18 of 18: setup +8.2 ps at SS (inside a tile), hold +21.6 ps
+  at SS and +9.4 ps at FF, in both modes;
+- flat skew 59.6 ps at SS and 51.9 ps at FF over 35,855 flops, insertion
+  498.6 ps (SS) and 312.6 ps (FF);
+- SLVT share 3.9% (dm_tile) and 3.0% (dm_top);
+- no X or Z on the control outputs after reset, RTL and final netlists;
+- scan shift through both tile chains and all nine top chains, chains 0
+  to 7 of 299 top flops each (the 33 counter flops stitched by the normal
+  flow);
+- back-pressure and starvation on the RTL (14 runs) and the final netlists
+  (3 seeds);
+- both target checks.
+
+Open for release 1.2
+--------------------
+
+The top's own cells need 0.027 mW more. Candidates, each to be judged at the
+tree stage first: BUFx2 padding chains (0.10 mW less than BUFx4 in T6, with
+the ``fab_clk`` mean 4.4 ps earlier there, so ``fab_clk``'s chains would
+stay BUFx4), the reorder's channel gate back on its region's tree with the
+1.1 targets, or the power recovery round at the route stage, before
+detailed routing, where a resized cell costs no second route. The clean
+build of one commit, the release runs, the hand-off views and the tag
+follow once every goal is met on a working build.

@@ -69,3 +69,10 @@ clean-build-9,dm_top_stat_stalls,handoff,,,,,,,427e6ff,make handoff TOP_ECO=stat
 clean-build-9,dm_tile,release,13.6,,9.9,,0,3464.4,427e6ff,signoff run --release after the --record run: SIGNOFF PASS dm_tile 28 passed; record 16/16
 clean-build-9,dm_top,release,29.1,,8.2,,0,1918.4,427e6ff,signoff run --release after the --record run (189 min at -j3 for both): SIGNOFF PASS dm_top 30 passed; record 17/17
 clean-build-9,dm_top_stat_stalls,release,8.5,,9.2,,0,1957.5,427e6ff,signoff run --release after the --record run (150 min at -j6 for both): SIGNOFF PASS dm_top_stat_stalls 32 passed; record 18/18; whole make signoff 303 min with release: exit 0
+power-baseline,dm_tile,signoff,13.6,,9.9,,0,3464.4,e6895b3,1.1 tile with the locked testbench: --only power 8.1231 mW; whole run SIGNOFF PASS dm_tile 28 passed (runs/power-recovery.rst)
+power-baseline,dm_top,signoff,8.5,,9.2,,0,1957.5,e6895b3,1.1 ECO top with the locked testbench: --only power 99.139 mW with the tiles at 8.1231 mW; own cells 4.6138 mW
+tree-H,dm_tile,cts,16.3,0.0,9.4,,,,dca2411,BUFx6f tree: SS mean 238.3 max 263.4 spread 44.3 ps; estimate 7.464 against 8.134 mW
+tree-T7,dm_top,cts,17.6,0.0,9.1,,,,dca2411,BUFx4 padding with 1.1's round targets: core_clk mean 491.4 ps (1.0 492.8), own cells estimated 4.415 mW
+release12-tile,dm_tile,signoff,6.5,,9.9,,0,3387.3,dca2411,SIGNOFF PASS dm_tile 28 passed with --record (7.4579 mW, every goal), 29 passed with --release
+release12-top1,dm_top,eco,-24.6,,5.0,,0,1919.2,dca2411,ECO round without setup repair: out_ready fanout -24.6 ps after hold buffers; partial sign-off 93.567 mW, own 4.3633 mW, fab_clk FF mean 0.24 ps under its goal
+release12-top2,dm_top,signoff,12.2,,9.4,,0,1911.5,aa9e3b0,SIGNOFF FAIL dm_top 30 passed, goals 14 of 15: own cells 4.4093 against 4.383 mW; 93.614 mW; means 444.6/266.6/139.8/82.3 ps; own scripts all pass

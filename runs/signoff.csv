@@ -15,16 +15,17 @@ dm_tile,timed_endpoints,16966
 dm_tile,wire_length_um,101500
 dm_top,bench_amplitudes_per_cycle,8
 dm_top,bench_cycles,3692
-dm_top,cell_area_um2,1918.36
+dm_top,cell_area_um2,1911.45
 dm_top,core_area_um2,66092
 dm_top,die_area_um2,66664
 dm_top,excepted_endpoints,336
 dm_top,exceptions,14
-dm_top,hold_slack_ns,0.008217
+dm_top,hold_slack_ns,0.009367
 dm_top,max_delays_ns,0.909
+dm_top,own_power_mw,4.40929
 dm_top,period_ns,0.909
-dm_top,power_mw,99.2795
-dm_top,setup_slack_ns,0.029128
-dm_top,synth_cells,9512
-dm_top,timed_endpoints,12206
-dm_top,wire_length_um,145168
+dm_top,power_mw,93.6135
+dm_top,setup_slack_ns,0.012221
+dm_top,synth_cells,9735
+dm_top,timed_endpoints,12340
+dm_top,wire_length_um,146099

@@ -18,20 +18,38 @@ reorder's SRAMs on the east edge, the top's logic in the central channel
 and the side columns. M1, M2 (the rails) and M8, M9 (power only) are not
 drawn.*
 
-**Status: release 1.1 (tag `v1.1`) signed off.** Release 1.1 adds the
-`STAT_STALLS` counter (0x020) as a functional ECO on the released 1.0 top
-(`eco/stat_stalls`, doc/specification.rst, Release 1.1). `make signoff` on a
-clean checkout of commit `427e6ff`, with `build/` linked to an empty folder,
-built the tile, the 1.0 top and the ECO to GDS and gave `SIGNOFF PASS
-dm_tile: 27 passed`, `SIGNOFF PASS dm_top: 29 passed` and `SIGNOFF PASS
-dm_top_stat_stalls: 31 passed`, each with `--record` (every figure of
-`runs/signoff.csv` unchanged), then `SIGNOFF PASS dm_tile: 28 passed`,
-`SIGNOFF PASS dm_top: 30 passed` and `SIGNOFF PASS dm_top_stat_stalls: 32
-passed` with `--release`; every own script passed on the 1.1 database
-(runs/eco-stat-stalls.rst, From an empty folder). The 1.1 hand-off views were
-written from that build and loaded (`make handoff TOP_ECO=stat_stalls`, 8 of
-8 sessions). `make` with no `TOP_ECO` still builds and hands off release 1.0
-(tag `v1.0`), whose record follows.
+**Status: release 1.1 (tag `v1.1`) is the signed-off release; release 1.2
+is in progress.** Release 1.2 implements the 1.1 function again from
+synthesis for 5% less power and no more cell area, with the 1.1 interface
+kept (doc/release.rst, Release 1.2; runs/power-recovery.rst). Its sources
+are on main: the `STAT_STALLS` counter of 1.1 is folded into `rtl/` and
+`tb/`, each level's configuration keeps the 1.1 interface in a `[frozen]`
+table and carries the power, area, workload and mean clock arrival goals,
+and the tree and padding levers are in the flow. On a working build of the
+1.2 sources (commits `dca2411` and `aa9e3b0`, runs/power-recovery.rst) the
+tile passed sign-off with every goal met (`SIGNOFF PASS dm_tile: 28 passed`
+with `--record`, then 29 passed with `--release`; 7.458 mW against
+8.123 mW), and the top gave `SIGNOFF FAIL dm_top: 30 passed; failed:
+goals`: every check passed, the whole top draws 93.61 mW against 99.14 mW
+and every mean clock arrival holds, but its own cells draw 4.409 mW against
+a goal of 4.383 mW. Every own script passed on that build. The clean build
+of one commit, the hand-off views and the tag `v1.2` are still to come, so
+1.2 is not released.
+
+<img src="doc/images/dm_top_1.2_working.png" alt="dm_top of the 1.2 working build, metals M3 to M7" width="640">
+
+*The finished `dm_top` of the 1.2 working build (commit `aa9e3b0`, not
+released), drawn by `flow/common/gds_image.py` at 1,600 pixels wide.*
+
+Release 1.1 added the `STAT_STALLS` counter (0x020) as a functional ECO on
+the released 1.0 top (doc/specification.rst, Release 1.1). `make signoff` on
+a clean checkout of commit `427e6ff`, with `build/` linked to an empty
+folder, built the tile, the 1.0 top and the ECO to GDS and gave `SIGNOFF
+PASS dm_tile: 27 passed`, `SIGNOFF PASS dm_top: 29 passed` and `SIGNOFF PASS
+dm_top_stat_stalls: 31 passed`, each with `--record`, then 28, 30 and 32
+passed with `--release`; every own script passed on the 1.1 database
+(runs/eco-stat-stalls.rst, From an empty folder). The 1.1 hand-off views
+were written from that build and loaded (8 of 8 sessions).
 
 Release 1.0: `make
 signoff` on a clean checkout of commit `d9a48b5`, with `build/` linked to an
@@ -118,6 +136,28 @@ build of runs/eco-stat-stalls.rst gave every figure too. The tile is release
 | coverage, mutants | as 1.0 | 99.8% / 99.7%; 30/30, 17/20 | ECO |
 | release bars | nothing open; main figures within 2% of `runs/signoff.csv` | `SIGNOFF PASS dm_top_stat_stalls: 32 passed`; `record` 18 of 18 | `--release` after ECO |
 
+### Release 1.2 (working build, not released)
+
+*tile 1.2* is `signoff run signoff/dm_tile.toml --record` on the tile built
+at commit `dca2411`, *top 1.2* the top's run on the top built at `aa9e3b0`
+with that tile, *own 1.2* the own scripts on both (runs/power-recovery.rst).
+The baseline is the 1.1 databases measured with the 1.2 testbench.
+
+| Target | Limit or goal | Measured | Run |
+|---|---|---|---|
+| dm_tile power | at most 7.717 mW (95% of 8.1231) | 7.458 mW | tile 1.2 |
+| dm_top power | at most 94.18 mW (95% of 99.139) | 93.61 mW | top 1.2 |
+| dm_top own cells, `power_mw - macro_power_mw` | at most 4.383 mW (95% of 4.614) | 4.409 mW, **missed** | top 1.2 |
+| cell area | at most 3,464.41 and 1,957.54 um2 | 3,387.30 and 1,911.45 um2 | tile 1.2; top 1.2 |
+| mean clock arrival, SS / FF | within 5 ps of 442.9 / 271.2 (core_clk), 142.3 / 83.7 ps (fab_clk) | 444.6 / 266.6, 139.8 / 82.3 ps | top 1.2 |
+| frozen interface | ports, pins, pin order, outline of 1.1 | `frozen` 4 of 4 at both levels | tile 1.2; top 1.2 |
+| setup, hold | slack >= 0 | dm_tile +6.5 / +9.9 ps; dm_top +12.2 / +9.4 ps | tile 1.2; top 1.2 |
+| flat timing | slack >= 0 | setup +8.2 ps (SS), hold +21.6 ps (SS), +9.4 ps (FF), both modes | own 1.2 |
+| clock skew, insertion, flat | 100 ps, 595 ps | 59.6 / 51.9 ps; 498.6 ps | own 1.2 |
+| clock slew | 60 ps at TT | dm_tile 39.5 ps; dm_top 34.9 ps | tile 1.2; top 1.2 |
+| scan chains | shares within one | chains 0 to 7 of 299 top flops each, all nine shift | own 1.2 |
+| SLVT share | 25% | 3.9% (dm_tile), 3.0% (dm_top) | own 1.2 |
+
 ## RTL freeze
 
 The RTL was declared frozen at commit `4c61d23`. Since then it changed once,
@@ -182,6 +222,18 @@ For release 1.1:
 - The top's setup slack at SS fell from +29.1 ps to +8.5 ps, at the new
   counter's bit 31.
 
+For release 1.2, which is not released:
+
+- The top's own cells miss their goal by 0.6% (4.409 against 4.383 mW)
+  on the working build, so `dm_top`'s sign-off says FAIL on `goals` alone.
+  The candidates for the rest are in runs/power-recovery.rst (Open for
+  release 1.2).
+- The `core_clk` mean arrival at FF is 0.4 ps inside its goal.
+- The clean build of one commit, the `--release` run of the top, the
+  hand-off views and the tag `v1.2` are open.
+- The power recovery round of the ECO stage, tried on the 1.1 tile, stopped
+  with DRT-1231 in its route and is not used.
+
 ## Layout of the repository
 
 | Path | Contents |
@@ -217,9 +269,14 @@ the installed `signoff` command; only its `SIGNOFF PASS` counts as signed off.
 | `make handoff` | writes the hand-off views of both levels from `build/dm_tile` and `build/dm_top` into `build/handoff` and loads them in fresh OpenROAD sessions (doc/integration.rst, Hand-off views) |
 | `make sim-backpressure` | the back-pressure and starvation run (`test=pressure`, three seeds) on the RTL, with the mutant-argument assertions over the whole bench list, and on the final netlists |
 
-A released build is made again from a clean checkout of its own commit,
-not from main. Release 1.0 is commit `d9a48b5` (its records are at tag
-`v1.0`, commit `515e534`), built with `make signoff` and handed off with
-`make handoff`. Release 1.1 is commit `718e9a8` (tag `v1.1`), where `make
-signoff` also builds the ECO and `make handoff TOP_ECO=stat_stalls` writes
-its views into `build/handoff-stat_stalls`.
+## Releases
+
+A released build is made again from a stand-alone clean checkout of its own
+commit, not from main, with `build/` linked to an empty folder. Tags have
+not always reached other checkouts, so the commits are named here.
+
+| Release | Commit (tag) | What it is | Rebuild from a clean checkout of the commit |
+|---|---|---|---|
+| 1.0 | `d9a48b5` (records and tag `v1.0` at `515e534`) | the tile and the top, first release | `make signoff`, then `make handoff` |
+| 1.1 | `718e9a8` (tag `v1.1`; built at `427e6ff`, whose stage inputs are the same) | 1.0 with `STAT_STALLS` added by ECO on the 1.0 top | `make signoff` (tile, 1.0 top and the ECO), then `make handoff TOP_ECO=stat_stalls` |
+| 1.2 | not yet released | 1.1's function from synthesis, for power and area | `make signoff`, then `make handoff` |
