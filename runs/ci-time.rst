@@ -70,3 +70,11 @@ being the longest step.
 The survivors are the same three as before (103, 104 and 110, in both
 top-level configurations). The mutant runs are now the longest steps; their
 job counts in ``scripts/ci.sh`` were left as they were.
+
+After the fold of release 1.1
+-----------------------------
+
+With the ECO's copy retired, ``make ci`` has seven steps. ``.ci/run`` on a
+clean clone of commit ``3624572`` with an empty HOME passed 7 of 7 in
+470 s (``top_mutants`` the longest at 7 min 50 s), while a two-minute
+``make handoff`` ran beside it.

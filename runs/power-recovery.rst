@@ -580,6 +580,10 @@ own-checks``, then ``make check`` at both levels) all passed:
   (3 seeds);
 - both target checks.
 
+``make handoff`` on the same databases wrote the views and loaded them in
+8 of 8 sessions ("handoff load test: PASS, 8 sessions, 0 failures", 2 min
+8 s). These are views of a working build, not the release's.
+
 Open for release 1.2
 --------------------
 
