@@ -103,7 +103,8 @@ if {[info exists ::env(SET)]} {
     if {![info exists ::$name]} {
       error "SET names an unknown setting: $name"
     }
-    set ::$name $value
-    puts "setting $name = $value"
+    # A list is given with commas, since SET splits at spaces
+    set ::$name [join [split $value ,]]
+    puts "setting $name = [set ::$name]"
   }
 }

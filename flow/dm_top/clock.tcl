@@ -207,7 +207,8 @@ lappend tree_nets {*}[gated_nets [concat $tree_nets $early_feeds]]
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] \
   -root_buf $tree_root_buffer -tree_buf $tree_buffer -sink_clustering_buffer $tree_leaf_buffer \
   -buf_list $tree_buffers -repair_clock_nets \
-  -sink_clustering_enable -sink_clustering_size 15 -sink_clustering_max_diameter 15
+  -sink_clustering_enable -sink_clustering_size 15 -sink_clustering_max_diameter 15 \
+  {*}[expr {$tree_dummy_loads ? {} : {-dont_use_dummy_load}}]
 
 # fab_clk's tree takes BUFx12f again, as in 1.1, before the padding evens it
 # out. Built from BUFx6f, its 103 flops came 3.8 ps (SS) and 5.2 ps (FF)
@@ -423,16 +424,22 @@ proc route_estimate {} {
 
 route_estimate
 set step $pad_step
+set fab_step $pad_fab_step
 set round_fab_target $pad_fab_target
 set round_tile_stages $pad_tile_stages
 foreach round $pad_rounds target $pad_targets {
   set round_target $target
-  pad_clocks "padding round $round" $step [expr {$round == 1}]
+  pad_clocks "padding round $round" $step [expr {$round == 1}] $fab_step
   detailed_placement
   route_estimate
-  set measured [chain_step]
+  chain_step tile
+  set measured [chain_step core]
   if {$measured ne ""} {
     set step $measured
+  }
+  set measured [chain_step fab]
+  if {$measured ne ""} {
+    set fab_step $measured
   }
 }
 report_clock_sinks "after padding" [sink_arrivals]

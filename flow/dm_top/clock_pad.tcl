@@ -151,24 +151,31 @@ proc delay_chain {net loads count} {
   foreach load $loads {
     $load connect $net
   }
-  lappend ::chains [list $first [[$net getFirstOutput] getInst] $count]
+  lappend ::chains [list $first [[$net getFirstOutput] getInst] $count $::chain_kind]
   return [[$block findInst $first] findITerm A]
 }
 
-# Mean delay of one buffer in the chains added since the last call
+# Mean delay of one buffer in the chains of one kind (tile, core or fab)
+# added since the last call for that kind
 set chains {}
-proc chain_step {} {
+set chain_kind core
+proc chain_step {kind} {
   global chains
   set sum 0.0
   set count 0
+  set left {}
   foreach chain $chains {
-    lassign $chain first last length
+    lassign $chain first last length chain_kind
+    if {$chain_kind ne $kind} {
+      lappend left $chain
+      continue
+    }
     set input [get_property [get_pins $first/A] arrival_max_rise]
     set output [get_property [get_pins [$last getName]/Y] arrival_max_rise]
     set sum [expr {$sum + $output - $input}]
     incr count $length
   }
-  set chains {}
+  set chains $left
   return [expr {$count ? $sum / $count : ""}]
 }
 
@@ -258,8 +265,11 @@ proc tile_arrival {} {
 # alone, since chasing that branch each round pushed the latest flops to
 # 590 ps of the 595 ps allowed. Every count is rounded down, so that no
 # branch overshoots.
-proc pad_clocks {label step pad_tiles} {
-  global block core_net clock_nets delay_count trunk tiles
+proc pad_clocks {label step pad_tiles {fab_step ""}} {
+  global block core_net clock_nets delay_count trunk tiles delay_buffer chain_kind
+  if {$fab_step eq ""} {
+    set fab_step $step
+  }
   set trunk {}
   foreach inst [$block getInsts] {
     if {[regexp {^clock_(pin|trunk\d+|west|east|column\d)$} [$inst getName]]} {
@@ -275,6 +285,8 @@ proc pad_clocks {label step pad_tiles} {
     set count $::round_tile_stages
   }
   if {$pad_tiles && $count > 0} {
+    set delay_buffer $::pad_tile_cell
+    set chain_kind tile
     set pairs [dict create]
     foreach tile $tiles {
       set iterm [$tile findITerm core_clk]
@@ -288,15 +300,22 @@ proc pad_clocks {label step pad_tiles} {
   if {$::round_target ne ""} {
     set target $::round_target
   }
+  set delay_buffer $::pad_cell
+  set chain_kind core
   pad_tree $core_net $target $arrivals $step
   set fab_net [dict get $clock_nets fab_clk]
   set fab_target [latest_below $fab_net $arrivals]
   if {$::round_fab_target ne ""} {
     set fab_target $::round_fab_target
   }
-  pad_tree $fab_net $fab_target $arrivals $step
-  puts [format "%s: target %.1f ps, delay buffer %.1f ps, %d buffers added" $label $target $step \
-    [expr {$delay_count - $before}]]
+  set delay_buffer $::pad_fab_cell
+  set chain_kind fab
+  set fab_before $delay_count
+  pad_tree $fab_net $fab_target $arrivals $fab_step
+  puts [format "%s: target %.1f ps, delay buffer %.1f ps (%s), %d buffers added;\
+    fab_clk target %.1f ps, delay buffer %.1f ps (%s), %d buffers added" \
+    $label $target $step $::pad_cell [expr {$fab_before - $before}] \
+    $fab_target $fab_step $::pad_fab_cell [expr {$delay_count - $fab_before}]]
   return [expr {$delay_count - $before}]
 }
 

@@ -47,9 +47,17 @@ set threads 12
 # core_clk mean 4.4 ps early at FF and 0.6 ps late at SS, since its BUFx6f
 # register trees gain more at FF than BUFx12f ones, so the core_clk targets
 # are 1.5 ps later.
+# Chain cells for core_clk's branches, fab_clk's branches and the tiles'
+# stage, with the first round's delay for each clock. BUFx2 and HB1xp67
+# chains took 0.10 and 0.19 mW less at the tree stage, but moved the core_clk
+# mean later at SS and earlier at FF, out of the goals' 5 ps windows
+# (runs/power-recovery.rst, section "Third attempt"), so all stay BUFx4.
 set pad_cell BUFx4_ASAP7_75t_L
+set pad_fab_cell BUFx4_ASAP7_75t_L
+set pad_tile_cell BUFx4_ASAP7_75t_L
 set pad_end_cell BUFx6f_ASAP7_75t_L
 set pad_step 26.0
+set pad_fab_step 26.0
 set pad_rounds {1 2 3}
 set pad_targets {528.5 511.7 511.7}
 set pad_fab_target 177.8
@@ -61,6 +69,14 @@ set tree_root_buffer BUFx6f_ASAP7_75t_L
 set tree_buffer BUFx6f_ASAP7_75t_L
 set tree_leaf_buffer BUFx6f_ASAP7_75t_L
 set tree_buffers {BUFx6f_ASAP7_75t_L}
+
+# No dummy loads on the register trees. The builder adds them to even out
+# the loads of its leaf buffers, but the padding then evens out the branches
+# to fixed targets anyway. On the tree-stage database of this placement they
+# took 0.049 mW in 127 cells; without them the top's own cells were
+# estimated 0.065 mW lower and the mean arrivals 1 to 2 ps later at both
+# corners (runs/power-recovery.rst, section "Third attempt").
+set tree_dummy_loads 0
 
 # Clock gates hung on their region's feed instead of its register tree. The
 # reorder's channel gate drives the deepest tree of the top, whose flops came
