@@ -131,6 +131,18 @@ and every branch was already within one padding stage of its target, so
 the padding could not take that up. A second builder run for ``fab_clk``
 alone stopped with CTS-0065.
 
+From release 1.2 the builder adds no dummy loads to the register trees
+(``tree_dummy_loads 0``, ``-dont_use_dummy_load``). It adds them to even out
+the loads of its leaf buffers, while the padding evens out the branches to
+fixed targets anyway; at the tree stage of the 1.2 top they were 127 cells
+and 0.049 mW (runs/power-recovery.rst, Third attempt).
+
+The chains are BUFx4 for both clocks and for the tiles' stage
+(``pad_cell``, ``pad_fab_cell``, ``pad_tile_cell``), each clock with its own
+measured delay a stage. BUFx2 and HB1xp67 chains cost less, but their delay
+falls more from SS to FF than a BUFx4's, which moves the ``core_clk`` mean
+later at SS against FF by 5 ps or more, outside the goals' 5 ps windows.
+
 The arrivals come from global routes. Padded on placement parasitics, the
 earlier build's early branches came out about 28 ps earlier once routed and
 the tiles about 35 ps later. The script routes the design globally before

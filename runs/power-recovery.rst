@@ -584,6 +584,183 @@ own-checks``, then ``make check`` at both levels) all passed:
 8 of 8 sessions ("handoff load test: PASS, 8 sessions, 0 failures", 2 min
 8 s). These are views of a working build, not the release's.
 
+Third attempt
+-------------
+
+The second 1.2 top missed the own-cell goal by 0.027 mW. Each candidate
+was judged at the tree stage on the second top's placement (its
+``3_place.odb``): ``flow/common/cts.tcl`` with ``VARIANT`` and ``SET``,
+then ``scripts/power_estimate.tcl`` for the own cells (placement
+parasitics, sign-off's workload activity) and the mean clock arrival at
+the top's own flops at SS and FF, on placement parasitics (PL) and on
+global routes (GR). The chain cells by clock and the dummy-load setting
+came with commit ``e74faec``; the runs before the last two set
+``tree_dummy_loads=1``.
+
+.. list-table:: Tree stage of the top (own cells in mW, means in ps)
+   :header-rows: 1
+
+   * - Run
+     - Change (``SET``)
+     - Chain cells
+     - Own cells
+     - ``core_clk`` mean PL, SS / FF
+     - ``core_clk`` mean GR, SS / FF
+   * - second top
+     - none
+     - 203
+     - 4.3954
+     - 494.6 / 294.9
+     - 508.2 / 301.6
+   * - x2a
+     - ``pad_cell`` BUFx2, first step 20 ps
+     - 196
+     - 4.2932
+     - 496.5 / 291.5
+     - 514.1 / 302.2
+   * - x2b
+     - ``pad_cell`` BUFx2, first step 23 ps
+     - 271
+     - 4.3747
+     - 478.2 / 281.4
+     - not run
+   * - x2c
+     - ``pad_cell`` HB1xp67, first step 30 ps
+     - 172
+     - 4.2084
+     - 475.1 / 275.2
+     - 493.8 / 288.0
+   * - x2e
+     - x2c, ``core_clk`` targets 8 ps later
+     - 209
+     - 4.2766
+     - 482.2 / 278.9
+     - 503.9 / 288.7
+   * - x2d
+     - x2c, ``core_clk`` targets 14 ps later
+     - 198
+     - 4.2278
+     - 488.2 / 282.2
+     - 513.5 / 293.8
+   * - x2f
+     - ``tree_dummy_loads=0``
+     - 166
+     - 4.3303
+     - 496.1 / 295.9
+     - 509.3 / 303.7
+   * - x2g
+     - x2f, ``core_clk`` targets 3 ps later
+     - 173
+     - 4.3197
+     - 497.7 / 296.8
+     - 507.3 / 301.7
+
+The ``core_clk`` goals leave the SS mean at most 181.7 ps above the FF mean
+(447.9 against 266.2 ps), and the second top had it 178.0 ps above. Cheaper
+chain cells widen that gap, since their delay falls more from SS to FF than
+a BUFx4's: with the same targets, BUFx2 chains moved the SS mean 5.9 ps
+later and the FF mean 0.6 ps later on global routes (x2a), and 14 ps of
+later targets with HB1xp67 chains moved SS by 19.7 ps and FF by 5.8 ps
+(x2c to x2d). With BUFx2 the FF mean would stay 0.4 ps inside its goal only
+if the SS mean went 5 ps past its own; with HB1xp67 no target meets both.
+``fab_clk`` was unchanged in all of them (its chains stayed BUFx4). These
+chains stay BUFx4 (``pad_cell``, ``pad_fab_cell``, ``pad_tile_cell``).
+
+The builder's dummy loads, which even out its leaf buffers' loads before
+the padding evens out the branches anyway, took 0.049 mW in 127 cells.
+Without them (x2f) the own cells were estimated 0.065 mW lower, the tree
+had 403 buffers instead of 406 and the chains 166 cells instead of 203, and
+the means came 1.1 to 2.1 ps later at both corners, with the gap between SS
+and FF 1.0 ps narrower on global routes. The tree stage's hold repair added
+1,832 buffers against 1,719. Later targets (x2g) gained nothing that the
+estimate can tell apart. The top is built with ``tree_dummy_loads 0``.
+
+Sizing was tried at the top as well, with ``repair_timing -recover_power
+100 -setup_margin 20`` at SS and FF:
+
+- on the second top's routed and repaired database (``7_eco.odb`` with its
+  SPEF), the command stopped with signal 11 at its first iteration;
+- on its tree-stage database with global routes, it resized 550 cells for
+  no area change and took the worst setup slack from +15.3 to +8.6 ps, and
+  the estimate of the own cells on global routes moved from 4.5050 to
+  4.5059 mW, so it gives nothing here.
+
+The tree stage does not repeat exactly at a fixed thread count. Run again
+with the same scripts and 12 threads, its last detailed placement mirrored
+4,351 and 4,353 cells where the second top's had mirrored 4,349, with every
+padding round alike; the stages after it then differ a little between
+builds of one commit.
+
+Clean build of e74faec
+----------------------
+
+``make signoff`` on a clean clone of commit ``e74faec``, with ``build/``
+linked to an empty folder, took 45 minutes for the tile's flow, 35 for the
+tile's two sign-off runs (beside the top's flow), 45 for the top's flow, 15
+for the own scripts and 21 for the top's sign-off run:
+
+- ``SIGNOFF PASS dm_tile: 28 passed`` with ``--record``, then ``SIGNOFF
+  PASS dm_tile: 29 passed`` with ``--release``: 7.4580 mW, 3,387.30 um2,
+  setup +6.5 ps, hold +9.9 ps, every goal met. The tile read as the working
+  build's but for 0.00007 mW and 1 um of wire.
+- ``SIGNOFF FAIL dm_top: 30 passed; failed: goals`` with ``--record``. Of
+  the goals only ``clock_arrival_core_clk_func_FF_ns`` failed: 265.04 ps
+  against at least 266.2. The own cells met theirs with room to spare.
+  ``scripts/signoff.sh`` runs ``--release`` only after a passing record, so
+  the top's release run did not run.
+- Every own script passed (``SOURCE=final JOBS=4 make -k own-checks``, then
+  ``make check`` at both levels).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Second 1.2 top
+     - Clean build of ``e74faec``
+   * - ``power_mw``
+     - at most 94.18
+     - 93.614
+     - 93.405
+   * - own cells
+     - at most 4.383
+     - 4.4093
+     - 4.2002 (-9.0% against 1.1)
+   * - ``cell_area_um2``
+     - at most 1,957.54
+     - 1,911.45
+     - 1,901.73
+   * - ``core_clk`` mean, SS / FF (ps)
+     - 437.9 to 447.9 / 266.2 to 276.2
+     - 444.6 / 266.6
+     - 441.7 / 265.0 (FF fails)
+   * - ``fab_clk`` mean, SS / FF (ps)
+     - 137.3 to 147.3 / 78.7 to 88.7
+     - 139.8 / 82.3
+     - 140.7 / 82.6
+   * - setup / hold (ps)
+     - at least 0
+     - +12.2 / +9.4
+     - +16.2 / +4.9
+   * - ``clock_skew_ns`` / ``clock_slew_ps``
+     -
+     - 52.9 ps / 34.9
+     - 51.0 ps / 34.7
+
+Own scripts on the same databases: flat timing 18 of 18 (setup +8.2 ps at
+SS, hold +21.5 ps at SS and +4.9 ps at FF at ``u_regs.u_table.u_macro/ren_in``);
+flat skew 67.5 ps (SS) and 50.0 ps (FF), insertion 493.8 ps (SS); SLVT
+3.9% (dm_tile) and 2.5% (dm_top); no X or Z after reset; all nine top chains
+and both tile chains shift; back-pressure on the RTL (14 runs) and the final
+netlists (3 seeds); both target checks.
+
+Without the dummy loads the ``core_clk`` means came out 2.9 ps (SS) and
+1.6 ps (FF) earlier than the second top's, where the tree stage had
+estimated them 1 to 2 ps later on both kinds of parasitics. The gap between
+SS and FF narrowed by 1.3 ps, as estimated. A preview of the same top at 7
+threads (the second top's placement, stages run by hand) gave the same
+sign-off figures to the last digit.
+
 Open for release 1.2
 --------------------
 

@@ -76,3 +76,13 @@ tree-T7,dm_top,cts,17.6,0.0,9.1,,,,dca2411,BUFx4 padding with 1.1's round target
 release12-tile,dm_tile,signoff,6.5,,9.9,,0,3387.3,dca2411,SIGNOFF PASS dm_tile 28 passed with --record (7.4579 mW, every goal), 29 passed with --release
 release12-top1,dm_top,eco,-24.6,,5.0,,0,1919.2,dca2411,ECO round without setup repair: out_ready fanout -24.6 ps after hold buffers; partial sign-off 93.567 mW, own 4.3633 mW, fab_clk FF mean 0.24 ps under its goal
 release12-top2,dm_top,signoff,12.2,,9.4,,0,1911.5,aa9e3b0,SIGNOFF FAIL dm_top 30 passed, goals 14 of 15: own cells 4.4093 against 4.383 mW; 93.614 mW; means 444.6/266.6/139.8/82.3 ps; own scripts all pass
+tree-x2a,dm_top,cts,15.1,0.0,8.9,,,,e74faec,SET tree_dummy_loads=1 pad_cell=BUFx2 pad_step=20 on the second top's placement: own cells estimated 4.2932 mW; core_clk mean GR 514.1 SS 302.2 FF (second top 508.2 301.6): SS-FF gap out of the goals (runs/power-recovery.rst Third attempt)
+tree-x2b,dm_top,cts,12.8,0.0,8.9,,,,e74faec,SET tree_dummy_loads=1 pad_cell=BUFx2 pad_step=23: own cells 4.3747 mW; core_clk mean PL 478.2 SS 281.4 FF
+tree-x2c,dm_top,cts,17.3,0.0,8.1,,,,e74faec,SET tree_dummy_loads=1 pad_cell=HB1xp67 pad_step=30: own cells 4.2084 mW; core_clk mean GR 493.8 SS 288.0 FF
+tree-x2e,dm_top,cts,9.2,0.0,8.6,,,,e74faec,x2c with core_clk targets 8 ps later: own cells 4.2766 mW; core_clk mean GR 503.9 SS 288.7 FF
+tree-x2d,dm_top,cts,7.2,0.0,8.9,,,,e74faec,x2c with core_clk targets 14 ps later: own cells 4.2278 mW; core_clk mean GR 513.5 SS 293.8 FF: SS moves 3.4 times as far as FF
+tree-x2f,dm_top,cts,16.0,0.0,8.4,,,,e74faec,SET tree_dummy_loads=0: own cells estimated 4.3303 mW (second top 4.3954); core_clk mean GR 509.3 SS 303.7 FF; kept
+tree-x2g,dm_top,cts,16.0,0.0,8.4,,,,e74faec,x2f with core_clk targets 3 ps later: own cells 4.3197 mW; core_clk mean GR 507.3 SS 301.7 FF
+clean-build-10,dm_tile,signoff,6.5,,9.9,,0,3387.3,e74faec,make signoff from an empty build folder: tile flow 45 min; SIGNOFF PASS dm_tile 28 passed (--record) then 29 passed (--release); 7.4580 mW; every goal met
+clean-build-10,dm_top,signoff,16.2,,4.9,,0,1901.7,e74faec,make signoff from an empty build folder: top flow 45 min; SIGNOFF FAIL dm_top 30 passed failed goals: core_clk FF mean 265.04 ps against at least 266.2; own cells 4.2002 mW (goal 4.383); 93.405 mW; runs/signoff.csv rows written by this run
+clean-build-10,both,own-checks,,,,,,,e74faec,SOURCE=final JOBS=4 make -k own-checks and make check both levels: all pass; flat 18/18 (hold +4.9 ps FF); skew 67.5/50.0 ps; insertion 493.8 ps; nine top chains shift
