@@ -99,16 +99,20 @@ sinks stands at their middle and ends in a BUFx6f, or in a BUFx12f where an
 SRAM's clock pin is among the loads. The trunk and the H-tree are never
 padded, because the tiles hang on them. The first round delays the tiles by
 one stage (a BUFx12f between each column buffer and its two tile pins) and
-pads the top to 528.5 ps, and the two later rounds pad only the top's
-branches, to 511.7 ps. The targets are kept fixed from release 1.2 on,
+pads the top to 531.5 ps, and the two later rounds pad only the top's
+branches, to 514.7 ps. The targets are kept fixed from release 1.2 on,
 because the mean arrival at the top's registers, which the port budgets and
 the integration notes count from, follows the target, and measured afresh in
 each run the tiles' latest flops moved by up to 14 ps between runs of one
 placement. They are release 1.1's (527.0 and 510.2 ps: the tiles' latest
-flops after that stage, and measured again) plus 1.5 ps, since with 1.1's
-own targets the first 1.2 top read its ``core_clk`` mean 4.4 ps early at FF
-and 0.6 ps late at SS: its BUFx6f register trees gain more at FF than
-BUFx12f ones. Every count is rounded down, so that no branch overshoots, and
+flops after that stage, and measured again) plus 4.5 ps. With 1.1's own
+targets the first 1.2 top read its ``core_clk`` mean 4.4 ps early at FF and
+0.6 ps late at SS: its BUFx6f register trees gain more at FF than BUFx12f
+ones. Without the tree's dummy loads the means came another 1.6 ps (FF) and
+2.9 ps (SS) earlier. Targets 3.0 ps later than that put both within their
+goals when built to the end, while 4.5 and 6.0 ps later put the SS mean past
+its goal, because each branch's count is a whole stage of about 34 ps
+(runs/power-recovery.rst, Mean arrival after the clean build). Every count is rounded down, so that no branch overshoots, and
 each round measures a delay buffer in the chains it added (26 to 46 ps at
 SS). ``fab_clk``'s branches are padded to 177.8 ps, its latest sink in
 1.1's tree stage.

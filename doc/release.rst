@@ -208,10 +208,11 @@ goals                            power, own-cell power, cell area, workload time
                                  and mean clock arrivals, in both configurations
 tile tree                        BUFx6f root, tree and leaves
                                  (``flow/dm_tile/setup.tcl``)
-top tree and padding             BUFx6f register trees, sized chain ends, the
-                                 reorder's channel gate on its region's feed,
-                                 fixed padding targets, ``fab_clk``'s tree in
-                                 BUFx12f (``flow/dm_top/``)
+top tree and padding             BUFx6f register trees without dummy loads,
+                                 sized chain ends, the reorder's channel gate
+                                 on its region's feed, fixed padding targets,
+                                 ``fab_clk``'s tree in BUFx12f
+                                 (``flow/dm_top/``)
 ECO stage                        the top's hold repair keeps 30 ps of setup and
                                  a setup repair follows it; an optional power
                                  recovery round, not used
@@ -219,12 +220,15 @@ power estimate                   ``scripts/power_estimate.tcl``
 record                           runs/power-recovery.rst
 ================================ ==============================================
 
-The tile of the working build passed sign-off with every goal met, 7.458 mW
-against its 8.123 mW baseline and 3,387.3 um2 against 3,464.4 um2
-(runs/power-recovery.rst, Final tile). The top of the working build passed
-every check but one goal: the whole top draws 93.61 mW against 99.14 mW,
-its cell area is 1,911.5 um2, every mean clock arrival lies within its
-5 ps, and the frozen interface holds, but its own cells draw 4.409 mW
-against a goal of 4.383 mW (runs/power-recovery.rst, Second 1.2 top). That
-goal, the clean build of one commit, the hand-off views and the tag are
-open (README, Open items).
+``make signoff`` on a clean clone of commit ``e74faec``, from an empty
+build folder, gave ``SIGNOFF PASS dm_tile`` (28 passed with ``--record``,
+29 with ``--release``; 7.458 mW against its 8.123 mW baseline, 3,387.3 um2
+against 3,464.4 um2) and ``SIGNOFF FAIL dm_top: 30 passed; failed: goals``:
+the whole top draws 93.40 mW against 99.14 mW and its own cells 4.200 mW
+against a goal of 4.383 mW, and the frozen interface holds, but the
+``core_clk`` mean arrival at FF read 265.0 ps against at least 266.2 ps
+(runs/power-recovery.rst, Clean build of e74faec). The following commit
+moves the padding targets 3.0 ps later, which on a top built from the same
+placement put the means at 445.1 and 266.6 ps (runs/power-recovery.rst,
+Mean arrival after the clean build). The clean build of that commit, the
+hand-off views and the tag are open (README, Open items).

@@ -86,3 +86,6 @@ tree-x2g,dm_top,cts,16.0,0.0,8.4,,,,e74faec,x2f with core_clk targets 3 ps later
 clean-build-10,dm_tile,signoff,6.5,,9.9,,0,3387.3,e74faec,make signoff from an empty build folder: tile flow 45 min; SIGNOFF PASS dm_tile 28 passed (--record) then 29 passed (--release); 7.4580 mW; every goal met
 clean-build-10,dm_top,signoff,16.2,,4.9,,0,1901.7,e74faec,make signoff from an empty build folder: top flow 45 min; SIGNOFF FAIL dm_top 30 passed failed goals: core_clk FF mean 265.04 ps against at least 266.2; own cells 4.2002 mW (goal 4.383); 93.405 mW; runs/signoff.csv rows written by this run
 clean-build-10,both,own-checks,,,,,,,e74faec,SOURCE=final JOBS=4 make -k own-checks and make check both levels: all pass; flat 18/18 (hold +4.9 ps FF); skew 67.5/50.0 ps; insertion 493.8 ps; nine top chains shift
+targets-p3,dm_top,signoff,2.7,,9.4,,0,,e74faec,clean build's placement with SET pad_targets=531.5 514.7 (5 threads); --only power clocks slack goals: core_clk mean 445.06 SS 266.55 FF; fab 140.61 82.59; own cells 4.2287 mW; kept (runs/power-recovery.rst Mean arrival after the clean build)
+targets-p45,dm_top,signoff,12.7,,9.8,,0,,e74faec,SET pad_targets=533.0 516.2: core_clk mean 450.25 SS (over 447.9) 270.24 FF; own cells 4.1779 mW
+targets-p6,dm_top,signoff,5.9,,8.7,,0,,e74faec,SET pad_targets=534.5 517.7: core_clk mean 449.63 SS (over 447.9) 269.63 FF; own cells 4.1985 mW

@@ -46,7 +46,12 @@ set threads 12
 # stages of one placement. With 1.1's targets the first 1.2 top read its
 # core_clk mean 4.4 ps early at FF and 0.6 ps late at SS, since its BUFx6f
 # register trees gain more at FF than BUFx12f ones, so the core_clk targets
-# are 1.5 ps later.
+# were moved 1.5 ps later. Without the dummy loads the clean build of e74faec
+# read 441.7 ps (SS) and 265.0 ps (FF), 1.2 ps under the FF goal. Built to the
+# end from that placement, targets 3.0 ps later gave 445.1 and 266.6 ps,
+# and 4.5 and 6.0 ps later broke the SS goal (450.3 and 449.6 ps), since each
+# count is rounded to a whole stage (runs/power-recovery.rst, "Mean arrival
+# after the clean build"). The core_clk targets are 4.5 ps after 1.1's.
 # Chain cells for core_clk's branches, fab_clk's branches and the tiles'
 # stage, with the first round's delay for each clock. BUFx2 and HB1xp67
 # chains took 0.10 and 0.19 mW less at the tree stage, but moved the core_clk
@@ -59,7 +64,7 @@ set pad_end_cell BUFx6f_ASAP7_75t_L
 set pad_step 26.0
 set pad_fab_step 26.0
 set pad_rounds {1 2 3}
-set pad_targets {528.5 511.7 511.7}
+set pad_targets {531.5 514.7 514.7}
 set pad_fab_target 177.8
 set pad_tile_stages 1
 

@@ -25,16 +25,19 @@ kept (doc/release.rst, Release 1.2; runs/power-recovery.rst). Its sources
 are on main: the `STAT_STALLS` counter of 1.1 is folded into `rtl/` and
 `tb/`, each level's configuration keeps the 1.1 interface in a `[frozen]`
 table and carries the power, area, workload and mean clock arrival goals,
-and the tree and padding levers are in the flow. On a working build of the
-1.2 sources (commits `dca2411` and `aa9e3b0`, runs/power-recovery.rst) the
-tile passed sign-off with every goal met (`SIGNOFF PASS dm_tile: 28 passed`
-with `--record`, then 29 passed with `--release`; 7.458 mW against
-8.123 mW), and the top gave `SIGNOFF FAIL dm_top: 30 passed; failed:
-goals`: every check passed, the whole top draws 93.61 mW against 99.14 mW
-and every mean clock arrival holds, but its own cells draw 4.409 mW against
-a goal of 4.383 mW. Every own script passed on that build. The clean build
-of one commit, the hand-off views and the tag `v1.2` are still to come, so
-1.2 is not released.
+and the tree and padding levers are in the flow. `make signoff` on a clean
+clone of commit `e74faec`, with `build/` linked to an empty folder, gave
+`SIGNOFF PASS dm_tile: 28 passed` with `--record`, then 29 passed with
+`--release` (7.458 mW against 8.123 mW), and `SIGNOFF FAIL dm_top: 30
+passed; failed: goals`: the top draws 93.40 mW against 99.14 mW and its own
+cells 4.200 mW against a goal of 4.383 mW, but its `core_clk` mean arrival
+at FF read 265.0 ps, 1.2 ps under its goal. Every own script passed on that
+build (runs/power-recovery.rst, Clean build of e74faec). The padding targets
+were then moved 3.0 ps later, which put every mean arrival within its goal
+on a top built from the same placement (runs/power-recovery.rst, Mean
+arrival after the clean build). The clean build of that commit, the
+hand-off views and the tag `v1.2` are still to come, so 1.2 is not
+released.
 
 <img src="doc/images/dm_top_1.2_working.png" alt="dm_top of the 1.2 working build, metals M3 to M7" width="640">
 
@@ -136,27 +139,29 @@ build of runs/eco-stat-stalls.rst gave every figure too. The tile is release
 | coverage, mutants | as 1.0 | 99.8% / 99.7%; 30/30, 17/20 | ECO |
 | release bars | nothing open; main figures within 2% of `runs/signoff.csv` | `SIGNOFF PASS dm_top_stat_stalls: 32 passed`; `record` 18 of 18 | `--release` after ECO |
 
-### Release 1.2 (working build, not released)
+### Release 1.2 (not released)
 
-*tile 1.2* is `signoff run signoff/dm_tile.toml --record` on the tile built
-at commit `dca2411`, *top 1.2* the top's run on the top built at `aa9e3b0`
-with that tile, *own 1.2* the own scripts on both (runs/power-recovery.rst).
+*tile 1.2* and *top 1.2* are the `--record` runs of `make signoff` on a
+clean clone of commit `e74faec` from an empty build folder, *own 1.2* the
+own scripts in the same run, *targets* the top built from the same
+placement with the padding targets of the following commit and measured by
+`signoff run --only power,clocks,slack,goals` (runs/power-recovery.rst).
 The baseline is the 1.1 databases measured with the 1.2 testbench.
 
 | Target | Limit or goal | Measured | Run |
 |---|---|---|---|
 | dm_tile power | at most 7.717 mW (95% of 8.1231) | 7.458 mW | tile 1.2 |
-| dm_top power | at most 94.18 mW (95% of 99.139) | 93.61 mW | top 1.2 |
-| dm_top own cells, `power_mw - macro_power_mw` | at most 4.383 mW (95% of 4.614) | 4.409 mW, **missed** | top 1.2 |
-| cell area | at most 3,464.41 and 1,957.54 um2 | 3,387.30 and 1,911.45 um2 | tile 1.2; top 1.2 |
-| mean clock arrival, SS / FF | within 5 ps of 442.9 / 271.2 (core_clk), 142.3 / 83.7 ps (fab_clk) | 444.6 / 266.6, 139.8 / 82.3 ps | top 1.2 |
+| dm_top power | at most 94.18 mW (95% of 99.139) | 93.40 mW; 93.43 mW | top 1.2; targets |
+| dm_top own cells, `power_mw - macro_power_mw` | at most 4.383 mW (95% of 4.614) | 4.200 mW; 4.229 mW | top 1.2; targets |
+| cell area | at most 3,464.41 and 1,957.54 um2 | 3,387.30 and 1,901.73 um2 | tile 1.2; top 1.2 |
+| mean clock arrival, SS / FF | within 5 ps of 442.9 / 271.2 (core_clk), 142.3 / 83.7 ps (fab_clk) | 441.7 / **265.0** (FF missed), 140.7 / 82.6 ps; 445.1 / 266.6, 140.6 / 82.6 ps | top 1.2; targets |
 | frozen interface | ports, pins, pin order, outline of 1.1 | `frozen` 4 of 4 at both levels | tile 1.2; top 1.2 |
-| setup, hold | slack >= 0 | dm_tile +6.5 / +9.9 ps; dm_top +12.2 / +9.4 ps | tile 1.2; top 1.2 |
-| flat timing | slack >= 0 | setup +8.2 ps (SS), hold +21.6 ps (SS), +9.4 ps (FF), both modes | own 1.2 |
-| clock skew, insertion, flat | 100 ps, 595 ps | 59.6 / 51.9 ps; 498.6 ps | own 1.2 |
-| clock slew | 60 ps at TT | dm_tile 39.5 ps; dm_top 34.9 ps | tile 1.2; top 1.2 |
+| setup, hold | slack >= 0 | dm_tile +6.5 / +9.9 ps; dm_top +16.2 / +4.9 ps; +2.7 / +9.4 ps | tile 1.2; top 1.2; targets |
+| flat timing | slack >= 0 | setup +8.2 ps (SS), hold +21.5 ps (SS), +4.9 ps (FF), both modes | own 1.2 |
+| clock skew, insertion, flat | 100 ps, 595 ps | 67.5 / 50.0 ps; 493.8 ps | own 1.2 |
+| clock slew | 60 ps at TT | dm_tile 39.5 ps; dm_top 34.7 ps | tile 1.2; top 1.2 |
 | scan chains | shares within one | chains 0 to 7 of 299 top flops each, all nine shift | own 1.2 |
-| SLVT share | 25% | 3.9% (dm_tile), 3.0% (dm_top) | own 1.2 |
+| SLVT share | 25% | 3.9% (dm_tile), 2.5% (dm_top) | own 1.2 |
 
 ## RTL freeze
 
@@ -224,15 +229,23 @@ For release 1.1:
 
 For release 1.2, which is not released:
 
-- The top's own cells miss their goal by 0.6% (4.409 against 4.383 mW)
-  on the working build, so `dm_top`'s sign-off says FAIL on `goals` alone.
-  The candidates for the rest are in runs/power-recovery.rst (Open for
-  release 1.2).
-- The `core_clk` mean arrival at FF is 0.4 ps inside its goal.
-- The clean build of one commit, the `--release` run of the top, the
-  hand-off views and the tag `v1.2` are open.
+- The clean build of `e74faec` missed the `core_clk` FF mean goal by
+  1.2 ps (265.0 against at least 266.2 ps), so `dm_top`'s sign-off said FAIL
+  on `goals` alone there. The targets of the following commit put it at
+  266.6 ps and the SS mean at 445.1 ps (at most 447.9) on a top built by
+  hand from the same placement: 0.35 ps inside the FF goal. The gap that the
+  goals leave between the SS and FF means is 181.7 ps and the design has
+  178.5 ps of it, and the padding moves the means in whole stages, so no
+  target gives more room (runs/power-recovery.rst).
+- The clean build of one commit with every goal, the `--release` run of the
+  top, the hand-off views and the tag `v1.2` are open.
 - The power recovery round of the ECO stage, tried on the 1.1 tile, stopped
-  with DRT-1231 in its route and is not used.
+  with DRT-1231 in its route and is not used; on the 1.2 top's routed
+  database `repair_timing -recover_power` stopped with signal 11, and at
+  its tree stage it gave no power back.
+- The tree stage's last detailed placement does not repeat exactly (4,348
+  to 4,353 cells mirrored in runs of one placement); the sign-off figures
+  of the tops built from it did repeat.
 
 ## Layout of the repository
 
