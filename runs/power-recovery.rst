@@ -816,6 +816,17 @@ The previews at 7 threads had given the clean build's figures to the last
 digit, so this top is expected again from a clean build of the commit that
 sets them.
 
+A whole sign-off run on that top (``signoff run signoff/dm_top.toml -j 12``
+from a checkout of ``e74faec`` whose ``build/`` held it, with the tile of the
+clean build) gave ``SIGNOFF FAIL dm_top: 31 passed; failed: record``: every
+check passed, ``goals`` 15 of 15 among them, and ``drc``, ``lvs``, ``ir``,
+``frozen`` and ``faults`` too; setup +2.7 ps, hold +9.4 ps, 1,904.1 um2,
+93.433 mW. ``record`` failed on one figure, since that checkout's
+``runs/signoff.csv`` still held the second top's own cells (4.4093 mW, and
+4.2287 lies more than 2% below it). Main's rows are the clean build's
+(4.2002 mW), and the release runs compare with rows that the clean build's
+own ``--record`` run writes first. It is a preview, not the release.
+
 Open for release 1.2
 --------------------
 

@@ -89,3 +89,4 @@ clean-build-10,both,own-checks,,,,,,,e74faec,SOURCE=final JOBS=4 make -k own-che
 targets-p3,dm_top,signoff,2.7,,9.4,,0,,e74faec,clean build's placement with SET pad_targets=531.5 514.7 (5 threads); --only power clocks slack goals: core_clk mean 445.06 SS 266.55 FF; fab 140.61 82.59; own cells 4.2287 mW; kept (runs/power-recovery.rst Mean arrival after the clean build)
 targets-p45,dm_top,signoff,12.7,,9.8,,0,,e74faec,SET pad_targets=533.0 516.2: core_clk mean 450.25 SS (over 447.9) 270.24 FF; own cells 4.1779 mW
 targets-p6,dm_top,signoff,5.9,,8.7,,0,,e74faec,SET pad_targets=534.5 517.7: core_clk mean 449.63 SS (over 447.9) 269.63 FF; own cells 4.1985 mW
+targets-p3,dm_top,signoff,2.7,,9.4,,0,1904.1,e74faec,whole signoff run -j 12 on the targets-p3 top: SIGNOFF FAIL dm_top 31 passed failed record (only own_power_mw against the older rows in that checkout's runs/signoff.csv); goals 15/15; drc lvs ir frozen faults pass

@@ -233,7 +233,10 @@ For release 1.2, which is not released:
   1.2 ps (265.0 against at least 266.2 ps), so `dm_top`'s sign-off said FAIL
   on `goals` alone there. The targets of the following commit put it at
   266.6 ps and the SS mean at 445.1 ps (at most 447.9) on a top built by
-  hand from the same placement: 0.35 ps inside the FF goal. The gap that the
+  hand from the same placement: 0.35 ps inside the FF goal. A whole
+  sign-off run on that top passed every check, `goals` 15 of 15 among them,
+  but `record`, which compared with the rows of an older build in that
+  checkout (runs/power-recovery.rst). The gap that the
   goals leave between the SS and FF means is 181.7 ps and the design has
   178.5 ps of it, and the padding moves the means in whole stages, so no
   target gives more room (runs/power-recovery.rst).
