@@ -7,12 +7,16 @@ amplitudes per ``core_clk`` cycle. It contains eight placed copies of the
 hardened tile ``dm_tile``, the top-level logic and five SRAMs, and it stands
 between the framer on its west side and the FEC encoder on its east side.
 
-Each figure below names the run it comes from. The figures of the layout come
-from the build of release 1.0 (doc/release.rst): ``make signoff`` on a
-clean checkout of commit ``d9a48b5`` with an empty build folder, both
-levels from synthesis to GDS and the sign-off runs of both levels
-(runs/clean-build.rst, From an empty folder). Its figures equal those of
-the earlier build at commit ``50d6dd5``.
+Each figure below names the run it comes from. The current release is 1.2
+(doc/release.rst, Release 1.2): ``make signoff`` on a clean clone of
+commit ``290d12a`` with an empty build folder, both levels from synthesis
+to GDS and the sign-off runs of both levels (runs/power-recovery.rst,
+Clean build of 290d12a). Release 1.2 keeps the interface of 1.0 and 1.1:
+the outline, the pins, their order and layers, the port budgets and,
+within 5 ps, the mean clock arrivals. Figures that 1.2 changed are given
+for each release; the others come from the build of release 1.0
+(``make signoff`` at commit ``d9a48b5``; runs/clean-build.rst, From an
+empty folder) and were not changed by 1.1 or 1.2.
 
 Pins
 ----
@@ -29,7 +33,11 @@ The rows below run west to east along the south edge and south to north along
 the west and east edges, and a bus starts with bit 0 at the first
 coordinate given. The coordinates are pin centres, read from the hand-off LEF of
 release 1.0 (``dm_top.lef``, 25 pins compared), where they equal the
-earlier build's.
+earlier build's. In the hand-off LEF of release 1.2 the first and last
+pin of each row (36 pins) sit at the same centres and on the same layers,
+and the outline is the same; the sign-off runs of 1.2 held every pin, the
+pin order and the outline to the 1.1 interface (``frozen``, 4 of 4 at
+both levels).
 
 ==================== === ===== ===== ==========================
 Port                 Dir Edge  Layer Pin centres (um)
@@ -78,27 +86,33 @@ on that clock, not from the clock pin. The framer's and the encoder's flops
 that face the macro must therefore see each ``core_clk`` edge with the same
 latency after the macro's ``core_clk`` pin, and the AHB master's flops must
 see ``fab_clk`` with the latency of the macro's ``fab_clk`` registers. These
-are the latencies that release 1.0's sign-off run measured. Sign-off takes each
+are the latencies that the sign-off runs measured. Sign-off takes each
 register's arrival midway between its early and late path, with the 5%
 derates, counts it from the clock pin and averages over the top-level
 registers (the tiles' and the SRAMs' clock pins are not counted). The shift
 mode reads the same.
 
-============ ====== ==================================================
-Clock        Corner Mean register arrival, release 1.0 (ps)
-============ ====== ==================================================
-``core_clk`` SS     442.9
-``core_clk`` FF     271.2
-``fab_clk``  SS     142.3
-``fab_clk``  FF     83.7
-============ ====== ==================================================
+============ ====== ============= =============
+Clock        Corner Release 1.0   Release 1.2
+                    and 1.1 (ps)  (ps)
+============ ====== ============= =============
+``core_clk`` SS     442.9         445.1
+``core_clk`` FF     271.2         266.6
+``fab_clk``  SS     142.3         140.6
+``fab_clk``  FF     83.7          82.6
+============ ====== ============= =============
 
-The run is the top's whole sign-off run in ``make signoff`` at ``d9a48b5``
-(its report's ``clock_arrival`` figures; 334.2 ps and 105.1 ps at TT). The
-top's registers on port paths lie within 21.5 ps of the mean at SS in the
-same run. As an example, at SS the framer's launching flops must take a
-``core_clk`` edge 442.9 ps after that edge is at the macro's pin, and
-``in_data`` must then reach the macro's pin within the next 364 ps.
+The runs are the top's whole sign-off runs in ``make signoff`` at
+``d9a48b5`` and at ``290d12a`` (their reports' ``clock_arrival`` figures;
+at TT 334.2 and 105.1 ps in 1.0, 331.7 and 103.8 ps in 1.2). Release 1.2
+keeps each mean within 5 ps of 1.0's, a goal of its sign-off run, so a
+neighbour balanced to the 1.0 figures stays within 5 ps of the mean; the
+figures of 1.2 are the ones its budgets count from, and its hand-off SDC
+names them. In 1.0 the top's registers on port paths lay within 21.5 ps
+of the mean at SS. As an example, at SS the framer's launching flops must
+take a ``core_clk`` edge 445.1 ps after that edge is at the macro's pin
+(442.9 ps in 1.0 and 1.1), and ``in_data`` must then reach the macro's pin
+within the next 364 ps.
 
 The budgets hold for a neighbour clocked at the mean. A neighbour
 clocked earlier loses the difference from its share on the macro's outputs,
@@ -109,7 +123,7 @@ at the pin, with no latency, is off by more than its whole input budget. The des
 (R2-2) gives the reason for counting from the mean.
 
 Counted over every ``core_clk`` flop, the tiles' included, the mean lies
-earlier: 422.3 ps at SS and 267.0 ps at FF on the clean build before its
+earlier: in 1.0, 422.3 ps at SS and 267.0 ps at FF on the clean build before its
 last ECO ("Clocking and power of dm_top", Flat hold). The top's ECO stage
 repaired the hold of the ``core_clk`` inputs for a minimum delay counted
 20 ps before the mean above, so a framer clocked up to about 20 ps before
@@ -253,17 +267,18 @@ the top holds 2% from the M9 points under the bumps to the tiles' and the
 SRAMs' pins. The drop upstream of the bumps, in the package and the chip, is
 not part of either.
 
-======== ===== ============================================ ===========================
-Level    Limit Static drop, release 1.0                     Run
-======== ===== ============================================ ===========================
-dm_tile  1%    0.27%, 1.87 mV                               tile's sign-off run
-dm_top   2%    1.23%, 8.6 mV                                top's sign-off run
-======== ===== ============================================ ===========================
+======== ===== ================= ================= ===========================
+Level    Limit Release 1.0       Release 1.2       Run
+======== ===== ================= ================= ===========================
+dm_tile  1%    0.27%, 1.87 mV    0.20%, 1.43 mV    tile's sign-off run
+dm_top   2%    1.23%, 8.6 mV     1.23%, 8.58 mV    top's sign-off run
+======== ===== ================= ================= ===========================
 
 Both drops are sign-off's static analysis at the 0.70 V typical supply, with
-the power of the workload run. The top drew 99.3 mW
-in its run at ``d9a48b5``, with each tile at the 8.14 mW of
-the tile's sign-off run. The analysis feeds the mesh at assumed bumps of
+the power of the workload run. The top drew 99.3 mW in its run at
+``d9a48b5``, with each tile at the 8.14 mW of the tile's sign-off run, and
+93.43 mW in its run at ``290d12a``, with each tile at 7.458 mW; the SRAMs
+count at the specification's 3 mW and 1 mW in both. The analysis feeds the mesh at assumed bumps of
 16 um, 50 um apart on each rail. The ``VSS`` lattice is offset by 25 um in x
 and y from the ``VDD`` lattice, which gives 28 ``VDD`` and 24 ``VSS`` bumps
 over the die ("Clocking and power of dm_top", Bumps and drop). A chip bump plan that
@@ -275,14 +290,16 @@ Scan
 The macro has a functional mode (``scan_en`` low) and a shift mode
 (``scan_en`` high, both clocks at 10 ns, 100 MHz). It has nine chains, from
 ``scan_in[k]`` to ``scan_out[k]``. The lengths below are from the chain
-reports of release 1.0's databases and of the ECO's database of release
-1.1, and our scan shift simulation on their final netlists returned the
-stream of each chain (Sign-off checks of our own, Scan shift). The ECO put
-its 33 new flops into chains 0 to 7, five into chain 0 and four into each
-of the others.
+reports of release 1.0's databases, of the ECO's database of release
+1.1 and of release 1.2's databases, and our scan shift simulation on their
+final netlists returned the stream of each chain (Sign-off checks of our
+own, Scan shift). The ECO put its 33 new flops into chains 0 to 7, five
+into chain 0 and four into each of the others. Release 1.2 has the same
+lengths as 1.1: its flow stitches the 33 counter flops with the others,
+299 top flops in each of chains 0 to 7.
 
 ====== ========= =============================== ================================= =================================
-Chain  Clock     Path                            Flops, release 1.0                Flops, release 1.1
+Chain  Clock     Path                            Flops, release 1.0                Flops, releases 1.1 and 1.2
 ====== ========= =============================== ================================= =================================
 0      core_clk  the top's core flops, then both 294 + 2 x 2,091 = 4,476           299 + 2 x 2,091 = 4,481
                  chains of ``u_tile0``
@@ -328,6 +345,7 @@ Release Checkout           Command                                Folder
 ======= ================== ====================================== =============================
 1.0     ``d9a48b5``        ``make handoff``                       ``build/handoff``
 1.1     ``718e9a8``        ``make handoff TOP_ECO=stat_stalls``   ``build/handoff-stat_stalls``
+1.2     ``290d12a``        ``make handoff``                       ``build/handoff``
 ======= ================== ====================================== =============================
 
 Release 1.1 was the 1.0 tile with a top that carries the ``STAT_STALLS``
@@ -483,6 +501,32 @@ was tried with ``TOP_ECO`` naming a scratch folder that held copies of the
 copied database dated before the 1.0 one, the hand-off stopped before it
 wrote anything.
 
+For release 1.2, ``make handoff`` on the final databases of the build
+from an empty folder at commit ``290d12a`` (``run/commit`` reads
+``290d12a``) wrote the views, 49 files in its manifest, in 1 minute 49
+seconds, and every session of the load test passed, with no unconstrained
+endpoint and no slack more than 0.001 ps from the project's constraints
+(``load_test.txt``):
+
+======== ====== ====== ========== ========= =========
+Level    Mode   Corner Setup (ps) Hold (ps) Endpoints
+======== ====== ====== ========== ========= =========
+dm_tile  func   SS     6.482      26.731    8777
+dm_tile  func   FF     329.087    9.911     8777
+dm_tile  shift  SS     6783.385   26.731    8777
+dm_tile  shift  FF     6875.088   9.911     8777
+dm_top   func   SS     2.659      16.551    6216
+dm_top   func   FF     208.012    9.400     6216
+dm_top   shift  SS     350.286    16.551    6216
+dm_top   shift  FF     604.556    9.400     6216
+======== ====== ====== ========== ========= =========
+
+The hand-off SDC of 1.2 names the means that its port delays count from:
+``core_clk`` 445.1 ps at SS and 266.6 ps at FF, ``fab_clk`` 140.6 ps and
+82.6 ps. The top's setup at SS (+2.7 ps) is the path from ``out_ready`` to
+the reorder's skid buffer. The tile's setup fell from 13.6 ps to 6.5 ps
+with its smaller tree buffers, and its hold at FF is unchanged.
+
 The top's views time the tiles through their Liberty, so the load test sees
 no path inside a tile from ``dm_top``. The GDS is checked only against its
 checksum, and the top's LEF and Liberty only for their pins.
@@ -497,8 +541,10 @@ estimates:
 - the timing of paths into and out of the five SRAMs, at SS and at FF, which
   the constraints cover with 10% derates on their cell delays instead of 5%.
   The worst functional hold of the flat timing at FF, +8.2 ps in
-  release 1.0, is such a path, at the ``wdata_in[62]`` pin of the
-  composition table.
+  release 1.0, was such a path, at the ``wdata_in[62]`` pin of the
+  composition table. In release 1.2 the worst hold at an SRAM pin is
+  +9.7 ps at FF (``u_feeder.u_odd_sram.u_macro/wd_in[55]``, the top's
+  sign-off run), 0.3 ps above the macro's worst hold.
 - the same paths in the Liberty views of the macro.
 - the SRAMs' power, which is the specification's 3 mW for each 128x64 SRAM and
   1 mW for the 64x64 register file rather than a figure from a view.
@@ -515,7 +561,11 @@ Open items
   command's bench runs.
 - The top's DRC ran on 139 of the 693 windows that the command draws, not on
   the whole die.
-- The top's clock slew (56.7 ps at TT) lies 3.3 ps inside its 60 ps limit,
-  on a leaf that also drives an SRAM clock pin.
+- In release 1.2 the ``core_clk`` mean at FF lies 0.35 ps inside its goal
+  (266.6 against at least 266.2 ps), and the top's setup at SS is +2.7 ps,
+  on the ``out_ready`` input.
+- The top's clock slew lay 3.3 ps inside its 60 ps limit in 1.0 and 1.1
+  (56.7 ps at TT, on a leaf that also drives an SRAM clock pin); in 1.2
+  it is 34.5 ps.
 - ``signoff/pending`` is empty: no check of the sign-off command or of the
-  project's own scripts fails in release 1.0.
+  project's own scripts fails in release 1.2.

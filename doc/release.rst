@@ -191,8 +191,9 @@ power and no more cell area at the same clock, corners, modes and limits
 (architecture, "Release 1.2: power and area recovery at 1.1 GHz"). The
 macro's interface stays exactly as in 1.1: the outline, the pins and their
 order, the routing layers, and the mean clock arrivals that the integration
-notes give the framer, the FEC encoder and the AHB master. Release 1.2 is not
-yet released: this section lists what it changes and how far it has come.
+notes give the framer, the FEC encoder and the AHB master. Release 1.2 is
+commit ``290d12a``, signed off from one clean build of it; the tag ``v1.2``
+is on the commit that records it.
 
 The changes against 1.1:
 
@@ -220,15 +221,54 @@ power estimate                   ``scripts/power_estimate.tcl``
 record                           runs/power-recovery.rst
 ================================ ==============================================
 
-``make signoff`` on a clean clone of commit ``e74faec``, from an empty
-build folder, gave ``SIGNOFF PASS dm_tile`` (28 passed with ``--record``,
-29 with ``--release``; 7.458 mW against its 8.123 mW baseline, 3,387.3 um2
-against 3,464.4 um2) and ``SIGNOFF FAIL dm_top: 30 passed; failed: goals``:
-the whole top draws 93.40 mW against 99.14 mW and its own cells 4.200 mW
-against a goal of 4.383 mW, and the frozen interface holds, but the
-``core_clk`` mean arrival at FF read 265.0 ps against at least 266.2 ps
-(runs/power-recovery.rst, Clean build of e74faec). The following commit
-moves the padding targets 3.0 ps later, which on a top built from the same
-placement put the means at 445.1 and 266.6 ps (runs/power-recovery.rst,
-Mean arrival after the clean build). The clean build of that commit, the
-hand-off views and the tag are open (README, Open items).
+``make signoff`` on a clean clone of commit ``290d12a``, with ``build/``
+linked to an empty folder, built both levels from synthesis to GDS and
+signed them off in 2 hours 23 minutes (runs/power-recovery.rst, Clean build
+of 290d12a). The runs with ``--record``::
+
+    SIGNOFF PASS dm_tile: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dm_top: 31 passed; not applicable: antenna, rebuilt, record
+
+wrote this build's figures into ``runs/signoff.csv``. The runs with
+``--release`` on the same databases::
+
+    SIGNOFF PASS dm_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dm_top: 32 passed; not applicable: antenna, rebuilt
+
+each with ``record`` passing (16 and 18 items) and every goal met
+(``goals`` 15 of 15 at the top). Every own script passed on the same
+databases, and ``make handoff`` wrote the 1.2 views from them and loaded
+them in 8 of 8 sessions (doc/integration.rst, Hand-off views).
+
+What changed against 1.1:
+
+================================ ================ ================
+Figure                           1.1              1.2
+================================ ================ ================
+dm_tile power (workload)         8.1231 mW        7.4579 mW
+dm_top power (workload)          99.139 mW        93.433 mW
+dm_top own cells                 4.6138 mW        4.2287 mW
+cell area, dm_tile / dm_top      3,464.41 /       3,387.30 /
+                                 1,957.54 um2     1,904.15 um2
+``core_clk`` mean, SS / FF       442.9 / 271.2 ps 445.1 / 266.6 ps
+``fab_clk`` mean, SS / FF        142.3 / 83.7 ps  140.6 / 82.6 ps
+setup at SS, dm_tile / dm_top    +13.6 / +8.5 ps  +6.5 / +2.7 ps
+hold at FF, dm_tile / dm_top     +9.9 / +9.2 ps   +9.9 / +9.4 ps
+flat skew, SS / FF               68.6 / 60.8 ps   67.9 / 53.2 ps
+flat insertion, SS               501.7 ps         499.3 ps
+clock slew at TT, dm_top         56.8 ps          34.5 ps
+static drop, dm_tile / dm_top    0.27% / 1.23%    0.20% / 1.23%
+================================ ================ ================
+
+The 1.1 power figures are the 1.1 databases measured with the 1.2
+testbench (runs/power-recovery.rst, Baseline); the 1.1 means are those of
+the integration notes. The outline, pins, pin order and layers are 1.1's
+(``frozen`` 4 of 4 at both levels), the scan chains keep their lengths
+(4,481 flops in chains 0 to 7, 103 in chain 8), and the register map,
+function and port timing budgets are unchanged.
+
+Known limits of 1.2 (README, Open items): the ``core_clk`` mean at FF lies
+0.35 ps inside its goal and the top's setup at SS is +2.7 ps, on the
+``out_ready`` input; no sizing, Vt or RTL lever was used, since
+``repair_timing -recover_power`` gave no power back at the top and its
+round in the ECO stage did not route on the tile.

@@ -813,8 +813,9 @@ less (4.5 ps later gave fewer chain cells than 3.0). Only the 3.0 ps step
 meets both windows, with the FF mean 0.35 ps inside its goal and the SS
 mean 2.8 ps. The top is built with those targets (531.5 and 514.7 ps).
 The previews at 7 threads had given the clean build's figures to the last
-digit, so this top is expected again from a clean build of the commit that
-sets them.
+digit, so this top was expected again from a clean build of the commit
+that sets them, and the clean build of ``290d12a`` gave it (Clean build of
+290d12a).
 
 A whole sign-off run on that top (``signoff run signoff/dm_top.toml -j 12``
 from a checkout of ``e74faec`` whose ``build/`` held it, with the tile of the
@@ -827,9 +828,152 @@ check passed, ``goals`` 15 of 15 among them, and ``drc``, ``lvs``, ``ir``,
 (4.2002 mW), and the release runs compare with rows that the clean build's
 own ``--record`` run writes first. It is a preview, not the release.
 
-Open for release 1.2
---------------------
+Clean build of 290d12a
+----------------------
 
-Every goal is met on the top built with the 531.5 and 514.7 ps targets, as
-far as the runs above measured it. The clean build of the commit that sets
-them, the release runs, the hand-off views and the tag are still to come.
+This is the release build of 1.2. ``make signoff`` on a clean clone of
+commit ``290d12a`` (the padding targets of 531.5 and 514.7 ps), with
+``build/`` linked to an empty folder, ran from 13:50 to 16:13 (2 h 23 min):
+38 minutes for the tile's flow, 30 for the tile's two sign-off runs (beside
+the top's flow), 54 for the top's flow, 15 for the own scripts and 48 for
+the top's two sign-off runs (``build/release/times.txt``):
+
+- ``SIGNOFF PASS dm_tile: 28 passed`` with ``--record``, then ``SIGNOFF
+  PASS dm_tile: 29 passed`` with ``--release`` (``record`` 16 of 16).
+- ``SIGNOFF PASS dm_top: 31 passed`` with ``--record``, then ``SIGNOFF
+  PASS dm_top: 32 passed`` with ``--release`` (``record`` 18 of 18);
+  ``goals`` 15 of 15, ``frozen`` 4 of 4 and ``faults`` 1 of 1 in both.
+- Every own script passed (``SOURCE=final JOBS=4 make -k own-checks``, then
+  ``make check`` at both levels).
+
+The top's figures equal those of the preview built with the same targets
+from the clean build of ``e74faec``'s placement (Mean arrival after the
+clean build) to the last digit, so the stages before the tree did not
+change the top. The ``--record`` run rewrote ``runs/signoff.csv`` with
+this build's figures; those rows are committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Baseline (1.1)
+     - Release 1.2
+   * - dm_tile ``power_mw``
+     - at most 7.717
+     - 8.1231
+     - 7.4579 (-8.2%)
+   * - dm_top ``power_mw``
+     - at most 94.18
+     - 99.139
+     - 93.433 (-5.8%)
+   * - dm_top own cells
+     - at most 4.383
+     - 4.6138
+     - 4.2287 (-8.3%)
+   * - ``cell_area_um2``, dm_tile / dm_top
+     - at most 3,464.41 / 1,957.54
+     - 3,464.41 / 1,957.54
+     - 3,387.30 / 1,904.15
+   * - ``workload_ns``
+     - 3,396.627
+     - 3,396.627
+     - 3,396.627 at both levels
+   * - ``core_clk`` mean, SS / FF (ps)
+     - 437.9 to 447.9 / 266.2 to 276.2
+     - 444.4 / 271.9
+     - 445.06 / 266.55
+   * - ``fab_clk`` mean, SS / FF (ps)
+     - 137.3 to 147.3 / 78.7 to 88.7
+     - 142.4 / 83.8
+     - 140.61 / 82.59
+   * - setup / hold (ps), dm_tile
+     - at least 0
+     - +13.6 / +9.9
+     - +6.5 / +9.9
+   * - setup / hold (ps), dm_top
+     - at least 0
+     - +8.5 / +9.2
+     - +2.7 / +9.4
+   * - ``clock_skew_ns`` / ``clock_slew_ps``, dm_top
+     -
+     - 56.3 ps / 56.8
+     - 60.4 ps / 34.5
+   * - static drop, dm_tile / dm_top
+     - 1% / 2%
+     - 0.27% / 1.23%
+     - 0.20% (1.43 mV) / 1.23% (8.58 mV)
+   * - ``leakage_power_mw``, dm_tile / dm_top
+     -
+     - 0.0424 / 0.6691
+     - 0.0409 / 0.6663
+
+The top's worst setup path is the input from ``out_ready`` to
+``u_reorder.u_skid.write_index[1]_reg/D`` (+2.7 ps at SS), whose 455 ps
+budget counts from the ``core_clk`` mean; its worst hold is +9.4 ps at FF,
+at the scan input of ``u_reorder.u_write.event_data[263]_reg``.
+
+Each level was split by part with ``scripts/power_estimate.tcl`` from the
+run's ``power/instances.tsv`` on the final database and SPEF; the sums equal
+the runs' totals (7.4579 mW, and 20.7697 mW for the top with its SRAMs at
+16.541 mW by Liberty, so 4.2287 mW for its own cells).
+
+.. list-table:: By part (mW), baseline against release 1.2
+   :header-rows: 1
+
+   * - Part
+     - dm_tile, 1.1
+     - dm_tile, 1.2
+     - dm_top own, 1.1
+     - dm_top own, 1.2
+   * - tree buffers
+     - 1.9394 (566)
+     - 1.3848 (566)
+     - 1.6585 (394)
+     - 1.3212 (404)
+   * - delay buffers
+     - 0.2026 (24)
+     - 0.1287 (26)
+     - 0.4327 (132)
+     - 0.4425 (175)
+   * - dummy loads
+     - 0.1235 (294)
+     - 0.0920 (294)
+     - 0.0671 (125)
+     - 0 (0)
+   * - clock gates
+     - 0.0650
+     - 0.0535
+     - 0.0244
+     - 0.0219
+   * - registers (of it at the clock pins)
+     - 2.6655 (1.7267)
+     - 2.6638 (1.7266)
+     - 1.4123 (1.1258)
+     - 1.4059 (1.1251)
+   * - other logic
+     - 3.1271
+     - 3.1351
+     - 1.0187
+     - 1.0372
+   * - total
+     - 8.1231
+     - 7.4579
+     - 4.6138
+     - 4.2287
+
+The gains by lever, on the final databases: the tile's BUFx6f tree and
+delay cells gave 0.67 mW a tile (0.55 in the tree buffers, 0.07 in the
+delay buffers, 0.03 in the dummy loads, 0.01 in the clock gates), 5.3 mW
+over the eight tiles; at the top, the BUFx6f register
+trees gave 0.34 mW and dropping the dummy loads 0.07 mW, while the padding
+cost 0.01 mW more than in 1.1 (175 chain cells against 132, the reorder's
+channel gate now padded like every other branch). No sizing, Vt or RTL
+lever was used (Sizing, Vt and RTL; Third attempt).
+
+``make handoff`` on the same databases wrote the 1.2 views (49 files in
+the manifest, ``run/commit`` reading ``290d12a``) and loaded them in 8 of
+8 sessions in 1 min 49 s (doc/integration.rst, Hand-off views). Its first
+run, before ``runs/signoff.csv`` of that checkout was restored to the
+commit, had written ``290d12a...-dirty`` into the manifest, for the rows
+that ``--record`` rewrites; the second run's load test gave the same table.

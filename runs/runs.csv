@@ -90,3 +90,7 @@ targets-p3,dm_top,signoff,2.7,,9.4,,0,,e74faec,clean build's placement with SET 
 targets-p45,dm_top,signoff,12.7,,9.8,,0,,e74faec,SET pad_targets=533.0 516.2: core_clk mean 450.25 SS (over 447.9) 270.24 FF; own cells 4.1779 mW
 targets-p6,dm_top,signoff,5.9,,8.7,,0,,e74faec,SET pad_targets=534.5 517.7: core_clk mean 449.63 SS (over 447.9) 269.63 FF; own cells 4.1985 mW
 targets-p3,dm_top,signoff,2.7,,9.4,,0,1904.1,e74faec,whole signoff run -j 12 on the targets-p3 top: SIGNOFF FAIL dm_top 31 passed failed record (only own_power_mw against the older rows in that checkout's runs/signoff.csv); goals 15/15; drc lvs ir frozen faults pass
+release-1.2,dm_tile,signoff,6.5,,9.9,,0,3387.3,290d12a,make signoff on a clean clone from an empty build folder: tile flow 38 min; SIGNOFF PASS dm_tile 28 passed (--record) then 29 passed (--release); 7.4579 mW; every goal met (runs/power-recovery.rst Clean build of 290d12a)
+release-1.2,dm_top,signoff,2.7,,9.4,,0,1904.1,290d12a,same make signoff: top flow 54 min; SIGNOFF PASS dm_top 31 passed (--record) then 32 passed (--release); goals 15/15; core_clk mean 445.06 SS 266.55 FF; fab 140.61 82.59; own cells 4.2287 mW; 93.433 mW; the targets-p3 figures repeated
+release-1.2,both,own-checks,,,,,,,290d12a,same make signoff: SOURCE=final JOBS=4 make -k own-checks and make check both levels: all pass; flat 18/18 (setup +8.2 SS; hold +16.6 SS +9.4 FF); skew 67.9/53.2 ps; insertion 499.3 ps; nine top chains shift
+release-1.2,both,handoff,,,,,,,290d12a,make handoff on the same databases: 49 files in the manifest; load test 8 of 8 sessions pass; 1 min 49 s

@@ -18,31 +18,31 @@ reorder's SRAMs on the east edge, the top's logic in the central channel
 and the side columns. M1, M2 (the rails) and M8, M9 (power only) are not
 drawn.*
 
-**Status: release 1.1 (tag `v1.1`) is the signed-off release; release 1.2
-is in progress.** Release 1.2 implements the 1.1 function again from
-synthesis for 5% less power and no more cell area, with the 1.1 interface
-kept (doc/release.rst, Release 1.2; runs/power-recovery.rst). Its sources
-are on main: the `STAT_STALLS` counter of 1.1 is folded into `rtl/` and
-`tb/`, each level's configuration keeps the 1.1 interface in a `[frozen]`
-table and carries the power, area, workload and mean clock arrival goals,
-and the tree and padding levers are in the flow. `make signoff` on a clean
-clone of commit `e74faec`, with `build/` linked to an empty folder, gave
-`SIGNOFF PASS dm_tile: 28 passed` with `--record`, then 29 passed with
-`--release` (7.458 mW against 8.123 mW), and `SIGNOFF FAIL dm_top: 30
-passed; failed: goals`: the top draws 93.40 mW against 99.14 mW and its own
-cells 4.200 mW against a goal of 4.383 mW, but its `core_clk` mean arrival
-at FF read 265.0 ps, 1.2 ps under its goal. Every own script passed on that
-build (runs/power-recovery.rst, Clean build of e74faec). The padding targets
-were then moved 3.0 ps later, which put every mean arrival within its goal
-on a top built from the same placement (runs/power-recovery.rst, Mean
-arrival after the clean build). The clean build of that commit, the
-hand-off views and the tag `v1.2` are still to come, so 1.2 is not
-released.
+**Status: release 1.2 (commit `290d12a`; tag `v1.2` on the commit that
+records it) is the signed-off release.** Release 1.2 implements the 1.1 function again from synthesis for
+less power and no more cell area, with the 1.1 interface kept
+(doc/release.rst, Release 1.2; runs/power-recovery.rst). The `STAT_STALLS`
+counter of 1.1 is folded into `rtl/` and `tb/`, each level's configuration
+keeps the 1.1 interface in a `[frozen]` table and carries the power, area,
+workload and mean clock arrival goals, and the tree and padding levers are in
+the flow. `make signoff` on a clean clone of commit `290d12a`, with `build/`
+linked to an empty folder, built both levels from synthesis to GDS in 2 h 23
+min (stage times in runs/power-recovery.rst, Clean build of 290d12a) and gave
+`SIGNOFF PASS dm_tile: 28 passed` and `SIGNOFF PASS dm_top: 31 passed` with
+`--record`, then 29 and 32 passed with `--release`, every goal met (15 of 15
+at the top): the tile draws 7.458 mW against 8.123 mW, the top 93.43 mW
+against 99.14 mW and its own cells 4.229 mW against 4.614 mW, with every
+mean clock arrival within 5 ps of 1.1's. Every own script passed on that
+build, and `make handoff` on it wrote the 1.2 views and loaded them in 8 of
+8 sessions (doc/integration.rst, Hand-off views). `signoff/pending` is
+empty.
 
-<img src="doc/images/dm_top_1.2_working.png" alt="dm_top of the 1.2 working build, metals M3 to M7" width="640">
+<img src="doc/images/dm_top_1.2.png" alt="dm_top of release 1.2, metals M3 to M7" width="640">
 
-*The finished `dm_top` of the 1.2 working build (commit `aa9e3b0`, not
-released), drawn by `flow/common/gds_image.py` at 1,600 pixels wide.*
+*The finished `dm_top` of release 1.2 (`make signoff` on a clean clone of
+commit `290d12a` from an empty build folder), drawn by
+`flow/common/gds_image.py` at 1,600 pixels wide. The floorplan and the
+pins are those of 1.0 and 1.1.*
 
 Release 1.1 added the `STAT_STALLS` counter (0x020) as a functional ECO on
 the released 1.0 top (doc/specification.rst, Release 1.1). `make signoff` on
@@ -77,6 +77,52 @@ signal wires and the M5 straps. The inputs enter on the west half of the
 north edge, where the wiring is densest.*
 
 ## Targets and results
+
+### Release 1.2
+
+Figures name the run that made them. *tile* is `signoff run
+signoff/dm_tile.toml --record` within `make signoff` on a clean clone of
+commit `290d12a` from an empty build folder, *top* the top's run after it,
+*own* the project's own scripts in the same `make signoff` on the final
+databases of both levels, *release* the `--release` runs of both levels on
+the same databases (runs/power-recovery.rst, Clean build of 290d12a). The
+baseline of the goals is the 1.1 databases measured with the 1.2 testbench
+(runs/power-recovery.rst, Baseline).
+
+| Target | Limit or goal | Measured | Run |
+|---|---|---|---|
+| dm_tile power (workload) | at most 7.717 mW (95% of 8.1231) | 7.458 mW | tile |
+| dm_top power (workload) | at most 94.18 mW (95% of 99.139) | 93.43 mW (eight tiles and the SRAMs' stated 3 mW and 1 mW included) | top |
+| dm_top own cells, `power_mw - macro_power_mw` | at most 4.383 mW (95% of 4.614) | 4.229 mW | top |
+| cell area | at most 3,464.41 (dm_tile) and 1,957.54 um2 (dm_top) | 3,387.30 and 1,904.15 um2 | tile; top |
+| workload time | 3,396.627 ns, as the baseline | 3,396.627 ns at both levels | tile; top |
+| mean clock arrival at the top's registers | within 5 ps of 1.1's: core_clk 442.9 (SS) and 271.2 ps (FF), fab_clk 142.3 and 83.7 ps | core_clk 445.1 and 266.6 ps, fab_clk 140.6 and 82.6 ps | top |
+| frozen interface | the ports, pins, pin order and outline of 1.1 | `frozen` 4 of 4 at both levels; the hand-off LEF's pin centres equal doc/integration.rst, Pins | tile; top |
+| core_clk setup, func, SS | 909 ps, slack >= 0 | dm_tile +6.5 ps; dm_top +2.7 ps (`out_ready` to the reorder's skid buffer, the tiles by their views) | tile; top |
+| hold | slack >= 0 | dm_tile +9.9 ps; dm_top +9.4 ps (FF) | tile; top |
+| flat timing, both levels' netlists and SPEF | slack >= 0 | setup +8.2 ps (SS, inside a tile), hold +16.6 ps (SS) and +9.4 ps (FF), in both modes; shift setup +350.3 ps; the advance, reciprocal and group-start enables reach the tiles with setup +327.6 ps and hold +162.3 ps at SS (18 of 18 checks) | own |
+| fab_clk | 2.5 ns | met in the top's func mode (within the slack above) | top |
+| shift mode setup | 10 ns | dm_tile +6,783 ps, dm_top +350 ps at the 909 ps bound between the clocks | tile; top |
+| port budgets (in 364 ps, out 455 ps, AHB 1.1 ns, others 30%) | against the mean clock arrival | `sdc` and `constrained` pass at both levels | tile; top |
+| clock skew, flat | 100 ps | 67.9 ps at SS, 53.2 ps at FF | own |
+| clock insertion, corner pin to any flop, flat | 595 ps | 499.3 ps (SS), 308.7 ps (FF) | own |
+| clock slew | 60 ps at TT | dm_tile 39.5 ps; dm_top 34.5 ps | tile; top |
+| SLVT share | 25% of cells | 3.9% (dm_tile), 2.6% (dm_top), 3.8% over the whole block | own |
+| tile utilization | 60% | 60.2% after scan replacement, 63.1% routed | own; tile |
+| top outline | 1.6:1, channels <= 12 um | 326.592 x 204.120 um (1.600), channels 11.88 and 4.32 um | own (`make check`) |
+| routing layers | tile M1-M5, top to M7, M8/M9 power | `routing` passes at both levels | tile; top |
+| static IR drop | tile 1%, top 2% | dm_tile 0.20% (1.43 mV); dm_top 1.23% (8.58 mV) | tile; top |
+| DRC, LVS | clean | 0 markers beyond those stock blocks carry, LVS clean, at both levels (top: 139 of 693 windows, as the command draws them) | tile; top |
+| reset: no unknown control output | DR-02 | no X or Z on in_ready, out_valid, ahb_hreadyout, ahb_hresp, RTL and final netlists (Icarus) | own |
+| scan shift through every chain | all chains, shares within one | all 9 top chains (4,481 flops in chains 0 to 7, of them 299 top flops each, and 103 in chain 8) and both tile chains (2,091 each) return the stream | own |
+| back-pressure and starvation | no amplitude lost or repeated; at most 3 steps after a fall, skid fill at most 4 | 14 runs on the RTL; 3 seeds, 400 frames and 51,200 amplitudes each, 3 steps, fill 4, on the final netlists | own |
+| throughput | 8 amplitudes per cycle | 8.0 | tile; top |
+| coverage | 90% lines and branches | 99.8% / 99.7% (dm_top), 100% / 100% (dm_tile) | top; tile |
+| mutants | 26 of 30, 14 of 20 | 30/30, 17/20 (dm_top); 30/30, 20/20 (dm_tile) | top; tile |
+| cells | about 182,000 | 8 x 21,370 + 9,735 = 180,695 at synthesis; 8 x 22,109 + 13,315 = 190,187 placed | tile; top; own |
+| release bars | nothing open; main figures within 2% of `runs/signoff.csv` | `SIGNOFF PASS dm_tile: 29 passed`, `SIGNOFF PASS dm_top: 32 passed`; `record` 16 of 16 and 18 of 18 | release |
+
+### Release 1.0
 
 Figures name the run that made them. *tile* is `signoff run
 signoff/dm_tile.toml --record` within `make signoff` at commit `d9a48b5`
@@ -139,30 +185,6 @@ build of runs/eco-stat-stalls.rst gave every figure too. The tile is release
 | coverage, mutants | as 1.0 | 99.8% / 99.7%; 30/30, 17/20 | ECO |
 | release bars | nothing open; main figures within 2% of `runs/signoff.csv` | `SIGNOFF PASS dm_top_stat_stalls: 32 passed`; `record` 18 of 18 | `--release` after ECO |
 
-### Release 1.2 (not released)
-
-*tile 1.2* and *top 1.2* are the `--record` runs of `make signoff` on a
-clean clone of commit `e74faec` from an empty build folder, *own 1.2* the
-own scripts in the same run, *targets* the top built from the same
-placement with the padding targets of the following commit and measured by
-`signoff run --only power,clocks,slack,goals` (runs/power-recovery.rst).
-The baseline is the 1.1 databases measured with the 1.2 testbench.
-
-| Target | Limit or goal | Measured | Run |
-|---|---|---|---|
-| dm_tile power | at most 7.717 mW (95% of 8.1231) | 7.458 mW | tile 1.2 |
-| dm_top power | at most 94.18 mW (95% of 99.139) | 93.40 mW; 93.43 mW | top 1.2; targets |
-| dm_top own cells, `power_mw - macro_power_mw` | at most 4.383 mW (95% of 4.614) | 4.200 mW; 4.229 mW | top 1.2; targets |
-| cell area | at most 3,464.41 and 1,957.54 um2 | 3,387.30 and 1,901.73 um2 | tile 1.2; top 1.2 |
-| mean clock arrival, SS / FF | within 5 ps of 442.9 / 271.2 (core_clk), 142.3 / 83.7 ps (fab_clk) | 441.7 / **265.0** (FF missed), 140.7 / 82.6 ps; 445.1 / 266.6, 140.6 / 82.6 ps | top 1.2; targets |
-| frozen interface | ports, pins, pin order, outline of 1.1 | `frozen` 4 of 4 at both levels | tile 1.2; top 1.2 |
-| setup, hold | slack >= 0 | dm_tile +6.5 / +9.9 ps; dm_top +16.2 / +4.9 ps; +2.7 / +9.4 ps | tile 1.2; top 1.2; targets |
-| flat timing | slack >= 0 | setup +8.2 ps (SS), hold +21.5 ps (SS), +4.9 ps (FF), both modes | own 1.2 |
-| clock skew, insertion, flat | 100 ps, 595 ps | 67.5 / 50.0 ps; 493.8 ps | own 1.2 |
-| clock slew | 60 ps at TT | dm_tile 39.5 ps; dm_top 34.7 ps | tile 1.2; top 1.2 |
-| scan chains | shares within one | chains 0 to 7 of 299 top flops each, all nine shift | own 1.2 |
-| SLVT share | 25% | 3.9% (dm_tile), 2.5% (dm_top) | own 1.2 |
-
 ## RTL freeze
 
 The RTL was declared frozen at commit `4c61d23`. Since then it changed once,
@@ -192,9 +214,18 @@ still needs a reason from a report, a review or a failing test.
 ## Open items
 
 `signoff/pending` is empty: no check of the sign-off command or of the
-project's own scripts fails. These are the release's known limits, each
-with its figure:
+project's own scripts fails on release 1.2. These are the release's known
+limits, each with its figure:
 
+- Every 1.2 goal is met, two of them narrowly. The `core_clk` mean arrival
+  at FF is 266.6 ps against at least 266.2 ps (0.35 ps inside), with the SS
+  mean at 445.1 ps against at most 447.9 ps. The goals leave the SS mean at
+  most 181.7 ps above the FF mean and the design uses 178.5 ps, and the
+  padding moves the means in whole stages of about 34 ps on a branch, so no
+  padding target gives more room (runs/power-recovery.rst, Mean arrival
+  after the clean build). The top's setup slack at SS is +2.7 ps, on the
+  input path from `out_ready` to the reorder's skid buffer, whose budget
+  counts from that mean.
 - The Liberty views carry one value for each arc, written with the late 5%
   derate, so hold read through them is about 10% of a clock-to-output arc
   better than flat timing reads it. The top's ECO stage corrects its hold
@@ -209,46 +240,36 @@ with its figure:
 - The SRAM and register-file views are typical only: every top figure that
   rests on them (paths into and out of the SRAMs, their power, the drop at
   their pins) is an estimate, with 10% derates in the top's constraints.
-  The worst flat hold at FF (+8.2 ps) is such a path.
+  In 1.0 the worst flat hold at FF (+8.2 ps) was such a path. In 1.2 the
+  worst hold at FF is +9.4 ps, at a scan input of the reorder, and the
+  worst at an SRAM pin +9.7 ps (`u_feeder.u_odd_sram.u_macro/wd_in[55]`,
+  the top's sign-off run).
 - The top's DRC ran on the 139 of 693 windows that the command draws, not on
   the whole die.
-- The top's clock slew (56.7 ps at TT, at
-  `u_feeder.frame_high[122]_reg/CLK`) lies 3.3 ps inside its limit. Its
-  leaf buffer (a BUFx8) drives 15 flops and the feeder's even SRAM's clock
-  pin (25 fF, hung on the register tree after the tree builder), 35.7 fF in
-  all, read in sta at TT on the final database; the leaf split counts
-  loads, not capacitance.
-
-For release 1.1:
-
-- The ECO's detailed route is a whole one on incremental global routes: the
-  route of the changed nets alone stopped three times with DRT-1231 on
-  untouched flops' pins (runs/eco-stat-stalls.rst).
-- The top's setup slack at SS fell from +29.1 ps to +8.5 ps, at the new
-  counter's bit 31.
-
-For release 1.2, which is not released:
-
-- The clean build of `e74faec` missed the `core_clk` FF mean goal by
-  1.2 ps (265.0 against at least 266.2 ps), so `dm_top`'s sign-off said FAIL
-  on `goals` alone there. The targets of the following commit put it at
-  266.6 ps and the SS mean at 445.1 ps (at most 447.9) on a top built by
-  hand from the same placement: 0.35 ps inside the FF goal. A whole
-  sign-off run on that top passed every check, `goals` 15 of 15 among them,
-  but `record`, which compared with the rows of an older build in that
-  checkout (runs/power-recovery.rst). The gap that the
-  goals leave between the SS and FF means is 181.7 ps and the design has
-  178.5 ps of it, and the padding moves the means in whole stages, so no
-  target gives more room (runs/power-recovery.rst).
-- The clean build of one commit with every goal, the `--release` run of the
-  top, the hand-off views and the tag `v1.2` are open.
 - The power recovery round of the ECO stage, tried on the 1.1 tile, stopped
-  with DRT-1231 in its route and is not used; on the 1.2 top's routed
+  with DRT-1231 in its route and is not used; on a 1.2 top's routed
   database `repair_timing -recover_power` stopped with signal 11, and at
-  its tree stage it gave no power back.
+  its tree stage it gave no power back (runs/power-recovery.rst, Third
+  attempt).
 - The tree stage's last detailed placement does not repeat exactly (4,348
-  to 4,353 cells mirrored in runs of one placement); the sign-off figures
-  of the tops built from it did repeat.
+  to 4,353 cells mirrored in runs of one placement), and the tile's power
+  read 7.45796 mW in the build of `e74faec` and 7.45789 mW in that of
+  `290d12a`, with the same inputs. The top's sign-off figures repeated to
+  the last digit between the preview built from the earlier placement and
+  the clean build of `290d12a`.
+
+For release 1.0 and 1.1:
+
+- The top's clock slew (56.7 ps at TT in 1.0, 56.8 ps in 1.1, at
+  `u_feeder.frame_high[122]_reg/CLK`) lay 3.3 ps inside its limit: its
+  leaf buffer (a BUFx8) drove 15 flops and the feeder's even SRAM's clock
+  pin, 35.7 fF in all, and the leaf split counts loads, not capacitance.
+  In 1.2 the worst is 34.5 ps.
+- The ECO's detailed route of 1.1 is a whole one on incremental global
+  routes: the route of the changed nets alone stopped three times with
+  DRT-1231 on untouched flops' pins (runs/eco-stat-stalls.rst).
+- The top's setup slack at SS fell from +29.1 ps in 1.0 to +8.5 ps in 1.1,
+  at the new counter's bit 31.
 
 ## Layout of the repository
 
@@ -295,4 +316,4 @@ not always reached other checkouts, so the commits are named here.
 |---|---|---|---|
 | 1.0 | `d9a48b5` (records and tag `v1.0` at `515e534`) | the tile and the top, first release | `make signoff`, then `make handoff` |
 | 1.1 | `718e9a8` (tag `v1.1`; built at `427e6ff`, whose stage inputs are the same) | 1.0 with `STAT_STALLS` added by ECO on the 1.0 top | `make signoff` (tile, 1.0 top and the ECO), then `make handoff TOP_ECO=stat_stalls` |
-| 1.2 | not yet released | 1.1's function from synthesis, for power and area | `make signoff`, then `make handoff` |
+| 1.2 | `290d12a` (tag `v1.2` on the commit that records it) | 1.1's function from synthesis, for 5.8% less power at the top (8.2% in the tile) and less cell area, with the 1.1 interface | `make signoff`, then `make handoff` |
