@@ -78,3 +78,8 @@ With the ECO's copy retired, ``make ci`` has seven steps. ``.ci/run`` on a
 clean clone of commit ``3624572`` with an empty HOME passed 7 of 7 in
 470 s (``top_mutants`` the longest at 7 min 50 s), while a two-minute
 ``make handoff`` ran beside it.
+
+On a clean clone of commit ``4985ed4`` (the records of release 1.2) with an
+empty HOME and nothing else running, ``.ci/run`` passed 7 of 7 in 8 min
+40 s, ``top_mutants`` the longest step at 8 min 40 s (the steps run side
+by side).

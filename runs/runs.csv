@@ -94,3 +94,4 @@ release-1.2,dm_tile,signoff,6.5,,9.9,,0,3387.3,290d12a,make signoff on a clean c
 release-1.2,dm_top,signoff,2.7,,9.4,,0,1904.1,290d12a,same make signoff: top flow 54 min; SIGNOFF PASS dm_top 31 passed (--record) then 32 passed (--release); goals 15/15; core_clk mean 445.06 SS 266.55 FF; fab 140.61 82.59; own cells 4.2287 mW; 93.433 mW; the targets-p3 figures repeated
 release-1.2,both,own-checks,,,,,,,290d12a,same make signoff: SOURCE=final JOBS=4 make -k own-checks and make check both levels: all pass; flat 18/18 (setup +8.2 SS; hold +16.6 SS +9.4 FF); skew 67.9/53.2 ps; insertion 499.3 ps; nine top chains shift
 release-1.2,both,handoff,,,,,,,290d12a,make handoff on the same databases: 49 files in the manifest; load test 8 of 8 sessions pass; 1 min 49 s
+ci-15,both,ci,,,,,,,4985ed4,.ci/run on a clean clone with an empty HOME: 7 of 7 passed in 8 min 40 s

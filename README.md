@@ -298,7 +298,7 @@ the installed `signoff` command; only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, `dm_tile` through placement with its floorplan and scan target check, and `signoff run --early` at both levels; `.ci/run` on a clean clone of `3624572` with an empty HOME took 7 min 50 s (7 of 7 steps; runs/ci-time.rst has the earlier figures) |
+| `make ci` | the test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, `dm_tile` through placement with its floorplan and scan target check, and `signoff run --early` at both levels; `.ci/run` on a clean clone of `4985ed4` with an empty HOME took 8 min 40 s (7 of 7 steps; runs/ci-time.rst has the earlier figures) |
 | `make place LEVEL=dm_tile` | one level through a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `views`) |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off runs of `dm_tile` and `dm_top`, each with `--record` and then with `--release` (own folders), and the project's own checks with the target checks of both levels on the final databases |
 | `make finish LEVEL=dm_top` | the top to GDS (with `make finish views LEVEL=dm_tile` first) |
