@@ -247,7 +247,9 @@ run or test that covers it. Bench runs are named by their plusargs
        (+1.9 ps in the SS view).
      - Flat skew and insertion on the 1.2 routed netlists at SS and FF
        (``make own-checks``); the tree stage's arrival report
-       (runs/power-recovery.rst, Tile tree and Top padding).
+       (runs/power-recovery.rst, Tile tree and Top padding). In the release
+       build of ``290d12a``: 67.9 ps at SS and 53.2 ps at FF, insertion
+       499.3 ps.
    * - PR-2
      - serious
      - The port budgets and the integration notes count from the mean
@@ -259,7 +261,9 @@ run or test that covers it. Bench runs are named by their plusargs
        figures for both clocks, within 5 ps of 1.1's. The padding keeps 1.1's
        tile stage and round targets, since the 1.1 flow on the 1.2 top
        padded the tiles by two stages and moved the mean 30 ps.
-     - The goals in ``signoff/dm_top.toml``.
+     - The goals in ``signoff/dm_top.toml``; in the release build of
+       ``290d12a`` 445.1 / 266.6 ps (``core_clk``) and 140.6 / 82.6 ps
+       (``fab_clk``), ``goals`` 15 of 15.
    * - PR-3
      - moderate
      - The top's ``power_mw`` holds eight tiles and the SRAMs, so cheaper
@@ -267,7 +271,8 @@ run or test that covers it. Bench runs are named by their plusargs
      - A goal on ``power_mw - macro_power_mw`` at 95% of its baseline. That
        baseline is 4.614 mW, not the plan's 21.15 mW, which summed the
        instance table with the SRAMs' Liberty power in it.
-     - The goal in ``signoff/dm_top.toml``.
+     - The goal in ``signoff/dm_top.toml``; 4.2287 mW in the release build
+       of ``290d12a``.
    * - PR-4
      - moderate
      - The tile's 8.14 mW came from the bench before the STAT_STALLS patch,
@@ -288,4 +293,5 @@ run or test that covers it. Bench runs are named by their plusargs
        level's ``[frozen]`` table keeps ports, pins, pin order and outline
        against a DEF of the 1.1 interface in ``signoff/interface/``, which
        ``scripts/interface_def.tcl`` wrote from the 1.1 final databases.
-     - ``faults`` in the top's run; ``frozen`` at both levels.
+     - ``faults`` in the top's run; ``frozen`` at both levels (1 of 1 and
+       4 of 4 in the release build of ``290d12a``).
