@@ -51,8 +51,8 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.hash
 	$(call run,2_floorplan,openroad -no_init -no_splash -exit flow/common/floorplan.tcl)
 
 $(BUILD)/3_place.hash: $(BUILD)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< $(OPEN) flow/common/place.tcl flow/common/scan_stitch.tcl \
-	  "SET=$(SET)" "$$(openroad -version)"
+	@$(STAMP) $@ $< $(OPEN) flow/common/place.tcl flow/common/spares.tcl flow/$(LEVEL)/spares.tcl \
+	  flow/common/scan_stitch.tcl "SET=$(SET)" "$$(openroad -version)"
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.hash
 	$(call run,3_place,openroad -no_init -no_splash -exit flow/common/place.tcl)
@@ -167,7 +167,8 @@ cases:
 # or a stage such as 3_place. The results go to build/checks.
 #
 
-.PHONY: flat-export flat-timing check-clock-tree check-slvt sim-reset-x sim-scan sim-backpressure own-checks
+.PHONY: flat-export flat-timing check-clock-tree check-slvt check-spares check-spares-faults sim-reset-x sim-scan \
+  sim-backpressure own-checks
 
 STAGE ?= 6_final
 
@@ -184,6 +185,14 @@ check-clock-tree:
 check-slvt:
 	openroad -no_init -no_splash -exit scripts/check_slvt.tcl
 
+# Spare islands of both levels' databases, and the check's own planted faults
+check-spares:
+	LEVEL=dm_tile STAGE=$(STAGE) openroad -no_init -no_splash -exit scripts/check_spares.tcl
+	LEVEL=dm_top STAGE=$(STAGE) openroad -no_init -no_splash -exit scripts/check_spares.tcl
+
+check-spares-faults:
+	LEVEL=$(LEVEL) STAGE=$(STAGE) bash scripts/check_spares_faults.sh
+
 sim-reset-x:
 	bash scripts/sim_reset_x.sh
 
@@ -196,7 +205,7 @@ sim-backpressure:
 	SOURCE=rtl bash scripts/sim_backpressure.sh
 	SOURCE=final bash scripts/sim_backpressure.sh
 
-own-checks: flat-timing check-clock-tree check-slvt sim-reset-x sim-scan sim-backpressure
+own-checks: flat-timing check-clock-tree check-slvt check-spares sim-reset-x sim-scan sim-backpressure
 
 #
 # Release: both levels from a clean checkout to GDS, the sign-off runs and the

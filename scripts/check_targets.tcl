@@ -410,6 +410,9 @@ dict for {clock counts} $plan_lengths {
 verdict scan_chains [expr {![llength $chain_problems]}] \
   [expr {[llength $chain_problems] ? [join [lrange $chain_problems 0 4] ", "] : "[llength $lengths] chains of $lengths flops (+ block segments)"}]
 
+# Spare islands against the plan
+source scripts/spare_rules.tcl
+
 if {$failures} {
   puts "$failures target checks failed"
   exit 1

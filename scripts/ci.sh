@@ -66,6 +66,7 @@ function_run tile signoff/dm_tile.toml 2 2
 # make signoff.
 tile_flow() {
   make ci-check &&
+  make check-spares-faults LEVEL=dm_tile STAGE=3_place &&
   signoff run signoff/dm_tile.toml --early build/dm_tile/3_place.odb -j 2 --out "$out/tile_early"
 }
 top_flow() {

@@ -50,11 +50,46 @@ foreach port [get_ports *] {
 }
 puts "annotated pins: $annotated"
 
-# Clock network parts
+# Spare islands and the buffers behind their gates stand still in the
+# functional mode, as the workload finds on the final netlist: the gate is
+# shut and every other input tied. Their pins have no workload activity yet,
+# and the defaults would have them toggle.
 set block [ord::get_db_block]
+set spare_cells [dict create]
+proc behind_gate {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [cell_class [$inst getMaster]] eq "buffer"} {
+      dict set ::spare_cells [$inst getName] 1
+      behind_gate [[$inst findITerm Y] getNet]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    dict set spare_cells [$inst getName] 1
+    if {[cell_class [$inst getMaster]] eq "icg"} {
+      behind_gate [[$inst findITerm GCLK] getNet]
+    }
+  }
+}
+foreach name [dict keys $spare_cells] {
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    if {[get_property $pin direction] ne "internal" && !([string match spare_*_icg $name]
+        && [get_property $pin lib_pin_name] eq "CLK")} {
+      sta::set_power_pin_activity $pin 0 [expr {[string match *_tiehi* $name] ? 1.0 : 0.0}]
+    }
+  }
+}
+puts "spare cells held still: [dict size $spare_cells]"
+
+# Clock network parts
 proc clock_part {inst} {
   set name [$inst getName]
   set class [cell_class [$inst getMaster]]
+  if {[dict exists $::spare_cells $name]} {
+    return spares
+  }
   if {$class eq "icg"} {
     return clock_gates
   }
@@ -141,7 +176,7 @@ foreach part [dict keys $totals] {
 dict set totals total $total
 dict set totals register_clock_pins $held
 
-foreach part {tree_buffers delay_buffers dummy_loads clock_gates registers register_clock_pins macros other total} {
+foreach part {tree_buffers delay_buffers dummy_loads clock_gates registers register_clock_pins spares macros other total} {
   set count [expr {[dict exists $counts $part] ? [dict get $counts $part] : 0}]
   set total [expr {[dict exists $totals $part] ? [dict get $totals $part] : 0.0}]
   puts [format "FIGURE %-20s %6d cells %8.4f mW" $part $count [expr {$total * 1e3}]]

@@ -48,6 +48,8 @@ top_signoff=$!
 stage own_checks env SOURCE=final JOBS=4 make -k own-checks > $logs/own-checks.log 2>&1 || failed=1
 stage targets_tile make check LEVEL=dm_tile >> $logs/own-checks.log 2>&1 || failed=1
 stage targets_top make check LEVEL=dm_top >> $logs/own-checks.log 2>&1 || failed=1
+stage spare_faults_tile make check-spares-faults LEVEL=dm_tile STAGE=6_final >> $logs/own-checks.log 2>&1 || failed=1
+stage spare_faults_top make check-spares-faults LEVEL=dm_top STAGE=6_final >> $logs/own-checks.log 2>&1 || failed=1
 wait $top_signoff || failed=1
 cat $logs/dm_top.signoff.log
 grep -E '^(PASS|FAIL|NOTE|FIGURE)' $logs/own-checks.log

@@ -294,6 +294,51 @@ proc report_clock_tree {stage} {
   puts [exec tail -[expr {[llength [sta::scenes]] + 2}] $file]
 }
 
+# Spare flops and clock gates are left free for the tree builder, so repair
+# can resize them inside their fixed islands, where the larger cell overlaps
+# its neighbour. Each goes back to its own size, and a flop that had been
+# sized up for its scan output's load gets a buffer to drive it instead.
+proc restore_spares {} {
+  global base_buffer
+  set block [ord::get_db_block]
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name] || [cell_class [$inst getMaster]] ni {flop icg}} {
+      continue
+    }
+    set planned [dict get {flop SDFHx1_ASAP7_75t_L icg ICGx1_ASAP7_75t_L} [cell_class [$inst getMaster]]]
+    if {[[$inst getMaster] getName] eq $planned} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $planned]
+    incr restored
+    if {[cell_class [$inst getMaster]] ne "flop"} {
+      continue
+    }
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $base_buffer] scan_buffer_$name]
+    set feed [odb::dbNet_create $block scan_feed_$name]
+    $output disconnect
+    $output connect $feed
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "ENA" && [string match [regsub {_ff\d+$} $name {}]_icg [[$iterm getInst] getName]]} {
+        $iterm disconnect
+        $iterm connect $feed
+      }
+    }
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x [expr {$y + [[$inst getMaster] getHeight]}]
+    $buffer setPlacementStatus PLACED
+  }
+  if {$restored} {
+    puts "spares: $restored resized spare cells restored"
+  }
+}
+
 # Row sites that no cell covers, once the placement is legal
 proc free_row_sites {} {
   set block [ord::get_db_block]

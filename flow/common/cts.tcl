@@ -24,6 +24,7 @@ report_timing_stage 4_tree
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+restore_spares
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -10,6 +10,8 @@ set_layers
 global_placement -timing_driven -routability_driven -density $place_density
 report_cells 3_global_place
 
+# Spare islands, before the stitching so that their flops join the chains
+source flow/common/spares.tcl
 source flow/common/scan_stitch.tcl
 
 # Electrical repair on the placed netlist. The wire estimate is built after
@@ -20,6 +22,7 @@ repair_tie_fanout -separation 1 [join $tie_low /]
 estimate_parasitics -placement
 buffer_ports
 repair_design
+restore_spares
 
 detailed_placement
 optimize_mirroring

@@ -55,6 +55,7 @@ proc repair_round {repairs route_args} {
   foreach command $repairs {
     {*}$command
   }
+  restore_spares
 
   # Cells that kept their master stay where they are
   set locked {}

@@ -30,6 +30,7 @@ estimate_parasitics -global_routing
 report_timing_stage 5_global
 
 repair_design
+restore_spares
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -37,6 +38,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+restore_spares
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -30,6 +30,10 @@ set tree_buffer BUFx6f_ASAP7_75t_L
 set tree_leaf_buffer BUFx6f_ASAP7_75t_L
 set tree_buffers {BUFx6f_ASAP7_75t_L}
 
+# Delay of one such buffer behind a spare clock gate, at SS on placement
+# parasitics (ps)
+set spare_buffer_step 17.0
+
 # Scan chains: clock, first chain, chains
 set scan_plan {{core_clk 0 2}}
 set sync_first_stages {}

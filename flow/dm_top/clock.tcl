@@ -185,13 +185,15 @@ dict for {region sinks} $region_sinks {
 }
 
 # The register trees: each region, fab_clk from its pin, and every net
-# behind a clock gate, which the builder treats only if listed
+# behind a clock gate, which the builder treats only if listed. A spare gate
+# drives its two flops itself, and the padding delays them behind the gate.
 proc gated_nets {nets} {
   set gated {}
   foreach net $nets {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [cell_class [$inst getMaster]] eq "icg"} {
+      if {[$iterm isInputSignal] && [cell_class [$inst getMaster]] eq "icg"
+          && ![string match spare_* [$inst getName]]} {
         lappend gated [[$inst findITerm GCLK] getNet]
       }
     }

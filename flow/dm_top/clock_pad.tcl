@@ -202,7 +202,17 @@ proc pad_tree {net target arrivals step} {
       continue
     }
     set count [stages [expr {$target - $latest}] $step]
-    if {$count > 0} {
+    if {$count > 0 && [string match spare_* [$inst getName]]} {
+      # Behind a spare gate, where the chain stands still while the gate
+      # is shut. Ahead of it, the chain would toggle in every cycle.
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      delay_chain $output $loads $count
+    } elseif {$count > 0} {
       delay_chain $net [list [tree_input $inst]] $count
     }
     pad_tree $output [expr {$target - max($count, 0) * $step}] $arrivals $step

@@ -1,0 +1,227 @@
+# dm_top spare sites, counted from where global placement put the top's
+# own cells: the west column's strip, the central channel and the east
+# column's strip. Islands are chosen greedily over 4 um bins of cells until
+# every bin lies within the reach of one, starting with an island on fab_clk
+# at the middle of the AHB-Lite slave's registers. No island goes in a macro
+# halo (those rows are cut), in a column channel or among the skid buffer's
+# cells.
+set spare_bin [expr {round(4.0 * $spare_dbu)}]
+set spare_reach_target [expr {round(23.0 * $spare_dbu)}]
+
+# Column channels between the tiles' edges, and the skid buffer with a margin
+set tile_boxes {}
+foreach inst [$spare_block getInsts] {
+  if {[[$inst getMaster] getName] eq "dm_tile"} {
+    set box [$inst getBBox]
+    lappend tile_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach box $tile_boxes {
+  lassign $box x0 y0 x1 y1
+  foreach other $tile_boxes {
+    lassign $other ox0 oy0 ox1 oy1
+    if {$oy0 == $y0 && $ox0 > $x1 && $ox0 - $x1 < 10 * $spare_dbu} {
+      lappend spare_keepouts [list $x1 $y0 $ox0 $y1]
+    }
+  }
+}
+
+set margin [expr {round(2.0 * $spare_dbu)}]
+set skid {}
+foreach inst [$spare_block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    lappend spare_keepouts [list [expr {[$box xMin] - round($macro_halo * $spare_dbu)}] \
+      [expr {[$box yMin] - round($macro_halo * $spare_dbu)}] \
+      [expr {[$box xMax] + round($macro_halo * $spare_dbu)}] \
+      [expr {[$box yMax] + round($macro_halo * $spare_dbu)}]]
+  }
+  if {[string match u_reorder.u_skid.* [$inst getName]]} {
+    lappend skid [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set blocked $spare_keepouts
+if {![llength $skid]} {
+  error "spares: no cells of u_reorder.u_skid found"
+}
+lappend spare_keepouts [list \
+  [expr {[tcl::mathfunc::min {*}[lmap box $skid {lindex $box 0}]] - $margin}] \
+  [expr {[tcl::mathfunc::min {*}[lmap box $skid {lindex $box 1}]] - $margin}] \
+  [expr {[tcl::mathfunc::max {*}[lmap box $skid {lindex $box 2}]] + $margin}] \
+  [expr {[tcl::mathfunc::max {*}[lmap box $skid {lindex $box 3}]] + $margin}]]
+
+# The top's own cells in bins, and each signal port, where a port buffer
+# will stand. A cell that global placement left over a macro counts at the
+# macro's nearest edge, where legalization will put it, and one in a column
+# channel is left out, since no island may stand there.
+proc inside_any {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc outside_blocks {x y boxes} {
+  set box [inside_any $x $y $boxes]
+  if {$box eq ""} {
+    return [list $x $y]
+  }
+  lassign $box x0 y0 x1 y1
+  set edges [list [list [expr {$x - $x0}] [expr {$x0 - 1}] $y] [list [expr {$x1 - $x}] $x1 $y] \
+    [list [expr {$y - $y0}] $x [expr {$y0 - 1}]] [list [expr {$y1 - $y}] $x $y1]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+  if {[inside_any $x $y $boxes] ne ""} {
+    return {"" ""}
+  }
+  return [list $x $y]
+}
+set bins [dict create]
+set fab_sum_x 0
+set fab_sum_y 0
+set fab_count 0
+foreach inst [$spare_block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [cell_class $master] eq "physical" || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[cell_class $master] eq "flop" && [clock_source [[$inst findITerm CLK] getNet]] eq "fab_clk"} {
+    incr fab_sum_x $x
+    incr fab_sum_y $y
+    incr fab_count
+  }
+  lassign [outside_blocks $x $y $blocked] x y
+  if {$x ne ""} {
+    dict incr bins "[expr {$x / $spare_bin}] [expr {$y / $spare_bin}]"
+  }
+}
+foreach bterm [$spare_block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict incr bins "[expr {$x / $spare_bin}] [expr {$y / $spare_bin}]"
+}
+set centres [lmap key [dict keys $bins] {
+  lassign $key i j
+  list [expr {$i * $spare_bin + $spare_bin / 2}] [expr {$j * $spare_bin + $spare_bin / 2}]
+}]
+
+# Bins whose centre lies within the reach of an island at a site, measured
+# to the island's outline
+proc bins_within {site centres reach} {
+  lassign $site x0 y0
+  set x1 [expr {$x0 + $::spare_width}]
+  set y1 [expr {$y0 + 2 * $::spare_row_height}]
+  set near {}
+  foreach centre $centres index [lsearch -all $centres *] {
+    lassign $centre x y
+    set distance [expr {($x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)) \
+      + ($y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0))}]
+    if {$distance <= $reach} {
+      lappend near $index
+    }
+  }
+  return $near
+}
+
+# Cover: the seed on fab_clk first, then sites until every bin is reached
+set uncovered [dict create]
+foreach index [lsearch -all $centres *] {
+  dict set uncovered $index 1
+}
+set sites {}
+set fab_site [spare_site [expr {$fab_sum_x / $fab_count}] [expr {$fab_sum_y / $fab_count}] 10.0]
+if {$fab_site eq ""} {
+  error "spares: no free site near the AHB-Lite slave's registers"
+}
+set chosen [list [list {*}$fab_site fab_clk]]
+dict lappend spare_taken [lindex $fab_site 1] [list [lindex $fab_site 0] [expr {[lindex $fab_site 0] + $spare_width}]]
+dict lappend spare_taken [expr {[lindex $fab_site 1] + $spare_row_height}] \
+  [list [lindex $fab_site 0] [expr {[lindex $fab_site 0] + $spare_width}]]
+foreach index [bins_within $fab_site $centres $spare_reach_target] {
+  dict unset uncovered $index
+}
+
+# Candidate sites: the legal site nearest each bin's centre
+set candidates [dict create]
+foreach centre $centres {
+  set site [spare_site {*}$centre 10.0]
+  if {$site ne ""} {
+    dict set candidates $site [bins_within $site $centres $spare_reach_target]
+  }
+}
+# The bin that the fewest sites reach goes first, and of the sites that
+# reach it the one that reaches the most uncovered bins. Along the channel
+# this works in from its ends, as a sweep would.
+set reached_by [dict create]
+dict for {site near} $candidates {
+  foreach index $near {
+    dict lappend reached_by $index $site
+  }
+}
+while {[dict size $uncovered]} {
+  set hardest ""
+  foreach index [dict keys $uncovered] {
+    set sites {}
+    if {[dict exists $reached_by $index]} {
+      foreach site [dict get $reached_by $index] {
+        if {[dict exists $candidates $site]} {
+          lappend sites $site
+        }
+      }
+    }
+    if {$hardest eq "" || [llength $sites] < [llength $hardest_sites]} {
+      set hardest $index
+      set hardest_sites $sites
+    }
+  }
+  if {![llength $hardest_sites]} {
+    puts "uncovered bin at [lmap v [lindex $centres $hardest] {expr {double($v) / $spare_dbu}}] um"
+    error "spares: [dict size $uncovered] bins of cells lie beyond the reach of every free site"
+  }
+  set best ""
+  set best_count -1
+  foreach site $hardest_sites {
+    set count 0
+    foreach index [dict get $candidates $site] {
+      if {[dict exists $uncovered $index]} {
+        incr count
+      }
+    }
+    if {$count > $best_count} {
+      set best $site
+      set best_count $count
+    }
+  }
+  foreach index [dict get $candidates $best] {
+    dict unset uncovered $index
+  }
+  dict unset candidates $best
+  lappend chosen [list {*}$best core_clk]
+
+  # Sites that would overlap the chosen one go
+  lassign $best bx by
+  foreach site [dict keys $candidates] {
+    lassign $site sx sy
+    if {abs($sx - $bx) < $spare_width && abs($sy - $by) < 2 * $spare_row_height} {
+      dict unset candidates $site
+    }
+  }
+}
+
+# Islands numbered from west to east, then from south to north. Every other
+# one has flops, and the one on fab_clk always.
+set index 0
+foreach site [lsort -integer -index 0 [lsort -integer -index 1 $chosen]] {
+  lassign $site x y clock
+  make_island $index $x $y [[$spare_block findBTerm $clock] getNet] [expr {$index % 2 == 0 || $clock eq "fab_clk"}]
+  incr index
+}
