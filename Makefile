@@ -193,6 +193,12 @@ check-spares:
 check-spares-faults:
 	LEVEL=$(LEVEL) STAGE=$(STAGE) bash scripts/check_spares_faults.sh
 
+# The islands' places for doc/floorplan.rst and doc/integration.rst
+.PHONY: spare-list
+spare-list:
+	LEVEL=dm_tile OUT=doc/spares_dm_tile.rst openroad -no_init -no_splash -exit scripts/spare_list.tcl
+	LEVEL=dm_top OUT=doc/spares_dm_top.rst openroad -no_init -no_splash -exit scripts/spare_list.tcl
+
 sim-reset-x:
 	bash scripts/sim_reset_x.sh
 

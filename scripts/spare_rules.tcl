@@ -234,9 +234,9 @@ dict for {island types} $islands {
     }
   }
 }
-set half [expr {([dict size $islands] + 1) / 2}]
-if {$level eq "dm_tile" ? $flop_islands != 12 : $flop_islands < $half} {
-  lappend problems "$flop_islands islands with flops (plan: [expr {$level eq "dm_tile" ? 12 : "$half or more"}])"
+set planned_flops [expr {$level eq "dm_tile" ? 12 : [dict size $islands] / 3}]
+if {$level eq "dm_tile" ? $flop_islands != 12 : $flop_islands < $planned_flops} {
+  lappend problems "$flop_islands islands with flops (plan: [expr {$level eq "dm_tile" ? 12 : "$planned_flops or more"}])"
 }
 verdict spare_cells [expr {![llength $problems]}] \
   [expr {[llength $problems] ? [join [lrange $problems 0 4] ", "] : \

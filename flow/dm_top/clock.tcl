@@ -25,6 +25,21 @@ foreach entry $sram_pins {
   [lindex $entry 0] disconnect
 }
 
+# Spare clock gates off their nets too. As sinks of the builder, the twelve
+# gates of the first 1.3 tree stage brought their own leaves and wires, 0.10
+# mW more in the tree buffers at the workload.
+set spare_gates {}
+dict for {port net} $clock_nets {
+  foreach iterm [$net getITerms] {
+    if {[string match spare_*_icg [[$iterm getInst] getName]]} {
+      lappend spare_gates [list $iterm $port]
+    }
+  }
+}
+foreach entry $spare_gates {
+  [lindex $entry 0] disconnect
+}
+
 # Tile clock pins: the central channel runs between the lower row's pins
 # and the upper row's
 set pins {}
@@ -410,6 +425,33 @@ foreach entry $sram_pins {
     $driver swapMaster [[ord::get_db] findMaster $clock_buffer]
   }
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName],\
+    [format %.1f [expr {double($best_distance) / $dbu}]] um from the tree"
+}
+
+# Spare gates onto the nearest net of their clock's register tree, below the
+# regions' roots, so that they hang on the trees of their regions. The
+# padding then delays their flops behind the gate.
+foreach entry $spare_gates {
+  lassign $entry iterm port
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  foreach net [tree_nets [dict get $clock_nets $port]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $net in $tile_nets || $net in $taps
+        || [regexp {^clock_(feed|region)_} [[$driver getInst] getName]]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      lassign [[$other getInst] getLocation] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  $iterm connect $best
+  puts "[[$iterm getInst] getName] on [$best getName],\
     [format %.1f [expr {double($best_distance) / $dbu}]] um from the tree"
 }
 

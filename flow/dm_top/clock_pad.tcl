@@ -223,7 +223,16 @@ proc pad_tree {net target arrivals step} {
       lappend values [dict get $arrivals [sink_name $sink]]
     }
   }
-  if {[llength $cells] && [llength $values]} {
+
+  # A spare gate on a leaf does not make the leaf's flops a group of their
+  # own: padded so, they took 34 more delay buffers ahead of them
+  set function_cells {}
+  foreach inst $cells {
+    if {![string match spare_* [$inst getName]]} {
+      lappend function_cells $inst
+    }
+  }
+  if {[llength $function_cells] && [llength $values]} {
     set count [stages [expr {$target - [tcl::mathfunc::max {*}$values]}] $step]
     if {$count > 0} {
       delay_chain $net $sinks $count

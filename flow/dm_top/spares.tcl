@@ -217,11 +217,33 @@ while {[dict size $uncovered]} {
   }
 }
 
-# Islands numbered from west to east, then from south to north. Every other
-# one has flops, and the one on fab_clk always.
+# Islands numbered from west to east, then from south to north. Of those
+# within 10 um of a register, every other one has flops, and the one on
+# fab_clk always. The islands by the ports get none: their gates would hang
+# on long wires from the register trees.
+set flops {}
+foreach inst [$spare_block getInsts] {
+  if {[cell_class [$inst getMaster]] eq "flop" && ![string match spare_* [$inst getName]]} {
+    lappend flops [$inst getLocation]
+  }
+}
+proc near_flops {x y flops} {
+  foreach flop $flops {
+    if {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y) <= 10 * $::spare_dbu} {
+      return 1
+    }
+  }
+  return 0
+}
 set index 0
+set near 0
 foreach site [lsort -integer -index 0 [lsort -integer -index 1 $chosen]] {
   lassign $site x y clock
-  make_island $index $x $y [[$spare_block findBTerm $clock] getNet] [expr {$index % 2 == 0 || $clock eq "fab_clk"}]
+  set with_flops [expr {$clock eq "fab_clk"}]
+  if {[near_flops [expr {$x + $spare_width / 2}] $y $flops]} {
+    set with_flops [expr {$with_flops || $near % 2 == 0}]
+    incr near
+  }
+  make_island $index $x $y [[$spare_block findBTerm $clock] getNet] $with_flops
   incr index
 }
