@@ -323,6 +323,50 @@ and sit on chains, and no chain ends on the first stage of one. The shift
 simulation held both resets high. Capture cycles were not simulated, and no
 test patterns have been generated.
 
+Spare cells
+-----------
+
+From release 1.3 both levels carry spare islands in their base layers, so
+that a functional fix found after the masks are made can be done in the
+metal and via layers alone. Each island holds two rows of LVT cells:
+
+=============================== ===== ==========================================
+Cells                           Count Connections as delivered
+=============================== ===== ==========================================
+INVx1, NAND2x1, NOR2x1          2     inputs on the island's tie-low (NAND2 on
+                                      its tie-high), output open
+AOI22x1, OAI22x1, XNOR2x2,      1     inputs tied likewise (AOI22 high), output
+BUFx2                                 open
+TIEHIx1, TIELOx1                1     one of each, driving only their island
+SDFHx1 (islands with flops)     2     clock from the island's gate, SE on
+                                      ``scan_en``, SI and QN on a scan chain;
+                                      the first flop's D tied high and its QN on
+                                      the gate's enable, the second's D tied low
+ICGx1 (islands with flops)      1     clock from the register tree, test enable
+                                      on ``scan_en``, enable from the first flop
+=============================== ===== ==========================================
+
+The tile has 24 islands on a 4 x 6 grid, 12 of them with flops. The top has
+its islands in the west strip, along the central channel and in the east
+strip. Every cell lies within about 15 um (tile) or 25 um (top) of an
+island, apart from the cells in the top's column channels. The places of
+every island are listed in doc/floorplan.rst, Spare islands, as
+``scripts/spare_list.tcl`` writes them from the final databases.
+
+The spare flops are on the chains like any other flop. In functional mode
+their gate passes at most one edge after power-up or a shift and then stays
+shut, so the spares draw only leakage and the gates' clock-pin power. A
+metal-only fix should:
+
+- take its cells from the island nearest the logic it changes;
+- cut the tie from each input it uses, wire the input, and connect the
+  output (a spare logic output is open);
+- to use the flops, wire the gate's enable to the fix's enable (or high)
+  in place of the first flop's QN, and the flops' D and QN, leaving SI, SE
+  and the chain as they are;
+- keep every cell in its place, fill included, so that the base layers stay
+  the same.
+
 Hand-off views
 --------------
 

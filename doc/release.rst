@@ -122,6 +122,123 @@ Known limits
   unobservable at the ports (doc/verification.rst).
 - Capture cycles were not simulated and no test patterns were generated.
 
+Targets and results
+-------------------
+
+Figures name the run that made them. *tile* is `signoff run
+signoff/dm_tile.toml --record`` within ``make signoff`` at commit ``d9a48b5`
+from an empty build folder, *top* the top's run after it, *own* the
+project's own scripts in the same ``make signoff``, on the final databases of
+both levels (``runs/clean-build.rst``, From an empty folder), *release* the
+``--release`` runs of both levels on the same databases (doc/release.rst),
+*place* is ``make place`` at commit ``0a70335``, *sizing* is ``runs/sizing.rst``.
+The build at ``50d6dd5`` gave every one of these figures too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - core_clk setup, func, SS
+     - 909 ps, slack >= 0
+     - dm_tile +13.6 ps; dm_top +29.1 ps (the tiles by their views)
+     - tile; top
+   * - hold
+     - slack >= 0
+     - dm_tile +9.9 ps; dm_top +8.2 ps (FF)
+     - tile; top
+   * - flat timing, both levels' netlists and SPEF
+     - slack >= 0
+     - setup +16.0 ps (SS), hold +25.9 ps (SS) and +8.2 ps (FF), in both modes; shift setup +361.7 ps; the advance enable reaches the tiles within 111.8 ps of each other at SS, setup +422.0 ps, hold +189.7 ps (runs/enable-report.rst)
+     - own
+   * - fab_clk
+     - 2.5 ns
+     - met in the top's func mode (within the slack above)
+     - top
+   * - shift mode setup
+     - 10 ns
+     - dm_tile +6,758 ps, dm_top +362 ps at the 909 ps bound between the clocks
+     - tile; top
+   * - port budgets (in 364 ps, out 455 ps, AHB 1.1 ns, others 30%)
+     - against the mean clock arrival
+     - ``sdc`` and ``constrained`` pass at both levels; mean ``core_clk`` arrival 442.9 ps (SS), 271.2 ps (FF)
+     - tile; top
+   * - clock skew, flat
+     - 100 ps
+     - 68.1 ps at SS, 60.8 ps at FF
+     - own
+   * - clock insertion, corner pin to any flop, flat
+     - 595 ps
+     - 500.6 ps (SS), 325.8 ps (FF)
+     - own
+   * - clock slew
+     - 60 ps at TT
+     - dm_tile 26.9 ps; dm_top 56.7 ps
+     - tile; top
+   * - SLVT share
+     - 25% of cells
+     - 3.5% (dm_tile), 2.9% (dm_top), 3.5% over the whole block
+     - own
+   * - tile utilization
+     - 60%
+     - 59.9% after scan replacement (outline sized from it), 64.5% routed
+     - place, tile
+   * - top outline
+     - 1.6:1, channels <= 12 um
+     - 326.592 x 204.120 um (1.600), channels 11.88 and 4.32 um
+     - own (``make check``)
+   * - routing layers
+     - tile M1-M5, top to M7, M8/M9 power
+     - ``routing`` passes at both levels
+     - tile; top
+   * - static IR drop
+     - tile 1%, top 2%
+     - dm_tile 0.27% (1.87 mV); dm_top 1.23% (8.6 mV)
+     - tile; top
+   * - power (workload)
+     - -
+     - dm_tile 8.14 mW; dm_top 99.3 mW (eight tiles and the SRAMs' stated 3 mW and 1 mW included)
+     - tile; top
+   * - DRC, LVS
+     - clean
+     - 0 markers beyond those stock blocks carry, LVS clean, at both levels (top: 139 of 693 windows, as the command draws them)
+     - tile; top
+   * - reset: no unknown control output
+     - DR-02
+     - no X or Z on in_ready, out_valid, ahb_hreadyout, ahb_hresp, RTL and final netlists (Icarus)
+     - own
+   * - scan shift through every chain
+     - all chains
+     - all 9 top chains (4,476 flops in chain 0, 4,477 in chains 1 to 7, 103 in chain 8) and both tile chains (2,091 each) return the stream
+     - own
+   * - back-pressure and starvation
+     - no amplitude lost or repeated; at most 3 steps after a fall, skid fill at most 4
+     - 3 seeds, 400 frames and 51,200 amplitudes each, 3 steps, fill 4, RTL and final netlists (runs/backpressure.rst)
+     - own
+   * - throughput
+     - 8 amplitudes per cycle
+     - 8.0
+     - tile; top
+   * - coverage
+     - 90% lines and branches
+     - 99.8% / 99.7% (dm_top), 100% / 100% (dm_tile)
+     - top; tile
+   * - mutants
+     - 26 of 30, 14 of 20
+     - 30/30, 17/20 (dm_top); 30/30, 20/20 (dm_tile)
+     - top; tile
+   * - cells
+     - about 182,000
+     - 8 x 21,370 + 9,512 = 180,472 at synthesis; 19,491 logic cells in the tile
+     - tile; top
+   * - release bars
+     - nothing open; main figures within 2% of ``runs/signoff.csv``
+     - ``SIGNOFF PASS dm_tile: 28 passed``, ``SIGNOFF PASS dm_top: 30 passed``; ``record`` 16 of 16 and 17 of 17
+     - release
+
+
 Release 1.1
 ===========
 
@@ -182,6 +299,77 @@ counter's bit 31), hold at FF +9.2 ps, flat skew 68.6 ps at SS, insertion
 501.7 ps, clock slew 56.8 ps, chains 0 to 7 of 299 top flops each (4,481
 with the tile's), wire length 153,566 um (the whole top was routed again),
 power and IR drop unchanged at 99.3 mW and 1.23%.
+
+Targets and results
+-------------------
+
+*ECO* is ``signoff run signoff/dm_top_stat_stalls.toml --record`` on the
+ECO's database within ``make signoff`` at commit ``427e6ff`` from an empty build
+folder (runs/eco-stat-stalls.rst, From an empty folder), *own 1.1* the own
+scripts with ``TOP_ECO=stat_stalls SOURCE=final`` in the same run. The earlier
+build of runs/eco-stat-stalls.rst gave every figure too. The tile is release
+1.0's; every target not listed here reads as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - core_clk setup, func, SS
+     - slack >= 0
+     - dm_top +8.5 ps (the new counter's bit 31)
+     - ECO
+   * - hold
+     - slack >= 0
+     - dm_top +9.2 ps (FF)
+     - ECO
+   * - flat timing
+     - slack >= 0
+     - setup +8.5 ps (SS), hold +23.7 ps (SS) and +9.2 ps (FF), both modes
+     - own 1.1
+   * - clock skew, flat
+     - 100 ps
+     - 68.6 ps at SS, 60.8 ps at FF
+     - own 1.1
+   * - clock insertion, flat
+     - 595 ps
+     - 501.7 ps (SS)
+     - own 1.1
+   * - clock slew
+     - 60 ps at TT
+     - 56.8 ps
+     - ECO
+   * - scan chains
+     - shares within one
+     - chains 0 to 7 of 299 top flops each, all nine shift
+     - own 1.1
+   * - SLVT share
+     - 25%
+     - 3.6% (dm_top)
+     - own 1.1
+   * - static IR drop, power
+     - 2%; -
+     - 1.23% (8.6 mV); 99.3 mW
+     - ECO
+   * - ECO size
+     - no 1.0 cell moved; net cells 223 to 446
+     - 0 moved; 701 added, 336 removed (365)
+     - ECO
+   * - equivalence
+     - the ECO's netlist against the patched synthesis
+     - ``equiv`` passes
+     - ECO
+   * - coverage, mutants
+     - as 1.0
+     - 99.8% / 99.7%; 30/30, 17/20
+     - ECO
+   * - release bars
+     - nothing open; main figures within 2% of ``runs/signoff.csv``
+     - ``SIGNOFF PASS dm_top_stat_stalls: 32 passed``; ``record`` 18 of 18
+     - ``--release`` after ECO
+
 
 Release 1.2
 ===========
@@ -272,3 +460,143 @@ Known limits of 1.2 (README, Open items): the ``core_clk`` mean at FF lies
 ``out_ready`` input; no sizing, Vt or RTL lever was used, since
 ``repair_timing -recover_power`` gave no power back at the top and its
 round in the ECO stage did not route on the tile.
+
+Targets and results
+-------------------
+
+Figures name the run that made them. *tile* is `signoff run
+signoff/dm_tile.toml --record`` within ``make signoff` on a clean clone of
+commit ``290d12a`` from an empty build folder, *top* the top's run after it,
+*own* the project's own scripts in the same ``make signoff`` on the final
+databases of both levels, *release* the ``--release`` runs of both levels on
+the same databases (runs/power-recovery.rst, Clean build of 290d12a). The
+baseline of the goals is the 1.1 databases measured with the 1.2 testbench
+(runs/power-recovery.rst, Baseline).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit or goal
+     - Measured
+     - Run
+   * - dm_tile power (workload)
+     - at most 7.717 mW (95% of 8.1231)
+     - 7.458 mW
+     - tile
+   * - dm_top power (workload)
+     - at most 94.18 mW (95% of 99.139)
+     - 93.43 mW (eight tiles and the SRAMs' stated 3 mW and 1 mW included)
+     - top
+   * - dm_top own cells, ``power_mw - macro_power_mw``
+     - at most 4.383 mW (95% of 4.614)
+     - 4.229 mW
+     - top
+   * - cell area
+     - at most 3,464.41 (dm_tile) and 1,957.54 um2 (dm_top)
+     - 3,387.30 and 1,904.15 um2
+     - tile; top
+   * - workload time
+     - 3,396.627 ns, as the baseline
+     - 3,396.627 ns at both levels
+     - tile; top
+   * - mean clock arrival at the top's registers
+     - within 5 ps of 1.1's: core_clk 442.9 (SS) and 271.2 ps (FF), fab_clk 142.3 and 83.7 ps
+     - core_clk 445.1 and 266.6 ps, fab_clk 140.6 and 82.6 ps
+     - top
+   * - frozen interface
+     - the ports, pins, pin order and outline of 1.1
+     - ``frozen`` 4 of 4 at both levels; the hand-off LEF's pin centres equal doc/integration.rst, Pins
+     - tile; top
+   * - core_clk setup, func, SS
+     - 909 ps, slack >= 0
+     - dm_tile +6.5 ps; dm_top +2.7 ps (``out_ready`` to the reorder's skid buffer, the tiles by their views)
+     - tile; top
+   * - hold
+     - slack >= 0
+     - dm_tile +9.9 ps; dm_top +9.4 ps (FF)
+     - tile; top
+   * - flat timing, both levels' netlists and SPEF
+     - slack >= 0
+     - setup +8.2 ps (SS, inside a tile), hold +16.6 ps (SS) and +9.4 ps (FF), in both modes; shift setup +350.3 ps; the advance, reciprocal and group-start enables reach the tiles with setup +327.6 ps and hold +162.3 ps at SS (18 of 18 checks)
+     - own
+   * - fab_clk
+     - 2.5 ns
+     - met in the top's func mode (within the slack above)
+     - top
+   * - shift mode setup
+     - 10 ns
+     - dm_tile +6,783 ps, dm_top +350 ps at the 909 ps bound between the clocks
+     - tile; top
+   * - port budgets (in 364 ps, out 455 ps, AHB 1.1 ns, others 30%)
+     - against the mean clock arrival
+     - ``sdc`` and ``constrained`` pass at both levels
+     - tile; top
+   * - clock skew, flat
+     - 100 ps
+     - 67.9 ps at SS, 53.2 ps at FF
+     - own
+   * - clock insertion, corner pin to any flop, flat
+     - 595 ps
+     - 499.3 ps (SS), 308.7 ps (FF)
+     - own
+   * - clock slew
+     - 60 ps at TT
+     - dm_tile 39.5 ps; dm_top 34.5 ps
+     - tile; top
+   * - SLVT share
+     - 25% of cells
+     - 3.9% (dm_tile), 2.6% (dm_top), 3.8% over the whole block
+     - own
+   * - tile utilization
+     - 60%
+     - 60.2% after scan replacement, 63.1% routed
+     - own; tile
+   * - top outline
+     - 1.6:1, channels <= 12 um
+     - 326.592 x 204.120 um (1.600), channels 11.88 and 4.32 um
+     - own (``make check``)
+   * - routing layers
+     - tile M1-M5, top to M7, M8/M9 power
+     - ``routing`` passes at both levels
+     - tile; top
+   * - static IR drop
+     - tile 1%, top 2%
+     - dm_tile 0.20% (1.43 mV); dm_top 1.23% (8.58 mV)
+     - tile; top
+   * - DRC, LVS
+     - clean
+     - 0 markers beyond those stock blocks carry, LVS clean, at both levels (top: 139 of 693 windows, as the command draws them)
+     - tile; top
+   * - reset: no unknown control output
+     - DR-02
+     - no X or Z on in_ready, out_valid, ahb_hreadyout, ahb_hresp, RTL and final netlists (Icarus)
+     - own
+   * - scan shift through every chain
+     - all chains, shares within one
+     - all 9 top chains (4,481 flops in chains 0 to 7, of them 299 top flops each, and 103 in chain 8) and both tile chains (2,091 each) return the stream
+     - own
+   * - back-pressure and starvation
+     - no amplitude lost or repeated; at most 3 steps after a fall, skid fill at most 4
+     - 14 runs on the RTL; 3 seeds, 400 frames and 51,200 amplitudes each, 3 steps, fill 4, on the final netlists
+     - own
+   * - throughput
+     - 8 amplitudes per cycle
+     - 8.0
+     - tile; top
+   * - coverage
+     - 90% lines and branches
+     - 99.8% / 99.7% (dm_top), 100% / 100% (dm_tile)
+     - top; tile
+   * - mutants
+     - 26 of 30, 14 of 20
+     - 30/30, 17/20 (dm_top); 30/30, 20/20 (dm_tile)
+     - top; tile
+   * - cells
+     - about 182,000
+     - 8 x 21,370 + 9,735 = 180,695 at synthesis; 8 x 22,109 + 13,315 = 190,187 placed
+     - tile; top; own
+   * - release bars
+     - nothing open; main figures within 2% of ``runs/signoff.csv``
+     - ``SIGNOFF PASS dm_tile: 29 passed``, ``SIGNOFF PASS dm_top: 32 passed``; ``record`` 16 of 16 and 18 of 18
+     - release

@@ -353,6 +353,55 @@ Not run: ``SOURCE=signoff``, because no sign-off run of either release had
 been made in that build folder, and every check of the ECO's own final
 database, which did not exist yet.
 
+Spare islands
+-------------
+
+``scripts/check_spares.tcl`` reads a level's database (``STAGE``, by default
+``6_final``) and checks its spare islands against doc/specification.rst,
+Release 1.3: spare cells. ``make check`` runs the same rules
+(``scripts/spare_rules.tcl``) on the placed database, and CI runs it on the
+tile's.
+
+============== =================================================================
+Item           Passes when
+============== =================================================================
+spare_islands  the tile has 24 islands, the top 7 or more in the central
+               channel and 11 or more in the side strips
+spare_cells    each island has 2 INV, 2 NAND2, 2 NOR2, AOI22, OAI22, XOR2 or
+               XNOR2, BUF, TIEHI and TIELO, and those with flops 2 SDFHx1 and
+               ICGx1, in the flops' flavor, all fixed; the logic cells and
+               ties are ``dont_touch`` and the flops and gate are not; 12
+               islands of the tile, and at least a third of the top's, have
+               flops
+spare_ties     every spare input is on its own island's one tie-high or
+               tie-low, apart from the clock, scan and gate-enable pins, and
+               the tie nets are ``dont_touch``
+spare_outputs  every spare logic cell's output is open
+spare_flops    every spare flop is clocked from its island's gate, through
+               buffers at most, and lies on a chain traced from a ``scan_in``
+               port; the gate's enable is its first flop's QN, and its clock
+               comes from a clock port
+spare_nets     no spare pin reaches a function net: the ties reach only their
+               island, the flops' QN only scan inputs, ``scan_out`` ports and
+               their gate's enable, the gate's output only its flops, and SE
+               only ``scan_en``
+spare_keepouts (top) no island overlaps a macro with its 1.08 um halo, a
+               column channel or the skid buffer's cells
+spare_fab_clk  (top) exactly one island's gate is on ``fab_clk``, in the west
+               strip
+spare_reach    the largest Manhattan distance from a cell's middle to the
+               nearest point of an island is at most 15 um (tile) or 25 um
+               (top); the top's column channels are left out and their cells
+               counted apart, with their own largest distance
+============== =================================================================
+
+The other scripts read the spares as they read any cell. The flat timing
+and the clock tree check include the spare flops among the registers, and
+the scan shift runs through them, since the chain reports count them. The
+four-state reset check watches only the control outputs, which no spare
+reaches, and the spare flops have no reset. They stay unknown after reset,
+as the function's data registers without reset do.
+
 Seen to fail
 ------------
 
@@ -376,6 +425,24 @@ scan shift     a copy of the tile's netlist with one flop bypassed in chain 0
                flop early (2,090 in the tile, 4,476 at the top); that bad
                input was not run again after the chain report's parser was
                widened (commit ``1091f93``)
+============== =================================================================
+
+``scripts/check_spares_faults.sh`` plants three faults in a loaded copy of a
+level's database and runs the spare check on each. It passes only when the
+check passes the database as built and fails each fault on the rule beside
+it. CI runs it on the tile's placed database, and ``make signoff`` on both
+final databases.
+
+============== =================================================================
+Fault          Planted and expected
+============== =================================================================
+function_net   ``spare_0_nand0/A`` moved from its tie to a function flop's D
+               net: fails ``spare_ties`` and ``spare_nets``
+missing_island the cells of ``spare_1`` removed: fails ``spare_islands`` (and
+               ``spare_reach`` in the tile)
+split_tie      a second tie-low in ``spare_0`` driving one NOR2 input, as the
+               tie repair would leave: fails ``spare_cells`` and
+               ``spare_ties``
 ============== =================================================================
 
 In release 1.1 the selection by ``TOP_ECO`` was seen to fail on bad copies

@@ -355,3 +355,74 @@ The design adds 33 flops, all scan flops on ``core_clk``. In release 1.1 the
 ECO spread them over chains 0 to 7, and their placement, clock leaves and
 chains there are described in ``doc/clocking.rst`` (Clock leaves of release
 1.1) and in ``runs/eco-stat-stalls.rst``.
+
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 is the 1.2 design with spare cells in the base layers of both
+levels, so that the next functional fix can be made in the metal and via
+layers alone. The RTL, the testbench, the 1.1 interface and the 1.2 goals are
+unchanged, so the spares must fit in the area and power that 1.2 won back.
+
+Spares come in islands of two rows, placed after global placement and before
+the scan stitching, and fixed. Every island has the logic cells and the ties.
+Every other island also has two scan flops behind a clock gate of its own:
+
+============================================ ===== ======================
+Cell                                         Count Islands
+============================================ ===== ======================
+INVx1, NAND2x1, NOR2x1                       2     all
+AOI22x1, OAI22x1, XNOR2x2, BUFx2             1     all
+TIEHIx1, TIELOx1                             1     all
+SDFHx1                                       2     with flops
+ICGx1                                        1     with flops
+============================================ ===== ======================
+
+All are LVT, the flavor of the flops and ties. A spare logic cell's inputs
+are on its island's tie-high (the NAND2 and AOI22) or tie-low (the rest), and
+its output is open. The logic cells, the ties and the tie nets are
+``dont_touch``, so the tie repair leaves one tie of each kind per island.
+
+In an island with flops, the gate's test enable is on ``scan_en`` like every
+function gate's, and its enable comes from the first flop's QN, whose D is
+tied high. The second flop's D is tied low. Both flops' QN are open apart
+from the scan chain, which the normal stitching builds through them. After
+power-up or a scan shift the gate passes at most one clock edge, which loads
+the first flop with 1, and then stays shut, so in functional mode the flops
+hold and only the gate's clock pin toggles. In shift mode the test enable
+opens the gate and the flops shift. We did not tie the enable low: the timer
+then takes the gated clock for a constant in both modes (the kit's gate model
+ignores SE), and the spare flops and their neighbours on the chain had 30
+unconstrained endpoints in each mode.
+
+The gates hang on the register trees of their clock (``core_clk``, or
+``fab_clk`` for the island at the AHB-Lite slave) after the trees are built,
+on the nearest net of the ungated tree, and buffers behind the gate bring the
+flops near the other flops' arrivals. Those buffers stand still while the
+gate is shut. In the tile they reach the earliest function flop; at the top
+the padding delays the spare flops behind the gate to the same targets as
+every other branch.
+
+========= ========================================== ======= ==============
+Level     Sites                                      Islands With flops
+========= ========================================== ======= ==============
+dm_tile   a 4 x 6 grid over the core, 14.4 x 15.7 um 24      12, on alternate
+          apart                                              squares
+dm_top    found from the placed cells and ports:     about   alternate ones
+          every 4 um bin of them within 23 um of an  22      within 10 um of
+          island, none in a macro halo, a column             a register,
+          channel or the skid buffer's cells                 and the fab_clk
+                                                             one
+========= ========================================== ======= ==============
+
+A cell lies at most about 15 um (tile) or 25 um (top) from the nearest
+island, measured from its middle to the island's outline. The cells in the
+top's column channels are the exception. No island may stand there, and the
+tiles flank those channels for 96 um, so most of their cells (long-wire
+repeaters for the most part) lie farther away.
+
+A metal-only fix takes its cells from the nearest island. It cuts the ties
+from the inputs it needs and wires them, and connects the outputs. To use the
+flops it wires the gate's enable (high, or to the fix's own enable) in place
+of the first flop's QN, and the flops' D and QN. Every cell stays in place,
+fill included, and the chains keep their order.

@@ -200,11 +200,6 @@ proc make_island {index x y clock_net with_flops} {
   }
 
   if {!$with_flops} {
-    foreach inst [dict values $insts] {
-      $inst setDoNotTouch 1
-    }
-    $high setDoNotTouch 1
-    $low setDoNotTouch 1
     lappend ::spare_islands [list $prefix $x $y -]
     return $insts
   }
@@ -231,24 +226,30 @@ proc make_island {index x y clock_net with_flops} {
   [[dict get $insts ff0] findITerm QN] connect $enable
   [$gate findITerm ENA] connect $enable
 
-  # Logic, ties and tie nets dont_touch; the flops and the gate free
-  dict for {role inst} $insts {
-    if {$role ni {ff0 ff1 icg}} {
-      $inst setDoNotTouch 1
-    }
-  }
-  $high setDoNotTouch 1
-  $low setDoNotTouch 1
   lappend ::spare_islands [list $prefix $x $y [$clock_net getName]]
   return $insts
 }
 
 # Islands are fixed once the level has made them all, so that detailed
-# placement legalizes the rest around them
+# placement legalizes the rest around them. Their supplies are joined
+# first, since global_connect passes over a dont_touch cell. The logic
+# cells, the ties and the tie nets are then dont_touch; the flops and the
+# gate stay free.
 proc fix_islands {} {
+  global_connect
   foreach inst [$::spare_block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-      $inst setPlacementStatus FIRM
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    $inst setPlacementStatus FIRM
+    if {[cell_class [$inst getMaster]] ni {flop icg}} {
+      $inst setDoNotTouch 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [regexp {^spare_\d+_tie_(hi|lo)$} [$net getName]]} {
+          $net setDoNotTouch 1
+        }
+      }
     }
   }
 }
