@@ -51,7 +51,12 @@ set threads 12
 # end from that placement, targets 3.0 ps later gave 445.1 and 266.6 ps,
 # and 4.5 and 6.0 ps later broke the SS goal (450.3 and 449.6 ps), since each
 # count is rounded to a whole stage (runs/power-recovery.rst, "Mean arrival
-# after the clean build"). The core_clk targets are 4.5 ps after 1.1's.
+# after the clean build"), and 1.2 set the core_clk targets 4.5 ps after 1.1's.
+# Release 1.3's tree stage, with the spare islands placed, read every
+# register's mean 5.4 ps (SS) and 2.6 ps (FF) later than the 1.2 release
+# build's tree stage on global routes, which would put the SS mean over its
+# goal, so the core_clk targets are now 1.0 ps after 1.1's
+# (runs/spare-cells.rst, Mean arrivals).
 # Chain cells for core_clk's branches, fab_clk's branches and the tiles'
 # stage, with the first round's delay for each clock. BUFx2 and HB1xp67
 # chains took 0.10 and 0.19 mW less at the tree stage, but moved the core_clk
@@ -64,7 +69,7 @@ set pad_end_cell BUFx6f_ASAP7_75t_L
 set pad_step 26.0
 set pad_fab_step 26.0
 set pad_rounds {1 2 3}
-set pad_targets {531.5 514.7 514.7}
+set pad_targets {528.0 511.2 511.2}
 set pad_fab_target 177.8
 set pad_tile_stages 1
 
