@@ -6,7 +6,8 @@ reviewers who had no part in it, each working concrete cases through it. A
 second reading of the plan added R2-1 to R2-5, and R3-1 was raised against
 the frozen RTL. The plan of release 1.1 (the ``STAT_STALLS`` counter, added by
 ECO) had the same review, which gave E1-1 to E1-5, and so did the plan of
-release 1.2 (power and area recovery), which gave PR-1 to PR-5. Each row gives the failing case,
+release 1.2 (power and area recovery), which gave PR-1 to PR-5,
+and the plan of release 1.3 (spare cells), which gave SC-1 to SC-4. Each row gives the failing case,
 its severity, the fix now in the specification or the reason for none, and the
 run or test that covers it. Bench runs are named by their plusargs
 (``doc/verification.rst``).
@@ -295,3 +296,85 @@ run or test that covers it. Bench runs are named by their plusargs
        ``scripts/interface_def.tcl`` wrote from the 1.1 final databases.
      - ``faults`` in the top's run; ``frozen`` at both levels (1 of 1 and
        4 of 4 in the release build of ``290d12a``).
+   * - SC-1
+     - serious
+     - Ungated spare flops on the trees need delay chains of their own to
+       meet the gated branches, about 0.15 mW a tile and 1.21 mW for the
+       top's eight tiles, against 0.75 mW of room. Unbalanced, they arrive
+       about 190 ps early and the flat skew passes 100 ps.
+     - The spare flops sit behind a clock gate of their own, shut in
+       functional mode. The budget is eight times the tile's rise plus the
+       top's own rise within 0.75 mW, checked at the tree stage first.
+     - Tree-stage estimates in runs/spare-cells.rst, Tree stage; the power
+       goals of the clean build (@SC1@).
+   * - SC-2
+     - serious
+     - 1.3 rebuilds every leaf and padding chain, while the ``core_clk`` FF
+       mean is 0.35 ps inside its goal, and the ``out_ready`` setup of +2.7
+       ps counts from the SS mean.
+     - The top's spare gates hang on their regions' register trees. The
+       padding targets are derived again on the 1.3 placement and the means
+       judged before the clean build. No island among the skid buffer's
+       cells.
+     - runs/spare-cells.rst, Mean arrivals (the targets moved 3.5 ps
+       earlier); the mean arrival goals and setup in the clean build's top
+       run (@SC2@); ``spare_keepouts`` in the spare check.
+   * - SC-3
+     - moderate
+     - The tie repair after the stitching splits every tie that is not
+       ``dont_touch``, one per load, 504 tie cells more in the tile. Islands
+       made after the stitching leave their flops on no chain.
+     - Islands are made after global placement and before the stitching,
+       with ties and tie nets ``dont_touch``.
+     - ``spare_ties`` and ``spare_flops`` of the spare check on both final
+       databases, and its ``split_tie`` fault; the cell area goals.
+   * - SC-4
+     - moderate
+     - About 16 islands cannot put every top cell within 25 um: the central
+       channel needs 7 and the side strips 11 more.
+     - The top's count follows from its placed cells.
+     - ``spare_islands`` and ``spare_reach`` of the spare check (@SC4@).
+
+Building release 1.3 found four more faults in its plan, each fixed in
+doc/specification.rst (Release 1.3: spare cells) with the run that showed
+it in runs/spare-cells.rst:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SC-5
+     - serious
+     - With the spare gate's enable tied low, the timer takes its output
+       for a constant in both modes, and the spare flops and their chain
+       neighbours are unconstrained (30 endpoints in each mode).
+     - The enable comes from the first spare flop's QN, whose D is tied
+       high, so the gate shuts after at most one edge.
+     - ``constrained`` at both levels; ``spare_flops``.
+   * - SC-6
+     - serious
+     - As sinks of the tree builder, the spare gates got delay buffers
+       ahead of them in the tile and leaves of their own at the top, all
+       toggling, and hold repair grew on the chain into late spare flops.
+     - The gates hang on the register trees after they are built, and the
+       buffers that bring the flops into the other flops' range stand
+       behind the gate.
+     - runs/spare-cells.rst, Tree stage; the power goals.
+   * - SC-7
+     - serious
+     - With flops in every island, both levels' tree stages came out over
+       the 1.2 cell area left for the spares (islands of 2.04 um2, not
+       1.85).
+     - Flops in alternate islands, and at the top only near registers.
+     - The cell area goals.
+   * - SC-8
+     - moderate
+     - The top's column channels hold repeaters and a few cells that no
+       island may reach, since none may stand there.
+     - The reach counts those cells apart and gives their distance.
+     - ``spare_reach``.

@@ -13,7 +13,7 @@ Build and commits
 ============================ ==================================================
 What                         Commit
 ============================ ==================================================
-RTL (frozen)                 unchanged since ``461acc1`` (README, RTL freeze)
+RTL (frozen)                 unchanged since ``461acc1`` (RTL freeze, below)
 both levels, synthesis to    ``d9a48b5``, ``make signoff`` on a clean checkout
 GDS, ECO stages included     with an empty build folder
 sign-off runs with           ``d9a48b5``, in the same ``make signoff``
@@ -124,6 +124,24 @@ Known limits
 
 Targets and results
 -------------------
+
+.. figure:: images/dm_top_final.png
+   :width: 640
+
+   The finished ``dm_top`` of release 1.0 (``make signoff`` at commit
+   ``d9a48b5`` from an empty build folder), drawn by
+   ``flow/common/gds_image.py``: the eight tiles in two rows, the feeder's
+   SRAMs and the composition table on the west edge, the reorder's SRAMs on
+   the east edge, the top's logic in the central channel and the side
+   columns. M1, M2 and M8, M9 are not drawn.
+
+.. figure:: images/dm_tile_final.png
+   :width: 480
+
+   The finished ``dm_tile`` of release 1.0 (commit ``d9a48b5``, from an
+   empty build folder): M3 and M4 signal wires and the M5 straps. The
+   inputs enter on the west half of the north edge, where the wiring is
+   densest.
 
 Figures name the run that made them. *tile* is `signoff run
 signoff/dm_tile.toml --record`` within ``make signoff`` at commit ``d9a48b5`
@@ -268,7 +286,7 @@ record of the ECO            runs/eco-stat-stalls.rst
 ============================ ==================================================
 
 The patches were later folded into ``rtl/`` and ``tb/``, and the ECO's own
-files, make targets and configuration were removed (README, RTL freeze).
+files, make targets and configuration were removed (RTL freeze, below).
 
 ``make signoff`` on a clean checkout of commit ``427e6ff``, with ``build/``
 linked to an empty folder, built the tile, the 1.0 top and the ECO to GDS
@@ -464,6 +482,13 @@ round in the ECO stage did not route on the tile.
 Targets and results
 -------------------
 
+.. figure:: images/dm_top_1.2.png
+   :width: 640
+
+   The finished ``dm_top`` of release 1.2 (``make signoff`` on a clean
+   clone of commit ``290d12a`` from an empty build folder). The floorplan
+   and the pins are those of 1.0 and 1.1.
+
 Figures name the run that made them. *tile* is `signoff run
 signoff/dm_tile.toml --record`` within ``make signoff` on a clean clone of
 commit ``290d12a`` from an empty build folder, *top* the top's run after it,
@@ -600,3 +625,30 @@ baseline of the goals is the 1.1 databases measured with the 1.2 testbench
      - nothing open; main figures within 2% of ``runs/signoff.csv``
      - ``SIGNOFF PASS dm_tile: 29 passed``, ``SIGNOFF PASS dm_top: 32 passed``; ``record`` 16 of 16 and 18 of 18
      - release
+
+RTL freeze
+==========
+
+The RTL was declared frozen at commit ``4c61d23``. Since then it changed once,
+for a failing check: the gate-level runs of the tile's sign-off start every
+register at random, and the top's RTL assertions fired in the first edges,
+before the reset had passed the synchronizers and the reset pipeline
+(gatesim, 11 of 11 tests from two starts). Each check is now qualified by
+the reset pin of its clock (commits ``9d9b888``, then ``5c2a53b``, which replaced
+a simulation-only form that the design check refused); only assertions read
+the qualifier, so the synthesized netlists carry none of it
+(doc/verification.rst). It changed a second time for the review finding
+R3-1 (commit ``461acc1``): the broadcast reciprocal ``bc_recip``, the reciprocal
+ROM and the tile's port are ``W`` bits wide, since bit ``W`` was set only in
+``r(1)``, which only a forced step would use, and no tile read it
+(doc/design_review.rst).
+
+Release 1.1 left ``rtl/`` and ``tb/`` as they were. Its change was the patch
+``eco/stat_stalls/rtl.patch`` (with ``eco/stat_stalls/tb.patch`` for the
+bench), which ``make eco-sources`` applied to a copy. Release 1.2 folds that
+patch into ``rtl/`` and the bench patch into ``tb/`` (commit ``e6895b3``), so the
+RTL changed a third time. The reason for it is release 1.1 itself, in which
+the counter was specified, reviewed (E1-1 to E1-5 in doc/design_review.rst)
+and signed off, and 1.2 keeps its function and its interface. The
+testbench and ``tests/cases/`` are locked for release 1.2. A later RTL change
+still needs a reason from a report, a review or a failing test.

@@ -115,3 +115,58 @@ each brought a leaf and a wire of its own into its region's tree. Hung on
 the nearest register-tree net afterwards, they leave the regions' trees as
 built. The hold buffer counts of these runs spread by several hundred with
 the placement, so the area follows them more than the spares.
+
+Tile sign-off on the work build
+-------------------------------
+
+The tile of the work build (flops in alternate islands, gates hung after
+the tree) went through routing and finishing. Its finish stage first
+stopped on 576 supply pins without a supply net, those of the spare logic
+cells and ties: ``global_connect`` passes over a ``dont_touch`` cell, so
+the islands now join their supplies before they are made ``dont_touch``.
+With the supplies joined on that database, its whole sign-off run passed
+28 checks and failed one::
+
+    ERROR equiv        4 of 5 items passed, 120 s
+            error registers: 9 of 4202 registers' next states are undecided:
+            spare_0_ff1, spare_10_ff1, spare_13_ff1, spare_16_ff1, spare_18_ff1 and 4 more
+
+Every output (70 of 70), clock and reset (4,182 of 4,182) was proved equal
+to the synthesized netlist. The undecided registers are second flops of
+spare islands, which have no register to match in the synthesized netlist.
+Two copies of that database showed that neither our enable nor the buffers
+behind the gate cause it: with the flops straight on the gate's output the
+same 9 were undecided, and with the plan's enable tied low 11. The rows
+``dm_tile:equiv:registers`` and ``dm_top:equiv:registers`` in
+``signoff/pending`` say so, starting with ``tool:``, and the spare check's
+``spare_nets`` and ``spare_flops`` stand in: no spare pin reaches a function
+net, and the spare flops' QN reach only scan inputs and their own gate.
+
+The tile's power on that run was 7.4923 mW (the instance table's sum), 0.034
+mW over 1.2's 7.4579 mW, of which the spare cells and the buffers behind
+their gates drew 0.0057 mW. Its cell area was 3,437.1 um2 against the goal's
+3,464.41 um2.
+
+Mean arrivals
+-------------
+
+The top's tree stage with the 1.3 tile views (4 threads) was measured
+against the tree stage of the 1.2 release build in the same way: the mean
+arrival at every top register, on global routes, in one session a corner.
+
+========================= ========== ========== ========== ==========
+Tree stage                core_clk   core_clk   fab_clk    fab_clk
+                          SS (ps)    FF (ps)    SS (ps)    FF (ps)
+========================= ========== ========== ========== ==========
+1.2 release build         507.31     301.72     165.58     95.97
+1.3 work build            512.67     304.32     167.08     96.68
+difference                +5.36      +2.60      +1.50      +0.71
+========================= ========== ========== ========== ==========
+
+Added to the 1.2 sign-off means (445.06, 266.55, 140.61 and 82.59 ps), the
+``core_clk`` SS mean would come to about 450.4 ps, over its 447.9 ps bound,
+while the other three keep 1.4 ps or more. In the 1.2 runs, targets 3.0 ps
+later moved the sign-off means by +3.4 ps (SS) and +1.6 ps (FF). We moved
+the ``core_clk`` targets 3.5 ps earlier (528.0, 511.2 and 511.2 ps), which
+by that ratio gives about 446.4 ps and 267.3 ps. ``fab_clk`` keeps its
+target.
