@@ -84,7 +84,7 @@ def expression(function, names):
     for token in re.findall(r"[A-Za-z_]\w*", text):
         if token not in names:
             raise ValueError(f"unknown name {token} in '{function}'")
-    text = re.sub(r"\b1\b", "1'b1", re.sub(r"\b0\b", "1'b0", text))
+    text = re.sub(r"\b[01]\b", lambda match: "1'b" + match.group(0), text)
     if re.search(r"[A-Za-z0-9)]\s+[A-Za-z(~]", text):
         raise ValueError(f"implicit AND in '{function}'")
     return text
