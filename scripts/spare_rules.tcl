@@ -194,8 +194,32 @@ if {$level eq "dm_tile"} {
   set islands_detail "$count islands: [dict get $region_counts west] west, [dict get $region_counts channel]\
     channel, [dict get $region_counts east] east (plan: 7 or more in the channel, 11 or more in the strips)"
 }
-verdict spare_islands [expr {$islands_ok && ![llength $malformed]}] \
-  [expr {[llength $malformed] ? [join [lrange $problems 0 2] ", "] : $islands_detail}]
+# Every island that the placement stage made, by its report
+set made {}
+set report $report_dir/spare_islands.rpt
+if {![file readable $report]} {
+  lappend problems "no island report $report"
+} else {
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(spare_\d+)\s} $line -> name]} {
+      lappend made $name
+    }
+  }
+  close $handle
+  foreach name $made {
+    if {![dict exists $islands $name]} {
+      lappend problems "$name of the placement's report is missing"
+    }
+  }
+  foreach name [dict keys $islands] {
+    if {$name ni $made} {
+      lappend problems "$name is not in the placement's report"
+    }
+  }
+}
+verdict spare_islands [expr {$islands_ok && ![llength $problems]}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 2] ", "] : "$islands_detail, as the placement made them"}]
 
 # Cells by type, flavor, placement and dont_touch. Every other island, and
 # at the top the one on fab_clk, has the flops and their gate.
