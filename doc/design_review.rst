@@ -306,7 +306,7 @@ run or test that covers it. Bench runs are named by their plusargs
        functional mode. The budget is eight times the tile's rise plus the
        top's own rise within 0.75 mW, checked at the tree stage first.
      - Tree-stage estimates in runs/spare-cells.rst, Tree stage; the power
-       goals of the clean build (@SC1@).
+       goals of the clean build (the tile met its goal at 7.4923 mW; the top's own cells missed theirs at 4.3927 mW after the ECO stage's clock trim, and its whole power met its goal at 93.872 mW).
    * - SC-2
      - serious
      - 1.3 rebuilds every leaf and padding chain, while the ``core_clk`` FF
@@ -318,7 +318,7 @@ run or test that covers it. Bench runs are named by their plusargs
        cells.
      - runs/spare-cells.rst, Mean arrivals (the targets moved 3.5 ps
        earlier); the mean arrival goals and setup in the clean build's top
-       run (@SC2@); ``spare_keepouts`` in the spare check.
+       run (SS mean 456.5 ps, missed after the clock trim; FF 273.9 ps; setup +12.6 ps); ``spare_keepouts`` in the spare check.
    * - SC-3
      - moderate
      - The tie repair after the stitching splits every tie that is not
@@ -333,7 +333,7 @@ run or test that covers it. Bench runs are named by their plusargs
      - About 16 islands cannot put every top cell within 25 um: the central
        channel needs 7 and the side strips 11 more.
      - The top's count follows from its placed cells.
-     - ``spare_islands`` and ``spare_reach`` of the spare check (@SC4@).
+     - ``spare_islands`` and ``spare_reach`` of the spare check (21 islands, 7 in the channel and 14 in the strips; 24.8 um when placed, 52.9 um on the final database at a buffer of the clock trim).
 
 Building release 1.3 found four more faults in its plan, each fixed in
 doc/specification.rst (Release 1.3: spare cells) with the run that showed

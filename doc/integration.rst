@@ -7,7 +7,12 @@ amplitudes per ``core_clk`` cycle. It contains eight placed copies of the
 hardened tile ``dm_tile``, the top-level logic and five SRAMs, and it stands
 between the framer on its west side and the FEC encoder on its east side.
 
-Each figure below names the run it comes from. The current release is 1.2
+Release 1.3 adds spare cells to both levels (Spare cells, below) and keeps
+the interface, but it is not signed off: its top missed three goals
+(doc/release.rst, Release 1.3). Its views are those that ``make handoff``
+wrote from the clean build of ``44af3a6``.
+
+Each figure below names the run it comes from. The signed-off release is 1.2
 (doc/release.rst, Release 1.2): ``make signoff`` on a clean clone of
 commit ``290d12a`` with an empty build folder, both levels from synthesis
 to GDS and the sign-off runs of both levels (runs/power-recovery.rst,

@@ -652,3 +652,31 @@ the counter was specified, reviewed (E1-1 to E1-5 in doc/design_review.rst)
 and signed off, and 1.2 keeps its function and its interface. The
 testbench and ``tests/cases/`` are locked for release 1.2. A later RTL change
 still needs a reason from a report, a review or a failing test.
+
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 with spare islands in the base layers of both
+levels, so that a functional fix found after the masks are made can be done
+in the metal and via layers alone (doc/specification.rst, Release 1.3:
+spare cells). The RTL, the testbench, the 1.1 interface and the 1.2 goals
+are unchanged. Release 1.3 is commit ``44af3a6``, and it is not signed off.
+
+``make signoff`` on a clean clone of commit ``cc1bf4e``, with ``build/``
+linked to an empty folder and the clone moved to ``44af3a6`` (a change of
+``signoff/pending`` alone) before the sign-off runs, gave::
+
+    SIGNOFF OPEN dm_tile (not signed off): 27 passed; open: equiv; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL dm_top (not signed off): 28 passed; failed: levels, goals; open: equiv; not applicable: antenna, rebuilt, record
+
+The tile met every goal (7.4923 mW, 3,437.07 um2). The top met its power
+goal (93.872 mW) and missed those on its own cells (4.3927 mW), its cell
+area (1,990.67 um2) and the ``core_clk`` SS mean (456.5 ps), after the ECO
+stage's clock trim. The equivalence proof leaves the spare flops undecided
+at both levels, which ``signoff/pending`` lists as a fault of the command,
+with the spare check standing in. The figures, causes and what to try next
+are in runs/spare-cells.rst; the README's targets table and open items give
+the release's state. ``make handoff`` wrote the 1.3 views of that build and
+loaded them in 8 of 8 sessions. The islands of each level are listed in
+doc/floorplan.rst, Spare islands, and doc/integration.rst, Spare cells, says
+how a metal-only fix uses them.

@@ -95,3 +95,8 @@ release-1.2,dm_top,signoff,2.7,,9.4,,0,1904.1,290d12a,same make signoff: top flo
 release-1.2,both,own-checks,,,,,,,290d12a,same make signoff: SOURCE=final JOBS=4 make -k own-checks and make check both levels: all pass; flat 18/18 (setup +8.2 SS; hold +16.6 SS +9.4 FF); skew 67.9/53.2 ps; insertion 499.3 ps; nine top chains shift
 release-1.2,both,handoff,,,,,,,290d12a,make handoff on the same databases: 49 files in the manifest; load test 8 of 8 sessions pass; 1 min 49 s
 ci-15,both,ci,,,,,,,4985ed4,.ci/run on a clean clone with an empty HOME: 7 of 7 passed in 8 min 40 s
+release-1.3,dm_tile,signoff,11.5,0.0,9.9,,0,3437.07,44af3a6,make signoff on a clean clone (cc1bf4e moved to 44af3a6 before the sign-off runs): SIGNOFF OPEN dm_tile 27 passed open equiv (spare flops undecided); --release FAIL; 7.4923 mW
+release-1.3,dm_top,signoff,12.6,0.0,3.0,,0,1990.67,44af3a6,same build: SIGNOFF FAIL dm_top 28 passed; failed levels and goals (own 4.3927 mW; area 1990.7 um2; core_clk SS mean 456.5 ps); 93.872 mW; ECO clock trim of 96 buffers
+release-1.3,both,own-checks,,,,,,,44af3a6,same build: flat timing 18/18; skew 75.4/52.6 ps; SLVT 3.7%/2.4%; spare check tile pass; top spare_reach 52.9 um FAIL; reset_x gates; scan and back-pressure final failed to compile (cell models); rerun at 862f9c7 on the same databases passed
+release-1.3,both,handoff,,,,,,,44af3a6,make handoff on the same databases: 49 files in the manifest; load test 8 of 8 sessions pass; 2 min 53 s
+ci-16,both,ci,,,,,,,5eeb1af,.ci/run on a clean clone with an empty HOME beside the release build: 7 of 7 passed

@@ -170,3 +170,111 @@ later moved the sign-off means by +3.4 ps (SS) and +1.6 ps (FF). We moved
 the ``core_clk`` targets 3.5 ps earlier (528.0, 511.2 and 511.2 ps), which
 by that ratio gives about 446.4 ps and 267.3 ps. ``fab_clk`` keeps its
 target.
+
+Clean build
+-----------
+
+``make signoff`` ran on a clean clone of commit ``cc1bf4e`` in
+``/work/rel14``, with ``build/`` linked to an empty folder. Once the tile's
+sign-off run of the work build had shown the undecided spare flops, the
+clone was moved to commit ``44af3a6`` while the tile's flow was still
+running. That commit changes ``signoff/pending`` alone, which no flow stage
+reads, so every stage is the one that a clean build of ``44af3a6`` makes,
+and both sign-off runs read its pending rows.
+
+The tile's flow took 49 minutes and its sign-off run 40. The tile's stages
+equal the work build's up to routing (the same cell reports at every
+stage), and its routed setup slack in the flow read +11.5 ps against the
+work build's +11.4 ps.
+
+======================== ============== =============== =================
+dm_tile                  1.2 release    1.3             goal or limit
+======================== ============== =============== =================
+power (workload)         7.4579 mW      7.4923 mW       7.717 mW
+cell area                3,387.30 um2   3,437.07 um2    3,464.41 um2
+setup, SS                +6.5 ps        +11.5 ps        0
+hold, FF                 +9.9 ps        +9.9 ps         0
+clock slew, TT           39.5 ps        35.1 ps         60 ps
+static drop              0.20%          0.22%           1%
+======================== ============== =============== =================
+
+::
+
+    SIGNOFF OPEN dm_tile (not signed off): 27 passed; open: equiv; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL dm_tile (not signed off): 28 passed; failed: equiv; not applicable: macros, antenna, rebuilt, levels, faults
+
+The first line is the run with ``--record``, the second the one with
+``--release``, which allows nothing open.
+
+At the top, the tree stage placed 21 islands (9 of them with flops) and
+padded with 163 delay buffers against 1.2's 173, and its power estimate for
+the top's own cells was 4.258 mW against 4.219 mW for 1.2's tree stage. The
+ECO stage then estimated the flat skew at 82.8 ps (top flops from 438.7 ps,
+the tiles' latest flops at 521.5 ps), over its 80 ps threshold, where 1.2's
+read 60.3 ps. It trimmed the top's early branches with 96 delay buffers and
+routed the top again. The tiles' latest flops came 22 ps later than in 1.2:
+their pins 274.6 ps against 252.3 ps at the top, and the tile's own longest
+clock path 246.9 ps against 241.9 ps in its Liberty view.
+
+The top's flow took 76 minutes and its sign-off run 28::
+
+    SIGNOFF FAIL dm_top (not signed off): 28 passed; failed: levels, goals; open: equiv; not applicable: antenna, rebuilt, record
+
+============================ ============== =============== =================
+dm_top                       1.2 release    1.3             goal or limit
+============================ ============== =============== =================
+power (workload)             93.433 mW      93.872 mW       94.18 mW
+own cells                    4.2287 mW      4.3927 mW       4.383 mW (missed)
+cell area                    1,904.15 um2   1,990.67 um2    1,957.54 um2
+                                                            (missed)
+``core_clk`` mean, SS / FF   445.1 / 266.6  456.5 / 273.9   437.9 to 447.9 /
+                             ps             ps              266.2 to 276.2 ps
+                                                            (SS missed)
+``fab_clk`` mean, SS / FF    140.6 / 82.6   141.5 / 83.1    137.3 to 147.3 /
+                             ps             ps              78.7 to 88.7 ps
+setup, SS                    +2.7 ps        +12.6 ps        0
+hold                         +9.4 ps        +3.0 ps         0
+clock slew, TT               34.5 ps        48.3 ps         60 ps
+static drop                  1.23%          1.23%           2%
+============================ ============== =============== =================
+
+The three missed goals have one cause. The 1.3 tiles' latest flops came 22
+ps later at the top than 1.2's, so the ECO stage's flat skew estimate (82.8
+ps) passed its 80 ps threshold and the clock trim delayed the top's early
+branches toward them: 96 delay buffers that toggle in every cycle, a hold
+round that rerouted 1,544 nets, and a ``core_clk`` mean pulled 11 ps later
+than the targets had put it. The tree stage had estimated the own cells at
+4.258 mW. ``levels`` fails because the tile's run with ``--release`` fails
+on its open ``equiv`` row. Each miss is listed in ``signoff/pending``. This
+was the first attempt at each, and no second build fitted in the session.
+
+Own scripts on the same databases: the flat timing passed 18 of 18 (setup
++13.2 ps at SS), the flat skew was 75.4 ps at SS and 52.6 ps at FF, the SLVT
+shares 3.7% and 2.4%, and the spare check passed on the tile's final
+database (largest distance 13.6 um). At the top it failed ``spare_reach``:
+``clock_delay160``, a buffer of the trim above the reorder's north SRAM, lies
+52.9 um from the nearest island, where global placement had put no cell.
+On the placed database the largest distance was 24.8 um. The gate-level
+reset, scan and back-pressure simulations failed to compile: the cell
+models that ``tests/cell_models.py`` writes gave TIELOx1 the value
+``1'b1'b0``, and no netlist had held a tie cell before. After the fix
+(commit ``2b14b0e``) they were run again on the same final netlists and
+passed: no unknown control output, every chain of both levels shifted (the
+tile's two chains of 2,103 flops, the top's chains 0 to 7 of 4,506 or 4,507
+flops with 300 or 301 top flops, chain 8 of 105), and the three pressure
+seeds kept every amplitude. The planted ``missing_island`` fault passed the
+top's island count, which had only lower bounds, so the check now also
+compares the islands with the placement's report (commit ``862f9c7``); on
+the final databases that fault then failed at both levels.
+
+``make handoff`` on the same databases wrote 49 files (commit ``44af3a6`` in
+the manifest) and loaded them in 8 of 8 sessions.
+
+What to try next: hang the tile's spare gates so that the tile's latest flop
+stays where 1.2 had it (its view's longest clock path grew from 241.9 to
+246.9 ps), or let the top's padding targets follow the tiles' latest flops,
+so that the trim is not needed; and cover the north-east strip with an
+island or keep the trim's chains near the islands.
+
+Not checked: capture cycles of the spare flops, and any metal-only fix
+using the spares, which is the next release's.
