@@ -88,6 +88,15 @@ proc latest_below {net arrivals} {
   return [expr {[llength $values] ? [tcl::mathfunc::max {*}$values] : ""}]
 }
 
+# A spare gate's flops are not counted for the branch that the gate hangs
+# on: they come a clock gate's delay after the branch's own flops and are
+# padded behind their gate. Counted, they made the latest sink of each leaf
+# that carries a spare gate, so that leaf's flops stayed a stage short. In
+# the clean build of commit fef2e0c those leaves held the top's earliest
+# flops (the feeder's input registers at 438.7 ps at SS, routed, against
+# 451 ps and more for every other leaf), which set the ECO stage's flat skew
+# estimate and its clock trim. Called on a spare gate's own output, the
+# sum takes its flops as sinks.
 proc arrivals_below {net arrivals} {
   lassign [tree_loads $net] cells sinks
   set values {}
@@ -97,6 +106,9 @@ proc arrivals_below {net arrivals} {
     }
   }
   foreach inst $cells {
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     lappend values {*}[arrivals_below [tree_output $inst] $arrivals]
   }
   return $values
