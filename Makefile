@@ -91,7 +91,8 @@ finish: $(BUILD)/6_final.gds
 
 $(BUILD)/7_eco.hash: $(BUILD)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(OPEN) flow/common/eco.tcl flow/common/reroute.tcl \
-	  flow/$(LEVEL)/eco.tcl $(wildcard flow/$(LEVEL)/clock_pad.tcl) "SET=$(SET)" "$$(openroad -version)"
+	  flow/$(LEVEL)/eco.tcl $(wildcard flow/$(LEVEL)/clock_pad.tcl flow/$(LEVEL)/clock_mean.tcl) \
+	  "SET=$(SET)" "$$(openroad -version)"
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.hash
 	$(call run,7_eco,$(REPAIR) openroad -no_init -no_splash -exit flow/common/eco.tcl)

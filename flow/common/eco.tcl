@@ -66,7 +66,18 @@ while {[items_open $items] && $round < $eco_rounds} {
   puts $report "round $round: $items"
   puts $report "  router violations: [route_violations $report_dir/7_eco_drc.rpt]"
 }
-if {$round == 0 && $recover_power_percent == 0} {
+
+# A level's last step on the routed database, after every round: changes
+# that need no wire and no placement, such as a swap between Vt flavors of
+# one footprint (flow/LEVEL/eco.tcl). It returns the number of cells that it
+# changed.
+set final_changes 0
+if {[llength [info procs eco_final]]} {
+  set final_changes [eco_final $report]
+  set items [open_items]
+  puts $report "after the last step: $items"
+}
+if {$round == 0 && $recover_power_percent == 0 && !$final_changes} {
   puts $report "nothing open: the routed database passes on unchanged"
 } elseif {[items_open $items]} {
   puts $report "still open after $round rounds"

@@ -304,3 +304,7 @@ if {$pad_needed && $skew_estimate > 80.0} {
   puts $trim_report "no trim: the estimate is within 80 ps"
 }
 close $trim_report
+
+# The mean clock arrival, set on the final wires after the last round
+# (flow/dm_top/clock_mean.tcl)
+source flow/dm_top/clock_mean.tcl

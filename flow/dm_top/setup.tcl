@@ -73,6 +73,18 @@ set pad_targets {528.0 511.2 511.2}
 set pad_fab_target 177.8
 set pad_tile_stages 1
 
+# The ECO stage's last step (flow/dm_top/clock_mean.tcl): above an SS mean of
+# mean_trim_start (ps), clock buffers of the top's own branches go from LVT
+# to SLVT until the mean is at mean_trim_aim, the middle of the goal's upper
+# half, while the FF mean stays at or above mean_trim_ff_floor, 1.3 ps inside
+# its goal, and setup and hold slack stay above their floors (ps) or their
+# values before the trim, whichever is lower
+set mean_trim_start 446.0
+set mean_trim_aim 445.0
+set mean_trim_ff_floor 267.5
+set mean_trim_setup_floor 5.0
+set mean_trim_hold_floor 2.0
+
 # Register tree cells, as in the tile: BUFx6f is about as fast as BUFx12f
 # at a leaf's load, for half its input capacitance and internal power
 set tree_root_buffer BUFx6f_ASAP7_75t_L
