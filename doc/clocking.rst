@@ -155,11 +155,45 @@ the end clears the routes' guides from the database. Left in place, the
 guides of two nets that the scan reorder later leaves with a single pin made
 the route stage buffer them as long wires (DRT-0222 in detailed routing).
 
+From release 1.3 a spare island's clock gate hangs on the nearest net of its
+region's tree after the tree is built, and its two flops are padded behind
+the gate, where the chain stands still while the gate is shut. The padding
+of a branch does not count the flops behind a spare gate that hangs on it.
+Counted, they came a clock gate's delay after the branch's own flops and so
+set its latest sink: each leaf that carried a spare gate stayed a stage
+short, and in the clean build of commit ``fef2e0c`` those leaves held the
+top's 40 earliest flops (the feeder's input registers at 438.7 ps at SS,
+routed), which set the ECO stage's skew estimate over its threshold
+(runs/spare-cells.rst, Second attempt).
+
 The ECO stage repeats the padding once on the extracted parasitics of the
-routed database, with the tiles left alone: a branch whose latest sink lies a
-delay buffer or more below the tiles' latest flops gets one more chain, in a
-round of its own ahead of the other repairs
-(``reports/7_eco_clock.rpt``). The clock leaf split stays in the ECO
+routed database, with the tiles left alone, when its estimate of the flat
+skew exceeds 80 ps: a branch whose latest sink lies a delay buffer or more
+below the tiles' latest flops gets one more chain, in a round of its own
+ahead of the other repairs (``reports/7_eco_clock.rpt``).
+
+Mean clock arrival on the final wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The padding aims at fixed targets on global routes, but the routed arrivals
+do not follow the global routes closely enough for the goals' 10 ps windows
+on the ``core_clk`` mean. On one placement the SS mean moved from 477.1 ps on
+global routes to 450.1 ps routed in one run, and from 472.5 to 453.6 ps in
+another whose tree differed only in a few chains: the east half of the
+H-tree, which the detailed router took around the central channel's
+congestion over the tiles on M6 and M7, and the three regions below it came
+out up to 25 ps apart between the two. From release 1.3 the ECO stage's last
+step (``flow/dm_top/clock_mean.tcl``), after every repair round, sets the
+mean on the final wires. Where the SS mean lies above 446.0 ps, clock
+buffers of the top's own branches go from LVT to SLVT, a cell of the same
+footprint and pins, so that no cell moves and no wire changes. The branches
+with the latest registers go first, which narrows the top's spread. A swap
+stays only while setup and hold at both corners keep their floors (5 ps and
+2 ps, or their values before the step where those are lower) and the FF mean
+stays at or above 267.5 ps; the step stops once the SS mean reads 445.0 ps.
+The trunk, the H-tree, the buffers that lead to a tile's pin and the spare
+gates' branches are never swapped, so the tiles' clock is not changed.
+``reports/7_eco.rpt`` lists each swap. The clock leaf split stays in the ECO
 stage's repairs as a guard: it acts only on a clock pin over 60 ps of slew
 on the routed database's extraction, and the tree stage is meant to leave it
 nothing to do.

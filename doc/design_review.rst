@@ -306,7 +306,7 @@ run or test that covers it. Bench runs are named by their plusargs
        functional mode. The budget is eight times the tile's rise plus the
        top's own rise within 0.75 mW, checked at the tree stage first.
      - Tree-stage estimates in runs/spare-cells.rst, Tree stage; the power
-       goals of the clean build (the tile met its goal at 7.4923 mW; the top's own cells missed theirs at 4.3927 mW after the ECO stage's clock trim, and its whole power met its goal at 93.872 mW).
+       goals of the clean build of ``ebcd004`` (tile 7.4924 mW, top 93.844 mW, top's own cells 4.3642 mW; the first build's own cells missed at 4.3927 mW after a clock trim).
    * - SC-2
      - serious
      - 1.3 rebuilds every leaf and padding chain, while the ``core_clk`` FF
@@ -318,7 +318,7 @@ run or test that covers it. Bench runs are named by their plusargs
        cells.
      - runs/spare-cells.rst, Mean arrivals (the targets moved 3.5 ps
        earlier); the mean arrival goals and setup in the clean build's top
-       run (SS mean 456.5 ps, missed after the clock trim; FF 273.9 ps; setup +12.6 ps); ``spare_keepouts`` in the spare check.
+       run of ``ebcd004`` (SS 444.9 ps, FF 271.4 ps, setup +19.0 ps; the first build's SS mean missed at 456.5 ps); ``spare_keepouts`` in the spare check.
    * - SC-3
      - moderate
      - The tie repair after the stitching splits every tie that is not
@@ -333,11 +333,12 @@ run or test that covers it. Bench runs are named by their plusargs
      - About 16 islands cannot put every top cell within 25 um: the central
        channel needs 7 and the side strips 11 more.
      - The top's count follows from its placed cells.
-     - ``spare_islands`` and ``spare_reach`` of the spare check (21 islands, 7 in the channel and 14 in the strips; 24.8 um when placed, 52.9 um on the final database at a buffer of the clock trim).
+     - ``spare_islands`` and ``spare_reach`` of the spare check (21 islands, 7 in the channel and 14 in the strips; 24.8 um when placed, 52.9 um on both builds' final databases at the padding chain of the north-east SRAM's clock buffer, still open).
 
-Building release 1.3 found four more faults in its plan, each fixed in
-doc/specification.rst (Release 1.3: spare cells) with the run that showed
-it in runs/spare-cells.rst:
+Building release 1.3 found seven more faults in its plan and flow, each fixed in
+doc/specification.rst (Release 1.3: spare cells) or in the flow
+(doc/clocking.rst for SC-9 and SC-10), with the run that showed it in
+runs/spare-cells.rst:
 
 .. list-table::
    :header-rows: 1
@@ -378,3 +379,35 @@ it in runs/spare-cells.rst:
        island may reach, since none may stand there.
      - The reach counts those cells apart and gives their distance.
      - ``spare_reach``.
+   * - SC-9
+     - serious
+     - The top's padding took each branch's latest sink from every sink
+       below it, the flops behind a spare gate included, so each leaf that
+       carries a spare gate stayed a stage short. Those leaves held the
+       top's earliest flops (438.7 ps at SS), the ECO stage's flat skew
+       estimate passed 80 ps, and its clock trim of 96 buffers broke three
+       top goals in the first clean build.
+     - A branch's latest sink leaves out the flops behind spare gates; those
+       are padded behind their gate.
+     - runs/spare-cells.rst, Second attempt (``no trim: the estimate is
+       within 80 ps``, 74.5 ps); ``reports/7_eco_clock.rpt`` of the clean
+       build.
+   * - SC-10
+     - serious
+     - The routed ``core_clk`` mean does not follow the global routes that
+       the padding aims on: two trees of one placement that differed in a
+       few chains read 450.1 and 453.6 ps at SS routed, the second over its
+       goal, after 477.1 and 472.5 ps on global routes.
+     - The ECO stage's last step swaps clock buffers of the top's own
+       branches from LVT to SLVT, of the same footprint, until the SS mean
+       reads 445.0 ps, with floors on setup, hold and the FF mean.
+     - runs/spare-cells.rst, Second attempt; the mean arrival goals of the
+       clean build's top run; ``reports/7_eco.rpt``.
+   * - SC-11
+     - moderate
+     - The equivalence proof left the second spare flop of most islands
+       undecided, since no register of the synthesised netlist matches it
+       and its gate's enable comes from the first.
+     - ``[[inserted]]`` holds each spare gate's enable at 1 in the compare,
+       so each spare flop takes its tied D; no function pin reads either.
+     - ``equiv`` at both levels; ``spare_nets`` and ``spare_flops``.

@@ -576,6 +576,12 @@ The hand-off SDC of 1.2 names the means that its port delays count from:
 the reorder's skid buffer. The tile's setup fell from 13.6 ps to 6.5 ps
 with its smaller tree buffers, and its hold at FF is unchanged.
 
+The hand-off SDC of 1.3 names the means of its build: ``core_clk`` 444.9 ps
+at SS and 271.4 ps at FF, ``fab_clk`` 141.7 ps and 83.2 ps. From 1.3, 239 of
+the top's own clock buffers are SLVT, set so by the ECO stage to place the
+``core_clk`` mean (doc/clocking.rst); the top's setup at SS is +19.0 ps and
+its hold at FF +5.1 ps.
+
 The top's views time the tiles through their Liberty, so the load test sees
 no path inside a tile from ``dm_top``. The GDS is checked only against its
 checksum, and the top's LEF and Liberty only for their pins.
@@ -616,5 +622,6 @@ Open items
 - The top's clock slew lay 3.3 ps inside its 60 ps limit in 1.0 and 1.1
   (56.7 ps at TT, on a leaf that also drives an SRAM clock pin); in 1.2
   it is 34.5 ps.
-- ``signoff/pending`` is empty: no check of the sign-off command or of the
-  project's own scripts fails in release 1.2.
+- ``signoff/pending`` was empty in release 1.2. In release 1.3 it holds one
+  row of the project's own spare check: the top's reach is 52.9 um at the
+  north-east SRAM's clock buffer, against about 25 um.

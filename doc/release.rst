@@ -660,23 +660,31 @@ Release 1.3 is release 1.2 with spare islands in the base layers of both
 levels, so that a functional fix found after the masks are made can be done
 in the metal and via layers alone (doc/specification.rst, Release 1.3:
 spare cells). The RTL, the testbench, the 1.1 interface and the 1.2 goals
-are unchanged. Release 1.3 is commit ``44af3a6``, and it is not signed off.
+are unchanged. Release 1.3 is commit ``ebcd004``.
 
-``make signoff`` on a clean clone of commit ``cc1bf4e``, with ``build/``
-linked to an empty folder and the clone moved to ``44af3a6`` (a change of
-``signoff/pending`` alone) before the sign-off runs, gave::
+``make signoff`` on a clean clone of commit ``ebcd004``, with ``build/``
+linked to an empty folder, gave::
 
-    SIGNOFF OPEN dm_tile (not signed off): 27 passed; open: equiv; not applicable: macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL dm_top (not signed off): 28 passed; failed: levels, goals; open: equiv; not applicable: antenna, rebuilt, record
+    SIGNOFF PASS dm_tile: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dm_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dm_top: 31 passed; not applicable: antenna, rebuilt, record
+    SIGNOFF PASS dm_top: 32 passed; not applicable: antenna, rebuilt
 
-The tile met every goal (7.4923 mW, 3,437.07 um2). The top met its power
-goal (93.872 mW) and missed those on its own cells (4.3927 mW), its cell
-area (1,990.67 um2) and the ``core_clk`` SS mean (456.5 ps), after the ECO
-stage's clock trim. The equivalence proof leaves the spare flops undecided
-at both levels, which ``signoff/pending`` lists as a fault of the command,
-with the spare check standing in. The figures, causes and what to try next
-are in runs/spare-cells.rst; the README's targets table and open items give
-the release's state. ``make handoff`` wrote the 1.3 views of that build and
-loaded them in 8 of 8 sessions. The islands of each level are listed in
-doc/floorplan.rst, Spare islands, and doc/integration.rst, Spare cells, says
-how a metal-only fix uses them.
+Every 1.2 goal is met at both levels (tile 7.4924 mW and 3,437.07 um2; top
+93.844 mW, own cells 4.3642 mW, 1,946.84 um2, ``core_clk`` means 444.9 ps at
+SS and 271.4 ps at FF). Every own script passed but the spare check's reach
+at the top, 52.9 um at the padding chain ahead of the north-east SRAM's
+clock buffer, where no island stands; ``signoff/pending`` lists it, and
+``make signoff`` exits with 1 for it. ``make handoff`` wrote the 1.3 views
+of that build and loaded them in 8 of 8 sessions.
+
+The first clean build (commit ``44af3a6``) missed three top goals after the
+ECO stage's clock trim, and the equivalence proof left the spare flops
+undecided. The second attempt padded the branches that carry a spare gate
+for their own flops, held the spare gates open in the equivalence compare,
+and set the ``core_clk`` mean on the final wires by an LVT to SLVT swap of
+the top's own clock buffers (doc/clocking.rst). The figures, causes and
+runs are in runs/spare-cells.rst; the README's targets table gives the
+release's state. The islands of each level are listed in doc/floorplan.rst,
+Spare islands, and doc/integration.rst, Spare cells, says how a metal-only
+fix uses them.

@@ -401,7 +401,14 @@ on the nearest net of the ungated tree, and buffers behind the gate bring the
 flops near the other flops' arrivals. Those buffers stand still while the
 gate is shut. In the tile they reach the earliest function flop; at the top
 the padding delays the spare flops behind the gate to the same targets as
-every other branch.
+every other branch, and the branch that a spare gate hangs on is padded for
+its own flops alone.
+
+The spare flops have no register in the synthesised netlist. The
+equivalence compare holds each spare gate's enable at 1, so that each spare
+flop takes its tied D; no function pin reads a spare gate's enable or a
+spare flop, so the compare of the function is the same either way
+(``[[inserted]]`` in both sign-off configurations).
 
 ========= ========================================== ======= ==============
 Level     Sites                                      Islands With flops

@@ -100,3 +100,11 @@ release-1.3,dm_top,signoff,12.6,0.0,3.0,,0,1990.67,44af3a6,same build: SIGNOFF F
 release-1.3,both,own-checks,,,,,,,44af3a6,same build: flat timing 18/18; skew 75.4/52.6 ps; SLVT 3.7%/2.4%; spare check tile pass; top spare_reach 52.9 um FAIL; reset_x gates; scan and back-pressure final failed to compile (cell models); rerun at 862f9c7 on the same databases passed
 release-1.3,both,handoff,,,,,,,44af3a6,make handoff on the same databases: 49 files in the manifest; load test 8 of 8 sessions pass; 2 min 53 s
 ci-16,both,ci,,,,,,,5eeb1af,.ci/run on a clean clone with an empty HOME beside the release build: 7 of 7 passed
+ci-17,both,ci,,,,,,,fef2e0c,CI of the landed stop: 7 of 7 passed in 8 min 47 s (527 s)
+attempt2-fef2e0c,dm_top,route,,,,,,,fef2e0c,clean clone rebuilt on a new machine; tile byte-identical; top stopped in ECO trim; routed core_clk mean 450.14/271.79 ps; earliest flops on leaves with spare gates (runs/spare-cells.rst Second attempt)
+attempt2-eb9020a,dm_top,route,38.5,,-3.9,0,,,eb9020a,work build from the fef2e0c placement; spare flops left out of branch padding; skew estimate 74.5 ps no trim; routed mean 453.55/273.69 ps
+attempt2-t2,dm_top,cts,,,,,,,eb9020a,targets 2.0 ps earlier (SET pad_targets): 132 delay buffers; global-route means 465.17/276.81 ps; not routed
+release-1.3,dm_tile,signoff,11.5,0.0,9.9,,0,3437.07,ebcd004,make signoff on a clean clone: SIGNOFF PASS dm_tile --record and --release; 7.4924 mW
+release-1.3,dm_top,signoff,19.0,0.0,5.1,,0,1946.84,ebcd004,same build: SIGNOFF PASS dm_top --record and --release; 93.844 mW own 4.3642 mW; core_clk means 444.9/271.4 ps after 239 LVT-to-SLVT swaps
+release-1.3,both,own-checks,,,,,,,ebcd004,same build: flat timing 18/18; skew 74.9/59.9 ps; SLVT 3.7%/4.2%; scan reset back-pressure pass; spare check tile pass; top spare_reach FAIL 52.92 um (clock_delay140 at the NE SRAM clock buffer)
+release-1.3,both,handoff,,,,,,,ebcd004,make handoff on the same databases: load test 8 of 8 sessions pass; 1 min 54 s

@@ -278,3 +278,174 @@ island or keep the trim's chains near the islands.
 
 Not checked: capture cycles of the spare flops, and any metal-only fix
 using the spares, which is the next release's.
+
+Second attempt
+--------------
+
+The machine of the first attempt was replaced, so ``make signoff`` ran again
+on a clean clone of commit ``fef2e0c`` (the records of the first build, with
+the flow of ``44af3a6``), with ``build/`` linked to an empty folder. Its
+tile's flow took 47 minutes and reproduced the first build's tile: the view's
+clock tree paths of 159.3 ps (shortest) and 224.5 ps (longest, rise, SS),
+and the same sign-off verdicts::
+
+    SIGNOFF OPEN dm_tile (not signed off): 27 passed; open: equiv; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL dm_tile (not signed off): 28 passed; failed: equiv; not applicable: macros, antenna, rebuilt, levels, faults
+
+The top was stopped in its ECO stage once the clock trim had started again
+(96 buffers, as in the first build). Its routed database was read in sta
+sessions of our own, one corner each, on the route stage's extraction.
+
+Where the early flops came from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's 2,408 ``core_clk`` flops read 438.7 to 510.3 ps at SS. The 14
+earliest were the feeder's input registers (``u_feeder.in_data_q``) on one
+leaf, ``clock_leaf56``, at 438.7 to 439.5 ps; the next 6 were on
+``clock_leaf41`` at 451.1 to 452.6 ps, and the rest from 458.1 ps, the first
+of them again on two leaves. Each of those leaves drives a spare gate
+(``spare_1_icg`` on ``clock_leaf56``, ``spare_15_icg`` on ``clock_leaf41``,
+``spare_7_icg`` and ``spare_11_icg`` on the next two). The padding took each
+branch's latest sink from every sink below it, the flops behind a spare gate
+included, and those come a clock gate's delay after the leaf's own flops, so
+each such leaf stayed a stage short. The tiles' latest flops were not the
+cause: their pins read 262.5 to 274.6 ps routed (the west column pairs 262.5
+to 264.2 ps, the east ones 270.6 to 274.6 ps), and the skew estimate took the
+latest pin plus the view's 224.5 ps and the 22.4 ps allowance, 521.5 ps.
+
+Commit ``eb9020a`` leaves the spare gates' flops out of a branch's latest
+sink (doc/clocking.rst, The top's tree). A tree stage of that commit on the
+same placement (12 threads) added 167 delay buffers (124, 32 and 0 in its
+three rounds) and put the top's core sinks at 477.9 to 544.3 ps on global
+routes, where the first build's had started at 457.6 ps. Routed, its ECO
+stage read::
+
+    flat skew estimate 74.5 ps (451.3 to 525.9 ps, top flops 459.8 to 517.0 ps, tiles from 451.3 ps)
+    no trim: the estimate is within 80 ps
+
+Equivalence
+~~~~~~~~~~~
+
+``[[inserted]]`` in both sign-off configurations now holds each spare gate's
+enable at 1 in the compare, so that each spare flop takes its tied D and its
+next state is a constant. No function pin reads a spare gate's enable or a
+spare flop (the spare check's ``spare_nets`` and ``spare_flops``), so the
+function compare is the same either way. On the tile's final database of the
+``fef2e0c`` build, ``signoff run --only equiv`` then passed::
+
+    PASS  equiv        5 of 5 items passed, 26 s
+            note: compared only with scan_en = 0, spare_*_icg/ENA = 1
+
+The ``tool:`` rows are taken out of ``signoff/pending``.
+
+The mean clock arrival
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mean that the goals hold (``mean_clock_arrival``, over the top's
+registers) read, in our sessions:
+
+================================= ============ ============ ============ ============
+Database                          core_clk SS  core_clk FF  fab_clk SS   fab_clk FF
+================================= ============ ============ ============ ============
+``fef2e0c`` tree stage, global    477.09 ps    284.17 ps    153.17 ps    89.26 ps
+routes
+``fef2e0c`` routed                450.14 ps    271.79 ps    141.68 ps    83.23 ps
+``eb9020a`` tree stage, global    472.49 ps    282.06 ps    153.17 ps    89.26 ps
+routes
+``eb9020a`` routed                453.55 ps    273.69 ps    141.58 ps    83.20 ps
+targets 2.0 ps earlier, tree      465.17 ps    276.81 ps    153.18 ps    89.27 ps
+stage, global routes
+================================= ============ ============ ============ ============
+
+The two trees differ only in some chains, and on global routes the second
+was 4.6 ps earlier, but routed it was 3.4 ps later, over the goal's 447.9
+ps. Split by region, the channel's second and third regions and the east
+region (823 flops), all below the east half of the H-tree, came out 5 to 14
+ps later in the second run while the global routes had put them 6 to 16 ps
+earlier. In both runs the east half's trunk net left the central channel on
+M6 and M7 near x = 191 to 214 um, around the channel's congestion: south
+over ``u_tile2`` to y = 83.2 um in the first, north over ``u_tile6`` to y =
+126.0 um in the second, and the detailed router took the regions' wires
+differently as well. Targets 2.0 ps earlier
+moved the global-route means by 7.3 ps (SS) and 5.3 ps (FF), since the
+counts are whole stages; with the routed offsets of the two runs (-27.0 and
+-18.9 ps at SS, -12.4 and -8.4 ps at FF) that FF mean could land under its
+266.2 ps bound, so the targets stay.
+
+Commit ``ebcd004`` sets the mean on the final wires instead: the ECO stage's
+last step swaps clock buffers of the top's own branches from LVT to SLVT
+(same footprint and pins; doc/clocking.rst, Mean clock arrival on the final
+wires). On the routed database of the ``eb9020a`` work build, before its
+ECO round, 251 swaps took the means from 453.55 / 273.69 ps to 445.00 /
+271.04 ps in 408 s, with 5 swaps refused by the floors. SLVT leaks about 37
+nW more than LVT per BUFx6f at TT, so 251 swaps cost about 0.01 mW.
+
+Clean build of the second attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran on a clean clone of commit ``ebcd004`` in
+``/work/rel18``, with ``build/`` linked to an empty folder (tile flow 53
+minutes, its sign-off runs 43, top flow 60, top sign-off runs about 35). The
+tile's databases, netlist and views are byte for byte those of the
+``fef2e0c`` build (the GDS differs in its header only). The top's ECO stage
+read no trim (skew estimate 74.5 ps), one repair round (setup +13.4 ps, hold
++2.3 ps), and then its last step::
+
+    clock mean trim: core_clk mean 454.51 ps (SS), 274.30 ps (FF) before
+    clock mean trim: 239 buffers to SLVT, 1 refused by the floors; core_clk mean 444.86 ps (SS), 271.42 ps (FF); setup 27.9 ps, hold 5.1 ps
+
+::
+
+    SIGNOFF PASS dm_tile: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dm_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dm_top: 31 passed; not applicable: antenna, rebuilt, record
+    SIGNOFF PASS dm_top: 32 passed; not applicable: antenna, rebuilt
+
+The first line of each level is the run with ``--record``, the second the one
+with ``--release``.
+
+============================ ============== =============== =================
+dm_top                       1.2 release    1.3             goal or limit
+============================ ============== =============== =================
+power (workload)             93.433 mW      93.844 mW       94.18 mW
+own cells                    4.2287 mW      4.3642 mW       4.383 mW
+cell area                    1,904.15 um2   1,946.84 um2    1,957.54 um2
+``core_clk`` mean, SS / FF   445.1 / 266.6  444.9 / 271.4   437.9 to 447.9 /
+                             ps             ps              266.2 to 276.2 ps
+``fab_clk`` mean, SS / FF    140.6 / 82.6   141.7 / 83.2    137.3 to 147.3 /
+                             ps             ps              78.7 to 88.7 ps
+setup, SS                    +2.7 ps        +19.0 ps        0
+hold                         +9.4 ps        +5.1 ps         0
+clock slew, TT               34.5 ps        38.8 ps         60 ps
+static drop                  1.23%          1.23%           2%
+============================ ============== =============== =================
+
+The tile's figures equal the first build's (7.4924 mW, 3,437.07 um2, setup
++11.5 ps, hold +9.9 ps, slew 35.1 ps, drop 0.22%).
+
+Own scripts in the same run: flat timing 18 of 18 (setup +13.1 ps at SS,
+hold +6.5 ps at SS and +5.1 ps at FF), flat skew 74.9 ps at SS and 59.9 ps at
+FF over 36,061 flops with the latest flop at 521.0 ps, SLVT shares 3.7% and
+4.2%, the reset, scan (every chain of both levels) and back-pressure
+simulations, and the spare check of the tile (13.61 um) passed. The spare
+check of the top failed one item::
+
+    FAIL spare_reach: 52.92 um from clock_delay140 to its nearest island (at most 25 um), apart from the column channels' cells (3 logic, 8 flop, 62 buffer, up to 105.2 um)
+
+``clock_delay140`` is the padding chain ahead of
+``clock_u_reorder.u_sram1.u_macro``, the buffer that the tree stage puts at
+the north-east SRAM's clock pin (309.4, 132.8 um) because the pin lies over
+20 um from the register tree. Global placement put no cell there, so the
+island cover, counted from the placed cells and ports, has no island near it;
+on the placed database the largest distance was 24.76 um. The first build
+failed the same item on the same kind of cell (``clock_delay160``): the
+record above called it a buffer of the clock trim, which was wrong, since the
+trim's buffers are named ``clock_trim``. With the placed database clean, the
+spare check's planted faults passed at both levels, but the script's run on
+the top's final database counts as failed, as does ``make signoff`` (exit 1).
+``signoff/pending`` lists it (``spare_reach_dm_top``). The cover should count
+each SRAM clock pin as a place where a cell will stand, as it counts the
+ports; that is not built yet.
+
+``make handoff`` on the same databases wrote the 1.3 views and loaded them
+in 8 of 8 sessions (1 min 54 s).

@@ -12,59 +12,54 @@ for metal-only fixes.
 <img src="doc/images/dm_top_1.3.png" alt="dm_top of release 1.3, metals M3 to M7" width="480">
 
 *The finished `dm_top` of release 1.3 (`make signoff` on a clean clone of
-commit `44af3a6`), drawn by `flow/common/gds_image.py`, metals M3 to M7.*
+commit `ebcd004`), drawn by `flow/common/gds_image.py`, metals M3 to M7.*
 
 ## Status
 
-**Release 1.3 (commit `44af3a6`) is built but not signed off.** It is
+**Release 1.3 (commit `ebcd004`) is signed off: SIGNOFF PASS `dm_tile`
+and SIGNOFF PASS `dm_top`, with `--record` and with `--release`.** It is
 release 1.2 with spare islands in the base layers of both levels, for
 metal-only fixes (doc/specification.rst, Release 1.3: spare cells). `make
-signoff` on a clean clone, with `build/` linked to an empty folder, built
-both levels from synthesis to GDS (the clone was moved from `cc1bf4e` to
-`44af3a6`, which changes only `signoff/pending`, before the sign-off runs;
-runs/spare-cells.rst, Clean build). It gave `SIGNOFF OPEN dm_tile: 27
-passed` (open: `equiv`, which leaves the spare flops undecided) and
-`SIGNOFF FAIL dm_top: 28 passed` (failed: `levels` and three goals). The
-tile meets every 1.2 goal. The top meets its power goal but misses the goals
-on its own cells' power, its cell area and the `core_clk` mean at SS, all
-after the ECO stage's clock trim. Every miss stands in `signoff/pending`
-(Open items below). `make handoff` wrote the 1.3 views of that build and
-loaded them in 8 of 8 sessions.
-
-Release 1.2 (commit `290d12a`) remains the signed-off release.
+signoff` ran on a clean clone of `ebcd004`, with `build/` linked to an
+empty folder, from synthesis to GDS, the sign-off runs and the project's
+own scripts (runs/spare-cells.rst, Clean build of the second attempt). Every
+1.2 goal is met at both levels. Every own script passes but one item of the
+spare check at the top: a clock buffer that the tree stage adds at the
+north-east SRAM's clock pin lies 52.9 um from the nearest island, against
+about 25 um (Open items), so `make signoff` exits with 1. `make handoff`
+wrote the 1.3 views of that build and loaded them in 8 of 8 sessions.
 
 ## Targets and results
 
 Release 1.3. *tile* and *top* are the sign-off runs with `--record` within
-`make signoff` on a clean clone of commit `44af3a6` from an empty build
-folder, *own* the project's own scripts in the same run, *own (rerun)* the same
-scripts at `862f9c7` on the same databases (runs/spare-cells.rst, Clean build). The goals are release
-1.2's; earlier releases' tables are in doc/release.rst.
+`make signoff` on a clean clone of commit `ebcd004` from an empty build
+folder, *own* the project's own scripts in the same run (runs/spare-cells.rst).
+The goals are release 1.2's; earlier releases' tables are in doc/release.rst.
 
 | Target | Limit or goal | Measured | Run |
 |---|---|---|---|
 | dm_tile power (workload) | at most 7.717 mW | 7.492 mW | tile |
-| dm_top power (workload) | at most 94.18 mW | 93.87 mW | top |
-| dm_top own cells | at most 4.383 mW | 4.393 mW (missed) | top |
+| dm_top power (workload) | at most 94.18 mW | 93.84 mW | top |
+| dm_top own cells | at most 4.383 mW | 4.364 mW | top |
 | cell area, dm_tile | at most 3,464.41 um2 | 3,437.07 um2: 3,395.5 of function cells and 41.6 of spares (24 islands of 37.1, 12 with flops, and 4.5 of buffers behind their gates) | tile |
-| cell area, dm_top | at most 1,957.54 um2 | 1,990.67 um2 (missed): 30.0 of spare islands (21 islands, 8 with flops on core_clk and 1 on fab_clk), the rest function cells and the delay buffers behind the spare gates | top |
+| cell area, dm_top | at most 1,957.54 um2 | 1,946.84 um2, of which 30.0 are the spare islands (21 islands, 7 with flops on core_clk and 1 on fab_clk) | top |
 | workload time | 3,396.627 ns | 3,396.627 ns at both levels | tile; top |
-| mean clock arrival, core_clk | 437.9 to 447.9 ps (SS), 266.2 to 276.2 ps (FF) | 456.5 ps (missed), 273.9 ps | top |
-| mean clock arrival, fab_clk | 137.3 to 147.3 ps (SS), 78.7 to 88.7 ps (FF) | 141.5 ps, 83.1 ps | top |
+| mean clock arrival, core_clk | 437.9 to 447.9 ps (SS), 266.2 to 276.2 ps (FF) | 444.9 ps, 271.4 ps | top |
+| mean clock arrival, fab_clk | 137.3 to 147.3 ps (SS), 78.7 to 88.7 ps (FF) | 141.7 ps, 83.2 ps | top |
 | frozen interface | 1.1's ports, pins, pin order, outline | `frozen` passes at both levels | tile; top |
-| setup, func, SS | slack >= 0 | dm_tile +11.5 ps, dm_top +12.6 ps | tile; top |
-| hold | slack >= 0 | dm_tile +9.9 ps, dm_top +3.0 ps (FF) | tile; top |
-| flat timing | slack >= 0 | 18 of 18: setup +13.2 ps (SS), hold +22.9 ps (SS), +3.0 ps (FF) | own |
-| flat clock skew, insertion | 100 ps, 595 ps | 75.4 ps (SS), 52.6 ps (FF); 515.1 ps | own |
-| clock slew | 60 ps at TT | dm_tile 35.1 ps, dm_top 48.3 ps | tile; top |
+| setup, func, SS | slack >= 0 | dm_tile +11.5 ps, dm_top +19.0 ps | tile; top |
+| hold | slack >= 0 | dm_tile +9.9 ps, dm_top +5.1 ps (FF) | tile; top |
+| flat timing | slack >= 0 | 18 of 18: setup +13.1 ps (SS), hold +6.5 ps (SS), +5.1 ps (FF) | own |
+| flat clock skew, insertion | 100 ps, 595 ps | 74.9 ps (SS), 59.9 ps (FF); 521.0 ps | own |
+| clock slew | 60 ps at TT | dm_tile 35.1 ps, dm_top 38.8 ps | tile; top |
 | static IR drop | tile 1%, top 2% | 0.22%, 1.23% | tile; top |
 | DRC, LVS | clean | pass at both levels | tile; top |
-| equivalence | final netlist equal to synthesis | outputs, clocks, resets proved; spare flops undecided (`tool:` rows) | tile; top |
+| equivalence | final netlist equal to synthesis | passes at both levels, the spare gates held open in the compare | tile; top |
 | spare islands | the plan's cells, ties, open outputs, flops gated and on chains, no function net | pass at both levels | own |
-| distance to an island | about 15 um (tile), 25 um (top) | 13.6 um; top 52.9 um (missed, a trim buffer), 24.8 um when placed | own |
-| SLVT share | 25% | 3.7%, 2.4% | own |
-| scan shift | every chain | tile 2 x 2,103; top chains 0 to 7 of 4,506 or 4,507, chain 8 of 105 | own (rerun) |
-| reset, back-pressure | no unknown control output; no amplitude lost | pass on RTL and final netlists | own (rerun) |
+| distance to an island | about 15 um (tile), 25 um (top) | 13.6 um; top 52.9 um (missed, at the north-east SRAM's clock buffer), 24.8 um when placed | own |
+| SLVT share | 25% | 3.7%, 4.2% | own |
+| scan shift | every chain | tile 2 x 2,103; top chains 0 to 7 of 4,506 or 4,507, chain 8 of 105 | own |
+| reset, back-pressure | no unknown control output; no amplitude lost | pass on RTL and final netlists | own |
 | coverage, mutants, bench | as 1.2 | pass at both levels | tile; top |
 | cells | about 182,000 | 8 x 21,370 + 9,735 = 180,695 at synthesis (spares are added in placement) | tile; top |
 
@@ -79,31 +74,30 @@ other checkouts, so the commits are named here.
 | 1.0 | `d9a48b5` (tag `v1.0` at `515e534`) | the tile and the top, first release | `make signoff`, then `make handoff` |
 | 1.1 | `718e9a8` (tag `v1.1`) | 1.0 with `STAT_STALLS` added by ECO on the 1.0 top | `make signoff`, then `make handoff TOP_ECO=stat_stalls` |
 | 1.2 | `290d12a` (tag `v1.2` at `7408540`) | 1.1's function from synthesis, for less power and area, with the 1.1 interface | `make signoff`, then `make handoff` |
-| 1.3 | `44af3a6` (tag `v1.3` on the commit that records it), not signed off | 1.2 with spare islands in both levels | `make signoff`, then `make handoff` |
+| 1.3 | `ebcd004` (tag `v1.3` on the commit that records it) | 1.2 with spare islands in both levels | `make signoff`, then `make handoff` |
 
 ## Open items
 
-`signoff/pending` lists what is open, each with its figure:
+`signoff/pending` holds one row, `spare_reach_dm_top`: the spare check's
+reach at the top is 52.9 um, at `clock_delay140`, the padding chain ahead of
+the buffer that the tree stage puts at the north-east SRAM's clock pin, where
+global placement put no cell and so no island stands (second attempt; the
+first build missed it at the same place). The island cover should count the
+SRAM clock pins as it counts the ports. No check of the sign-off command
+fails. Known limits:
 
-- `dm_tile:equiv:registers`, `dm_top:equiv:registers` (`tool:`): the
-  equivalence proof leaves the spare flops' next states undecided, also with
-  the plan's enable tied low; every output, clock and reset is proved, and
-  the spare check stands in.
-- `dm_top:goals`: own cells 4.393 mW (4.383), cell area 1,990.7 um2
-  (1,957.5), `core_clk` SS mean 456.5 ps (447.9). The 1.3 tiles' latest
-  flops came 22 ps later at the top, the ECO stage's clock trim added 96
-  delay buffers and a hold round, and these followed. First attempt.
-- `dm_top:levels`: the tile's `--release` run fails on its open row.
-- `spare_reach_dm_top`: a trim buffer lies 52.9 um from the nearest island.
-
-Other known limits:
-
-- The top's column channels hold 78 cells (mostly repeaters) that no island
+- The top's column channels hold cells (mostly repeaters) that no island
   reaches, since no island may stand there; the reach counts them apart.
 - The spare flops have no reset and stay unknown after reset; they reach no
-  control output.
+  control output. The equivalence compare holds the spare gates open
+  (`[[inserted]]`), since the spare flops have no register to match.
 - The islands are 2.04 um2 with flops and 1.05 without, against the plan's
   1.85, and flops sit in alternate islands only (runs/spare-cells.rst).
+- The routed `core_clk` mean does not follow the tree stage's global routes
+  within the goals' windows; the ECO stage sets it on the final wires by
+  changing clock buffers from LVT to SLVT (doc/clocking.rst). The east half
+  of the H-tree leaves the central channel over a tile, around the channel's
+  congestion.
 - The top's DRC covers the 139 of 693 windows that the command draws.
 - Three mutants of `dm_top` (103, 104, 110) survive, argued unobservable in
   doc/verification.rst.
