@@ -108,3 +108,4 @@ release-1.3,dm_tile,signoff,11.5,0.0,9.9,,0,3437.07,ebcd004,make signoff on a cl
 release-1.3,dm_top,signoff,19.0,0.0,5.1,,0,1946.84,ebcd004,same build: SIGNOFF PASS dm_top --record and --release; 93.844 mW own 4.3642 mW; core_clk means 444.9/271.4 ps after 239 LVT-to-SLVT swaps
 release-1.3,both,own-checks,,,,,,,ebcd004,same build: flat timing 18/18; skew 74.9/59.9 ps; SLVT 3.7%/4.2%; scan reset back-pressure pass; spare check tile pass; top spare_reach FAIL 52.92 um (clock_delay140 at the NE SRAM clock buffer)
 release-1.3,both,handoff,,,,,,,ebcd004,make handoff on the same databases: load test 8 of 8 sessions pass; 1 min 54 s
+ci-18,both,ci,,,,,,,e20e52d,.ci/run on a clean clone with an empty HOME: 7 of 7 passed in 8 min 12 s

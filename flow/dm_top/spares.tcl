@@ -217,6 +217,62 @@ while {[dict size $uncovered]} {
   }
 }
 
+# Each SRAM's clock pin, taken at the halo's nearest edge: the tree stage
+# puts a buffer of its own there, and its padding chain, where the pin lies
+# over 20 um from the register tree. The 1.3 clean build of ebcd004 had such
+# a chain 52.9 um from the nearest island. A pin that the cover above leaves
+# beyond reach gets an island of its own at the nearest free site, so that
+# the other islands stand where the cover of the cells put them.
+foreach site $chosen {
+  lassign $site x y
+  foreach row_y [list $y [expr {$y + $spare_row_height}]] {
+    dict lappend spare_taken $row_y [list $x [expr {$x + $spare_width}]]
+  }
+}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$spare_block getInsts]] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "dm_tile"} {
+    continue
+  }
+  set sram_clock_pins 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [clock_source $net] ni {core_clk fab_clk}} {
+      continue
+    }
+    incr sram_clock_pins
+    set box [$iterm getBBox]
+    set point [outside_blocks [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}] $blocked]
+    if {[lindex $point 0] eq ""} {
+      error "spares: no place outside the halos for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set reached 0
+    foreach site $chosen {
+      if {[llength [bins_within [lrange $site 0 1] [list $point] $spare_reach_target]]} {
+        set reached 1
+        break
+      }
+    }
+    if {$reached} {
+      continue
+    }
+    set site [spare_site {*}$point 10.0]
+    if {$site eq ""} {
+      error "spares: no free site within 10 um of [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend chosen [list {*}$site core_clk]
+    foreach row_y [list [lindex $site 1] [expr {[lindex $site 1] + $spare_row_height}]] {
+      dict lappend spare_taken $row_y [list [lindex $site 0] [expr {[lindex $site 0] + $spare_width}]]
+    }
+    puts "spares: island for [$inst getName]/[[$iterm getMTerm] getName] at\
+      [lmap v $site {format %.2f [expr {double($v) / $spare_dbu}]}] um"
+  }
+  if {!$sram_clock_pins} {
+    error "spares: no clock pin of [$inst getName] on core_clk or fab_clk"
+  }
+}
+
 # Islands numbered from west to east, then from south to north. Of those
 # within 10 um of a register, every other one has flops, and the one on
 # fab_clk always. The islands by the ports get none: their gates would hang
