@@ -7,6 +7,14 @@ source flow/common/reroute.tcl
 read_db $build_dir/7_eco.odb
 set block [ord::get_db_block]
 
+# The placement blockages that keep later cells within reach of a spare
+# island (flow/dm_top/spares.tcl) end here, so that the fill covers every row
+set blockages [$block getBlockages]
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+puts "placement blockages removed: [llength $blockages]"
+
 # Every free site of every row gets a filler. The taps stay where they are.
 filler_placement $fill_cells
 check_placement -verbose

@@ -7,6 +7,7 @@
 # cells.
 set spare_bin [expr {round(4.0 * $spare_dbu)}]
 set spare_reach_target [expr {round(23.0 * $spare_dbu)}]
+set spare_reach_guard [expr {round(24.5 * $spare_dbu)}]
 
 # Column channels between the tiles' edges, and the skid buffer with a margin
 set tile_boxes {}
@@ -25,6 +26,8 @@ foreach box $tile_boxes {
     }
   }
 }
+
+set column_channels $spare_keepouts
 
 set margin [expr {round(2.0 * $spare_dbu)}]
 set skid {}
@@ -303,3 +306,95 @@ foreach site [lsort -integer -index 0 [lsort -integer -index 1 $chosen]] {
   make_island $index $x $y [[$spare_block findBTerm $clock] getNet] $with_flops
   incr index
 }
+
+# Rows beyond the reach of every island are blocked for placement from here
+# to the finishing stage, which takes the blockages out before the fill. The
+# cover above reaches every cell that global placement put down, but the
+# later stages add cells where it put none: the clean build of ebcd004 had a
+# padding chain 52.9 um from the nearest island, and a work build of the
+# next commit a hold buffer at 30.1 um, in the central channel between two
+# islands 48 um apart. Blocked so, every cell that a later stage adds or
+# moves stands with its middle within spare_reach_guard of an island. The
+# column channels stay open: no island may stand there, and the spare check
+# counts their cells apart.
+set island_boxes [dict values [spare_island_boxes]]
+set row_fixed [dict create]
+foreach inst [$spare_block getInsts] {
+  if {![$inst isFixed] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach y $spare_row_ys {
+    if {$y >= [$box yMin] && $y < [$box yMax]} {
+      dict lappend row_fixed $y [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set blockages 0
+set blocked_area 0
+foreach row_y $spare_row_ys {
+  set middle [expr {$row_y + $spare_row_height / 2}]
+  set open {}
+  foreach box $island_boxes {
+    lassign $box x0 y0 x1 y1
+    set dy [expr {$middle < $y0 ? $y0 - $middle : ($middle > $y1 ? $middle - $y1 : 0)}]
+    set left [expr {$spare_reach_guard - $dy}]
+    if {$left >= 0} {
+      lappend open [list [expr {$x0 - $left}] [expr {$x1 + $left}]]
+    }
+  }
+  foreach box $column_channels {
+    lassign $box x0 y0 x1 y1
+    if {$row_y < $y1 && $row_y + $spare_row_height > $y0} {
+      lappend open [list $x0 $x1]
+    }
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $open] {
+    lassign $span from to
+    if {[llength $merged] && $from <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $to)}]
+    } else {
+      lappend merged [list $from $to]
+    }
+  }
+  set fixed_spans {}
+  if {[dict exists $row_fixed $row_y]} {
+    set fixed_spans [dict get $row_fixed $row_y]
+  }
+  foreach segment [dict get $spare_rows $row_y] {
+    lassign $segment from to
+    set x $from
+    foreach span [concat $merged [list [list $to $to]]] {
+      lassign $span open_from open_to
+      set gap_to [expr {min($open_from, $to)}]
+      if {$gap_to > $x} {
+        # Around the fixed cells (taps, end caps), which a blockage may
+        # not overlap
+        set piece_from $x
+        foreach fixed [concat [lsort -integer -index 0 $fixed_spans] [list [list $gap_to $gap_to]]] {
+          lassign $fixed fixed_from fixed_to
+          if {$fixed_to <= $piece_from} {
+            continue
+          }
+          set piece_to [expr {min($fixed_from, $gap_to)}]
+          if {$piece_to > $piece_from} {
+            odb::dbBlockage_create $spare_block $piece_from $row_y $piece_to [expr {$row_y + $spare_row_height}]
+            incr blockages
+            set blocked_area [expr {$blocked_area + double($piece_to - $piece_from) * $spare_row_height}]
+          }
+          set piece_from [expr {max($piece_from, $fixed_to)}]
+          if {$piece_from >= $gap_to} {
+            break
+          }
+        }
+      }
+      set x [expr {max($x, $open_to)}]
+      if {$x >= $to} {
+        break
+      }
+    }
+  }
+}
+puts [format "spares: %d placement blockages over %.1f um2 of rows beyond %.1f um of every island" \
+  $blockages [expr {$blocked_area / $spare_dbu / $spare_dbu}] [expr {double($spare_reach_guard) / $spare_dbu}]]
