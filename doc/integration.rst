@@ -624,4 +624,7 @@ Open items
   it is 34.5 ps.
 - ``signoff/pending`` was empty in release 1.2. In release 1.3 it holds one
   row of the project's own spare check: the top's reach is 52.9 um at the
-  north-east SRAM's clock buffer, against about 25 um.
+  north-east SRAM's clock buffer, against about 25 um. The flow's fix
+  (commit ``7e2e9e1``) passed the reach in its own clean build, whose top
+  missed the area goal (runs/spare-cells.rst, Clean build of the third
+  attempt), so the release is still the ``ebcd004`` build.

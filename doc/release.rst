@@ -688,3 +688,11 @@ runs are in runs/spare-cells.rst; the README's targets table gives the
 release's state. The islands of each level are listed in doc/floorplan.rst,
 Spare islands, and doc/integration.rst, Spare cells, says how a metal-only
 fix uses them.
+
+After the release build, commits ``e01349d`` and ``7e2e9e1`` changed the
+top's spare sites (an island at each SRAM clock pin beyond reach, rows
+beyond 24.5 um of every island blocked until the fill). A clean build of
+``7e2e9e1`` passed the spare check's reach (24.35 um) and every own script,
+and SIGNOFF PASS ``dm_tile``, but SIGNOFF FAIL ``dm_top`` on the area goal
+(1,972.81 um2 against 1,957.54 um2, through more hold buffers). Release 1.3
+remains ``ebcd004`` (runs/spare-cells.rst, Clean build of the third attempt).

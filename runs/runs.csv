@@ -109,3 +109,8 @@ release-1.3,dm_top,signoff,19.0,0.0,5.1,,0,1946.84,ebcd004,same build: SIGNOFF P
 release-1.3,both,own-checks,,,,,,,ebcd004,same build: flat timing 18/18; skew 74.9/59.9 ps; SLVT 3.7%/4.2%; scan reset back-pressure pass; spare check tile pass; top spare_reach FAIL 52.92 um (clock_delay140 at the NE SRAM clock buffer)
 release-1.3,both,handoff,,,,,,,ebcd004,make handoff on the same databases: load test 8 of 8 sessions pass; 1 min 54 s
 ci-18,both,ci,,,,,,,e20e52d,.ci/run on a clean clone with an empty HOME: 7 of 7 passed in 8 min 12 s
+attempt3-work,dm_top,eco,13.1,0.0,3.1,,,1954.1,e01349d,work build from the ebcd004 floorplan and tile: 23 islands; own cells 4.2218 mW (--only power); means 444.91/268.06 ps; spare_reach FAIL 30.08 um at hold3901 in the central channel
+attempt3-place,dm_top,place,,,,,,,7e2e9e1,rows beyond 24.5 um of every island blocked: 1336 blockages over 4363.9 um2; placed spare reach 24.06 um
+release-1.3-a3,dm_tile,signoff,11.5,0.0,9.9,,0,3437.07,7e2e9e1,make signoff on a clean clone: SIGNOFF PASS dm_tile --record and --release; 7.4923 mW; routes differ from ebcd004's in a few wires
+release-1.3-a3,dm_top,signoff,16.4,0.0,2.1,,0,1972.81,7e2e9e1,same build: SIGNOFF FAIL dm_top 30 passed; failed goals (cell area 1972.8 against 1957.5); 93.821 mW own 4.342 mW; 651 route-stage hold buffers
+release-1.3-a3,both,own-checks,,,,,,,7e2e9e1,same build: every own script passes; top spare_reach 24.35 um; flat skew 64.1/65.7 ps; flat hold +2.1 ps SS

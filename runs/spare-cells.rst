@@ -449,3 +449,134 @@ ports; that is not built yet.
 
 ``make handoff`` on the same databases wrote the 1.3 views and loaded them
 in 8 of 8 sessions (1 min 54 s).
+
+Third attempt
+-------------
+
+The cover now counts the places where later stages put cells that global
+placement did not.
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+Commit ``e01349d`` gives each SRAM clock pin that the cover's islands leave
+beyond 23 um (taken at its halo's nearest edge) an island of its own at the
+nearest free site, after the cover, so that the other islands stay where
+the cover put them. Counting the pins as bins of the cover instead, as the
+ports are counted, rearranged the islands of both strips and gave 23 as well. On the placed
+top (12 threads, from the ``ebcd004`` build's floorplan) the register
+file's clock pins and the north-east SRAM's got one each, 23 islands in all
+(10 with flops), and the SRAM clock pins lay 1.2 to 13.8 um from an island.
+A work build of that placement with the ``ebcd004`` tile, through the ECO
+stage, read:
+
+=============================== ================ ================ ============
+dm_top                          ``ebcd004``      ``e01349d`` work goal or limit
+                                release build    build
+=============================== ================ ================ ============
+hold buffers, tree stage        1,820            1,980
+hold buffers, route stage       14               177
+own cell area                   1,946.84 um2     1,954.1 um2      1,957.54 um2
+own cells (``--only power``)    4.3642 mW        4.2218 mW        4.383 mW
+``core_clk`` mean, SS / FF      444.86 / 271.42  444.91 / 268.06  437.9 to
+                                ps               ps               447.9 /
+                                                                  266.2 to
+                                                                  276.2 ps
+SLVT swaps of the mean trim     239              59
+setup / hold after the ECO      +27.9 / +5.1 ps  +13.1 / +3.1 ps
+=============================== ================ ================ ============
+
+The work build's area is the sum of the ECO stage's cell report without
+macros and physical cells (the same sum for the release build, 1,946.8 um2,
+equals its sign-off figure), and its power is a
+``signoff run --only power`` on its final database. Of the 323 more hold
+buffers, 243 went ahead of the reorder's ``event_data`` registers, which
+take the tiles' outputs: 536 on their D pins against 293 (routed databases,
+our own count along each buffer's fan-out). Routed, the tiles' clock pins
+came at 166.0 to 172.7 ps (FF) against 173.6 to 187.4 ps in the release
+build, while those registers' clocks read 279 to 320 ps against 291 to 323
+ps. The two builds differ only in two islands, so this is the spread
+between tree stages and routes that the tree-stage table above notes, not a
+cost of the islands.
+
+Its spare check passed every item but one on the final database::
+
+    FAIL spare_reach: 30.08 um from hold3901 to its nearest island (at most 25 um), apart from the column channels' cells (3 logic, 8 flop, 63 buffer, up to 105.0 um)
+
+``hold3901`` is a hold buffer, at (180.7, 105.0 um), in the central channel
+between the islands at x = 152 to 156 and 204 to 208 um, where global
+placement had put no cell. The cover reaches the placed cells only, and any
+stage may add a cell where none was.
+
+Rows beyond reach
+~~~~~~~~~~~~~~~~~
+
+Commit ``7e2e9e1`` blocks for placement every stretch of row beyond 24.5 um
+of every island, measured as the spare check measures, from a cell's middle
+to an island's outline. The blockages stand around the taps and end caps,
+which a blockage may not overlap, and not in the column channels, whose
+cells the check counts apart. The finishing stage removes them before the
+fill. On the placed top: 1,336 blockages over 4,364 um2 of rows, and the
+spare check's reach 24.06 um (``scan_enable_branch_12``). The legalization's
+largest move stayed 31.1 um, as before.
+
+Clean build of the third attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran on a clean clone of commit ``7e2e9e1`` in
+``/work/rel19``, with ``build/`` linked to an empty folder and an empty
+HOME (tile flow 42 minutes, its sign-off runs 32, top flow 78, own scripts
+17, top sign-off runs 23). The tile's netlist, placement and tree stage
+equal the ``ebcd004`` build's byte for byte; its detailed routes differ in
+a few wires, and its figures are the same (7.4923 mW, 3,437.07 um2, setup
++11.5 ps, hold +9.9 ps, slew 35.1 ps, drop 0.22%)::
+
+    SIGNOFF PASS dm_tile: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dm_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL dm_top (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, record
+            fail cell_area_um2: 1972.8 (at most 1957.5)
+
+The top's run with ``--record`` failed one goal, so the ``--release`` run
+was not started by hand. Every own script passed, the spare check of both
+levels among them (top reach 24.35 um at ``hold2242``, tile 13.61 um), and
+so did the planted faults of the spare check at both levels.
+
+=============================== =============== =============== ================
+dm_top                          ``ebcd004``     ``7e2e9e1``     goal or limit
+=============================== =============== =============== ================
+power (workload)                93.844 mW       93.821 mW       94.18 mW
+own cells                       4.3642 mW       4.3420 mW       4.383 mW
+cell area                       1,946.84 um2    1,972.81 um2    1,957.54 um2
+``core_clk`` mean, SS / FF      444.9 / 271.4   444.9 / 270.2   437.9 to 447.9 /
+                                ps              ps              266.2 to 276.2 ps
+setup, SS                       +19.0 ps        +16.4 ps        0
+hold                            +5.1 ps         +2.1 ps         0
+clock slew, TT                  38.8 ps         43.1 ps         60 ps
+static drop                     1.23%           1.23%           2%
+spare reach (own check)         52.92 um        24.35 um        about 25 um
+hold buffers, tree / route      1,820 / 14      1,757 / 651
+stages
+=============================== =============== =============== ================
+
+Flat skew 64.1 ps (SS) and 65.7 ps (FF) with the latest flop at 509.0 ps,
+flat timing setup +13.2 ps and hold +2.1 ps (SS), +7.0 ps (FF), SLVT 3.7%
+and 3.6%; the ECO stage's mean trim took 158 buffers to SLVT (452.09 to
+444.88 ps at SS). The area goal is missed by 15.3 um2: the route stage
+added 651 hold buffers against 14 in the ``ebcd004`` build, from a tree
+stage that had 1,757 against 1,820. The two builds differ in two islands and
+in the blockages, which hold no cell; the tree and the routes then differ,
+and with them the hold buffers, as the work build above showed on the other
+side (323 more than ``ebcd004``, 1,954.1 um2). That spread, about 25 um2
+across these three builds, is larger than the 10.7 um2 that the
+``ebcd004`` build left under the goal.
+
+The release stays the ``ebcd004`` build, which meets every goal and every
+locked limit and misses the spare reach; the ``7e2e9e1`` build meets the
+spare reach and misses the area goal. This is the third attempt at the
+spare reach, and the area goal remains met only by the second.
+``signoff/pending`` keeps ``spare_reach_dm_top`` for the release, with the
+fix and its cost named. What would close both: hold buffers of less area at
+the top (the HB1xp67 delay cell, 0.058 um2 against BUFx2's 0.073, which
+``repair_timing -hold`` takes when it is freed: a trial on the work build's
+tree-stage database chose it for 319 of 319 new buffers), judged at the
+tree and route stages before another clean build. That is not built.

@@ -29,6 +29,15 @@ north-east SRAM's clock pin lies 52.9 um from the nearest island, against
 about 25 um (Open items), so `make signoff` exits with 1. `make handoff`
 wrote the 1.3 views of that build and loaded them in 8 of 8 sessions.
 
+A third attempt (commit `7e2e9e1`: an island at each SRAM clock pin that
+the cover leaves beyond reach, and rows beyond 24.5 um of every island
+blocked for placement until the fill) passed the spare check's reach at
+24.35 um in its own clean build, with every own script passing and SIGNOFF
+PASS `dm_tile`, but its `dm_top` missed the 1.2 area goal: SIGNOFF FAIL,
+1,972.81 um2 against 1,957.54, through 651 more hold buffers at the route
+stage (runs/spare-cells.rst, Clean build of the third attempt). The release
+stays `ebcd004`; the flow on `main` is the third attempt's.
+
 ## Targets and results
 
 Release 1.3. *tile* and *top* are the sign-off runs with `--record` within
@@ -78,13 +87,16 @@ other checkouts, so the commits are named here.
 
 ## Open items
 
-`signoff/pending` holds one row, `spare_reach_dm_top`: the spare check's
-reach at the top is 52.9 um, at `clock_delay140`, the padding chain ahead of
-the buffer that the tree stage puts at the north-east SRAM's clock pin, where
-global placement put no cell and so no island stands (second attempt; the
-first build missed it at the same place). The island cover should count the
-SRAM clock pins as it counts the ports. No check of the sign-off command
-fails. Known limits:
+`signoff/pending` holds one row, `spare_reach_dm_top`: in the release build
+the spare check's reach at the top is 52.9 um, at `clock_delay140`, the
+padding chain ahead of the buffer that the tree stage puts at the north-east
+SRAM's clock pin, where no island stands. The third attempt (`7e2e9e1`)
+closes the reach but its clean build misses the top's area goal by 15.3
+um2: the hold buffers spread by about 25 um2 between builds that differ
+only in their islands, more than the release build's 10.7 um2 under the
+goal. Smaller hold buffers at the top (the HB1xp67 delay cell) would give
+room; that is not built. In the release build no check of the sign-off
+command fails. Known limits:
 
 - The top's column channels hold cells (mostly repeaters) that no island
   reaches, since no island may stand there; the reach counts them apart.
