@@ -71,7 +71,8 @@
       "+test=dirty",
       "+test=varied",
       "+test=ahb",
-      "+test=starve +seed=5"
+      "+test=starve +seed=5",
+      "+test=fab_reset_commit +seed=6"
     ],
     "instance": "dut.u_tile0"
   },
