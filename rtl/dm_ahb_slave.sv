@@ -2,9 +2,13 @@
 // are served at once, and any transfer we do not accept gets the two-cycle
 // ERROR. The status counters, the table read-back and the TABLE_HI commit go
 // to the core through a four-phase request and acknowledge, and we hold the
-// bus in wait states until the core answers.
+// bus in wait states until the core answers. The state machine is reset
+// through the synchronized copy of HRESETn, but the bus is read only at
+// edges where the pin itself is high: a master in reset drives IDLE, and
+// its HWDATA is not valid.
 module dm_ahb_slave (
   input  logic        fab_clk,
+  input  logic        fab_rst_n,
   input  logic        fabric_reset_n,
   input  logic        checks_on,       // read by the RTL checks alone
   input  logic        scan_en,
@@ -46,6 +50,7 @@ module dm_ahb_slave (
   logic [31:0] hrdata_q;
   logic ctrl_write_pending;
   logic low_write_pending;
+  logic high_write_pending;
   logic [31:0] holding;
   logic phase_commit;
   logic phase_table;
@@ -68,7 +73,7 @@ module dm_ahb_slave (
   logic core_access;
   logic accepted;
 
-  assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready;
+  assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready & fab_rst_n;
   assign word_size = ahb_hsize == 3'd2;
   assign select_ctrl = ahb_haddr == 12'h000;
   assign select_status = ahb_haddr == 12'h004;
@@ -96,12 +101,14 @@ module dm_ahb_slave (
       hresp_q <= 1'b0;
       ctrl_write_pending <= 1'b0;
       low_write_pending <= 1'b0;
+      high_write_pending <= 1'b0;
       request <= 1'b0;
       reset_seen <= 1'b0;
       finish_error <= 1'b0;
     end else begin
       ctrl_write_pending <= 1'b0;
       low_write_pending <= 1'b0;
+      high_write_pending <= 1'b0;
       case (state)
         IDLE: begin
           hreadyout_q <= 1'b1;
@@ -114,6 +121,7 @@ module dm_ahb_slave (
             end else if (core_access) begin
               state <= WAIT_CORE;
               hreadyout_q <= 1'b0;
+              high_write_pending <= ahb_hwrite;
             end else begin
               ctrl_write_pending <= write_ctrl;
               low_write_pending <= write_low;
@@ -153,6 +161,13 @@ module dm_ahb_slave (
           hresp_q <= 1'b1;
         end
       endcase
+
+      // HRESETn low at this edge: the bus is released at once, and the
+      // synchronized reset catches up with the state within two edges
+      if (!fab_rst_n) begin
+        hreadyout_q <= 1'b1;
+        hresp_q <= 1'b0;
+      end
     end
   end
 
@@ -193,7 +208,7 @@ module dm_ahb_slave (
   always_ff @(posedge fab_clk) begin
     if (!fabric_reset_n) begin
       ctrl_enable <= 1'b0;
-    end else if (ctrl_write_pending) begin
+    end else if (ctrl_write_pending && fab_rst_n) begin
       ctrl_enable <= ahb_hwdata[0];
     end
   end
@@ -203,7 +218,7 @@ module dm_ahb_slave (
 
   dm_clock_gate u_holding_gate (
     .clk         (fab_clk),
-    .enable      (low_write_pending),
+    .enable      (low_write_pending & fab_rst_n),
     .test_enable (scan_en),
     .gated_clk   (holding_clk)
   );
@@ -212,15 +227,19 @@ module dm_ahb_slave (
     holding <= ahb_hwdata;
   end
 
-  // Read data
+  // Read data, and the high half of a commit. No write returns data, so a
+  // TABLE_HI write takes HWDATA into the read data register on its first
+  // data-phase edge, and the table is written from registers alone.
   logic local_bit;
   logic read_data_load;
   logic [31:0] read_data_next;
   logic read_data_clk;
 
   assign local_bit = select_ctrl ? (ctrl_write_pending ? ahb_hwdata[0] : ctrl_enable) : core_in_reset;
-  assign read_data_load = state == IDLE && transfer && word_size && read_local || request_done && !request_commit;
-  assign read_data_next = state == WAIT_CORE ? response_data : {31'd0, local_bit};
+  assign read_data_load = state == IDLE && transfer && word_size && read_local || request_done && !request_commit
+                          || high_write_pending && fab_rst_n;
+  assign read_data_next = high_write_pending ? ahb_hwdata
+                          : state == WAIT_CORE ? response_data : {31'd0, local_bit};
 
   dm_clock_gate u_read_data_gate (
     .clk         (fab_clk),
@@ -237,11 +256,13 @@ module dm_ahb_slave (
   assign ahb_hresp = hresp_q;
   assign ahb_hrdata = hrdata_q;
 
-  // Table write, on the last wait state of a commit. HWDATA is still held by
-  // the master there, so the high half is taken straight from the bus.
+  // Table write, on the last wait state of a commit. A fabric reset that
+  // falls before the high half is taken reaches the state through the
+  // synchronizer at least one edge ahead of the earliest commit, so the
+  // entry keeps its old value.
   assign table_write_enable = state == FINISH && request_commit && !finish_error && !core_in_reset;
   assign table_write_address = request_word[6:1];
-  assign table_write_data = {ahb_hwdata, holding};
+  assign table_write_data = {hrdata_q, holding};
 
   // Protocol checks
   error_response : assert property (@(posedge fab_clk) !checks_on || !fabric_reset_n || (state == ERROR) == (hresp_q && !hreadyout_q));

@@ -81,6 +81,7 @@ module dm_regs (
 
   dm_ahb_slave u_ahb (
     .fab_clk             (fab_clk),
+    .fab_rst_n           (fab_rst_n),
     .fabric_reset_n      (fabric_reset_n),
     .checks_on           (fabric_checks_on),
     .scan_en             (scan_en),

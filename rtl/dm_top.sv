@@ -58,6 +58,8 @@ module dm_top (
   logic [63:0]      load_data;
   logic             group_decided;
   logic [3:0]       group_frames;
+  logic             feeder_ready;
+  logic             reorder_valid;
 
   logic [7:0]       amp_valid;
   logic [7:0][4:0]  amp_tag;
@@ -79,6 +81,12 @@ module dm_top (
   end
 
   assign core_checks_on = core_rst_n && core_rst_seen_n;
+
+  // Payload ports closed from the assertion of core_rst_n. The units see
+  // the reset only four edges later, and what they take or send meanwhile
+  // is flushed by it.
+  assign in_ready = feeder_ready & core_rst_n;
+  assign out_valid = reorder_valid & core_rst_n;
 
   dm_reset_pipeline u_reset (
     .clk            (core_clk),
@@ -111,7 +119,7 @@ module dm_top (
     .core_enable   (core_enable),
     .in_valid      (in_valid),
     .in_data       (in_data),
-    .in_ready      (in_ready),
+    .in_ready      (feeder_ready),
     .lookup_req    (lookup_req),
     .lookup_index  (lookup_index),
     .lookup_ready  (lookup_ready),
@@ -316,7 +324,7 @@ module dm_top (
     .group_decided (group_decided),
     .group_frames  (group_frames),
     .out_ready     (out_ready),
-    .out_valid     (out_valid),
+    .out_valid     (reorder_valid),
     .out_data      (out_data),
     .count_block   (count_block),
     .count_stall   (count_stall)
