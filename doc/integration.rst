@@ -86,6 +86,14 @@ Clocks and port timing
 2.5 ns, and the two are asynchronous. Both run at 10 ns in scan shift. All
 crossings between them are inside the macro.
 
+``core_clk``'s period must not exceed ``fab_clk``'s, because the seven-cycle
+settle wait after a fabric reset relies on it. With ``fab_clk`` at 2.5 ns and
+``core_clk`` slower than about 4 ns, a core read cut by a fabric reset of the
+shortest length can answer late. Its answer then completes the first access
+after the release, which returns the cut read's word in place of its own.
+Either clock may be stopped while no register access is in progress and
+neither reset is asserted.
+
 The port budgets count from the mean clock arrival at the macro's registers
 on that clock, not from the clock pin. The framer's and the encoder's flops
 that face the macro must therefore see each ``core_clk`` edge with the same
@@ -210,13 +218,14 @@ synchronizer and a three-stage reset pipeline, and it reaches all flops even
 while ``out_ready`` holds the core frozen (design review DR-02). A core reset
 alone flushes the core and clears the status counters. The composition table,
 ``CTRL`` and the ``TABLE_LO`` holding register are kept, and the fabric side
-keeps working. The cycles in which ``in_ready`` and ``out_valid`` fall and
-``in_ready`` rises again are given in the interface description (Lacebark-DM
+keeps working. ``in_ready`` and ``out_valid`` are each their register ANDed
+with ``core_rst_n``, and the path from the pin to these two ports lies within
+the 909 ps of ``core_rst_n`` (Clocks and port timing). The cycle in which
+``in_ready`` rises again is given in the interface description (Lacebark-DM
 interface, Payload input).
 
-A beat taken after the assertion, before ``in_ready`` has fallen, is
-discarded with the partial frame, and the first beat taken after the release
-is beat 0 of a new frame. The framer
+No beat is taken or delivered while ``core_rst_n`` is low, and the first
+beat taken after the release is beat 0 of a new frame. The framer
 must therefore abandon its partial frame whenever ``core_rst_n`` is asserted
 (design review R2-3). It may send that frame again from beat 0, as the
 testbench does. The same holds at the output. Blocks in flight are flushed,
@@ -230,25 +239,31 @@ read-back and the ``TABLE_HI`` commit) get the ERROR response while the core
 is in reset, and also for a handshake during which the reset was seen.
 ``CTRL``, ``STATUS`` and ``TABLE_LO`` are served as usual. The core's reset
 reaches the fabric side through the reset pipeline and a synchronizer into
-``fab_clk``, so ``STATUS.CORE_RESET`` still reads 1 for a few cycles after
-``core_rst_n`` rises. Software must wait until it reads 0 before the first
-access that needs the core. The testbench accepts either response for a
-counter read in the first fabric cycle after the release, and waits for
-``STATUS.CORE_RESET`` to clear before it checks the counters.
+``fab_clk``, so ``STATUS.CORE_RESET`` reads 1 for up to six ``core_clk``
+cycles plus three ``fab_clk`` cycles after ``core_rst_n`` rises. Software
+must wait until it reads 0 before the first access that needs the core. The
+testbench accepts either response for a counter read in the first fabric
+cycle after the release, and waits for ``STATUS.CORE_RESET`` to clear before
+it checks the counters.
 
 Fabric reset
 ~~~~~~~~~~~~
 
 ``fab_rst_n`` is HRESETn. It may be asserted at any time and must be released
-synchronously to ``fab_clk``, within its 750 ps budget. The assertion acts
-through a two-flop synchronized copy, so the pin must stay low for at least
+synchronously to ``fab_clk``, within its 750 ps budget. From the first
+``fab_clk`` edge after it falls, the slave takes no transfer, loads nothing
+from the bus and holds ``ahb_hreadyout`` at 1 with the OKAY response. Its
+state, ``CTRL`` and the handshake are reset through a two-flop synchronized
+copy of the pin (design review R2-4), so the pin must stay low for at least
 three ``fab_clk`` cycles with the clock running, the shortest fabric reset
 that the testbench applies. The release acts on the pin itself, and a
-transfer in the first cycle after it is taken (design review DR-04).
+transfer in the first cycle after it is taken (design review DR-04). The
+edges are given in the interface description (Lacebark-DM interface,
+AHB-Lite registers).
 
-While the fabric reset lasts no transfer is accepted and ``ahb_hreadyout``
-stays 1. A fabric reset alone clears ``CTRL``, so the input closes and the
-core drains the frames it holds. The table and the counters are kept.
+A fabric reset alone clears ``CTRL``, so the input closes and the core drains
+the frames it holds. The table and the counters are kept, and a ``TABLE_HI``
+commit cut by the reset leaves the whole old or the whole new entry.
 Software sets ``CTRL.ENABLE`` again after the release. An access that needs
 the core waits after a fabric reset until the slave has settled. That wait,
 and what a transfer issued during it sees, are described in the interface

@@ -43,12 +43,17 @@ Payload input
 -------------
 
 A beat is taken on a rising ``core_clk`` edge where ``in_valid`` and
-``in_ready`` are both 1. ``in_ready`` is 1 when ``CTRL.ENABLE`` is set, neither
-reset is active and the feeder has room for another frame, and it does not
-depend on ``in_valid``. The feeder holds 65 frames: 64 in its SRAMs and one in
-the register that feeds the field extraction. When ``core_rst_n`` is asserted,
-``in_ready`` and ``out_valid`` fall within four core cycles, and a beat taken
-in those cycles is discarded with the partial frame. With ``CTRL.ENABLE`` set, ``in_ready``
+``in_ready`` are both 1. ``in_ready`` is 1 when ``CTRL.ENABLE`` is set,
+``core_rst_n`` is high and the feeder has room for another frame, and it does
+not depend on ``in_valid``. It follows a write of ``CTRL.ENABLE`` within four
+``core_clk`` cycles after the end of the write's data phase, and a fabric reset
+closes it by clearing ``CTRL.ENABLE`` (Requests that meet). The feeder holds 65
+frames: 64 in its SRAMs and one in the register that feeds the field
+extraction. ``in_ready`` and ``out_valid`` are each their register ANDed with
+``core_rst_n``, so both are 0 from the assertion of ``core_rst_n``, and no beat
+is taken or delivered at a rising edge where it is low. The core's units see
+the reset four edges later, through the synchronizer and the reset pipeline,
+and flush what they hold. With ``CTRL.ENABLE`` set, ``in_ready``
 rises on the sixth rising ``core_clk`` edge after ``core_rst_n`` is released,
 when the release is well clear of a rising edge (a release close to one may
 take one edge more in the synchronizer). Eight beats make a frame. After a core reset the first
@@ -73,8 +78,9 @@ Only word transfers (``HSIZE`` = 2) to a listed address are accepted. Any other
 transfer, a write to a read-only register included, gets the two-cycle ERROR
 response and has no effect. ``HBURST`` and ``HPROT`` are ignored. Registers
 marked *core* are reached through the handshake with the core and insert wait
-states (at most about 20 ``fab_clk`` cycles). They return ERROR when the core
-is in reset, or was in reset at any point of the handshake.
+states (at most 20 ``fab_clk`` cycles at the rated clocks, the settle wait
+included). They return ERROR when the core is in reset, or was in reset at any
+point of the handshake.
 
 ======= =================== ==== ===== ============================================
 Offset  Name                Type Reset Meaning
@@ -93,7 +99,9 @@ Offset  Name                Type Reset Meaning
 
 The counters have 32 bits, wrap, and are cleared by a core reset. A fabric reset
 leaves them. Every other offset returns ERROR, 0x024 included, and so does a
-write to any counter.
+write to any counter. Bits 31:1 of ``CTRL`` and ``STATUS`` read 0, and writes to
+them are ignored. ``STAT_EMPTY`` counts an empty block in the first eight steps
+of its group (steps ``128 g`` to ``128 g + 7``), one per tile.
 
 ``STAT_STALLS`` exists from release 1.1. The stall is sampled into one event
 register on ``core_clk``, and the counter takes the event on the next edge, so
@@ -114,16 +122,35 @@ counter or entry word, or the entry committed for a ``TABLE_HI`` write, and
 ERROR only when the core is in reset. When no request was cut, the wait ends
 seven cycles after the release, so an access whose address phase comes ``d``
 cycles after the release (``d`` = 0 to 6) takes ``6 - d`` wait states more
-than it would in normal operation. ``CTRL``, ``STATUS`` and ``TABLE_LO`` are
+than it would in normal operation. ``d`` = 0 is an address phase in the first
+``fab_clk`` cycle after the release. ``CTRL``, ``STATUS`` and ``TABLE_LO`` are
 served at once during the wait.
 
 A write to ``TABLE_LO[i]`` goes to a holding register on the fabric side and
 completes at once. A write to ``TABLE_HI[i]`` is a *core* access: it commits
 ``{TABLE_HI data, holding register}`` to entry ``i`` in one 64-bit write. The
-holding register is shared by all entries, so software writes the low half and
-then the high half of the same entry. A read of either half returns the stored
-entry, not the holding register. The table is not cleared by either reset, and
-an entry that was never written reads as unknown.
+slave takes the high half from ``HWDATA`` on the first edge of the write's data
+phase, into the read data register, which no write uses, and writes the entry
+at the end of the commit from that register and the holding register.
+``HRDATA`` is defined only in a read's data phase, and after a ``TABLE_HI``
+write it shows the written high half until the next read. A ``TABLE_HI`` write
+that returns ERROR leaves the entry unchanged. The holding register is shared
+by all entries, so software writes the low half and then the high half of the
+same entry. It is undefined after a fabric reset, so software writes
+``TABLE_LO`` again before the next ``TABLE_HI``. A read of either half returns
+the stored entry, not the holding register. The table is not cleared by either
+reset, and an entry that was never written reads as unknown.
+
+At every ``fab_clk`` edge where ``fab_rst_n`` is low the slave takes no
+transfer and loads nothing from the bus (no ``CTRL`` write, no holding register
+load, no ``TABLE_HI`` data), and it sets ``ahb_hreadyout`` to 1 and
+``ahb_hresp`` to OKAY. ``ahb_hreadyout`` is a registered output, so it keeps
+its value from the fall of ``fab_rst_n`` to the first edge after it and is 1
+from that edge on. A fall inside that edge's setup window is seen at the next
+edge. The slave's state, ``CTRL`` and the handshake are reset through a
+two-flop synchronized copy of the pin, on the third or fourth edge after the
+fall, and ``CTRL.ENABLE`` clears there. The release acts on the pin, and a
+transfer in the first cycle after it is taken.
 
 Requests that meet
 ------------------
@@ -138,9 +165,22 @@ table read-back against a feeder lookup    the order is free; neither changes th
 AHB access while ``out_ready`` is low      completes; the handshake runs on ungated core_clk
 status read against a core reset           ERROR if the reset was seen during the handshake
 core-side access during a core reset       ERROR
-any transfer during a fabric reset         not accepted; ``ahb_hreadyout`` is 1
-input beat during either reset             not accepted; ``in_ready`` is 0
-output during a core reset                 ``out_valid`` is 0; staged frames and blocks in
+any transfer during a fabric reset         not accepted, and ``ahb_hreadyout`` is 1 with
+                                           OKAY, from the first ``fab_clk`` edge after
+                                           ``fab_rst_n`` falls
+table commit cut by a fabric reset         the entry holds the whole old value, or the whole
+                                           new one when the core's grant completes the
+                                           commit before the reset reaches the slave; a reset
+                                           that falls before the first edge of the write's
+                                           data phase leaves the old entry
+input beat during a core reset             not accepted; ``in_ready`` is 0 from the assertion
+                                           of ``core_rst_n``
+input beat during a fabric reset           ``in_ready`` falls once ``CTRL`` has cleared, up to
+                                           three ``fab_clk`` plus four ``core_clk`` cycles
+                                           after ``fab_rst_n`` falls; the beats taken until
+                                           then are kept
+output during a core reset                 ``out_valid`` is 0 from the assertion of
+                                           ``core_rst_n``; staged frames and blocks in
                                            flight are flushed
 fabric reset alone                         ``CTRL`` clears, input stops, the core drains what it
                                            holds; table and counters are kept

@@ -100,9 +100,10 @@ A frame is eight consecutive input beats of 32 bits. Frame bit ``32 j + b`` is
 bit ``b`` of beat ``j``. Bits 5:0 select one of the 64 composition entries.
 After them come the level-1 field (``m1`` bits), the inner field (``m_in``
 bits) and the outer field (``m_out`` bits), in that order, and the remaining
-bits of the frame are ignored. Field bit ``j`` (``j = 0`` is consumed first) is
-placed at bit ``127 - j`` of the matcher's 128-bit field ``f``, and every bit of
-``f`` beyond the field's length is 0.
+bits of the frame are ignored. Here ``m1``, ``m_in`` and ``m_out`` are the
+lengths after cleaning (Composition entries). Field bit ``j`` (``j = 0`` is
+consumed first) is placed at bit ``127 - j`` of the matcher's 128-bit field
+``f``, and every bit of ``f`` beyond the field's length is 0.
 
 ======= ========================
 Field   First frame bit
@@ -242,7 +243,9 @@ An output beat carries eight indices, the earliest in bits 1:0. Beat ``m`` of a
 block holds positions ``8 m`` to ``8 m + 7``, position ``8 m + j`` in bits
 ``2 j + 1 : 2 j``, so a block is 16 beats. With the input never starved and
 ``out_ready`` high, the output runs one beat per cycle without gaps, eight
-amplitudes per cycle.
+amplitudes per cycle. When ``out_ready`` falls while a stream's first beats are
+being made, the output can have one or two ready cycles without a beat when it
+resumes. Once the stream runs, it has none.
 
 Flow control and the advance enable
 -----------------------------------
@@ -259,7 +262,8 @@ Resuming takes the same latency, so the skid buffer returns to its earlier fill.
 ``out_ready`` must not wait for ``out_valid``.
 
 The input side is decoupled. ``in_ready`` depends only on free frame space in
-the feeder SRAMs (64 frames), ``CTRL.ENABLE`` and the resets. After a core reset
+the feeder (65 frames: 64 in its SRAMs and one in the register ahead of the
+field extraction), ``CTRL.ENABLE`` and the resets. After a core reset
 the first beat accepted is beat 0 of a frame, so the framer must abandon a
 partial frame whenever ``core_rst_n`` is asserted.
 
@@ -281,18 +285,21 @@ control bits through two-flop synchronizers. Each crossing is bounded by
 
 ``core_rst_n`` is asserted asynchronously, released through a synchronizer on
 ``core_clk``, and then pipelined to the units on ungated registers. It must be
-held for at least eight core cycles. A core reset alone flushes the core,
-clears the status counters and keeps the table and the fabric registers. While
-it lasts, and for a handshake during which it was seen, the AHB accesses that
-need the core (status counters, table read-back and the table-entry commit)
-return ERROR.
+held for at least eight core cycles. ``in_ready`` and ``out_valid`` are gated by
+the pin itself, so no beat is taken or delivered while it is low. A core reset
+alone flushes the core, clears the status counters and keeps the table and the
+fabric registers. While it lasts, and for a handshake during which it was seen,
+the AHB accesses that need the core (status counters, table read-back and the
+table-entry commit) return ERROR.
 
 ``fab_rst_n`` is HRESETn. Its release is synchronous to ``fab_clk`` and takes
 effect on the edge where the master leaves reset. Its assertion may come at any
 time, so the fabric's internal reset is the OR of the active-low pin and its
 two-flop synchronized copy: it asserts on the synchronized copy and releases on
-the pin. A fabric reset alone clears the AHB side and ``CTRL``, so the core stops
-accepting frames and drains what it holds.
+the pin. The AHB-Lite slave reads no bus input at an edge where the pin is low,
+and from the first such edge it holds ``ahb_hreadyout`` at 1 with the OKAY
+response. A fabric reset alone clears the AHB side and ``CTRL``, so the core
+stops accepting frames and drains what it holds.
 
 The core side of the handshake runs on ungated ``core_clk`` and never waits for
 the advance enable, so every AHB access completes while ``out_ready`` is low. A

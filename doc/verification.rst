@@ -125,6 +125,11 @@ Runs
        ``out_ready`` stays low for 300 cycles after the release. Table and
        ``CTRL`` kept.
      - DR-02, R2-3
+   * - ``test=core_reset_ports``
+     - ``core_rst_n`` asserted at eight points of the core cycle, with
+       ``in_valid`` and ``out_ready`` held high. No beat may be taken or
+       delivered at any rising edge with ``core_rst_n`` low.
+     - R2-3
    * - ``test=fab_reset +seed=3``
      - ``fab_rst_n`` asserted at a random phase while a table commit to a spare
        entry waits. ``ahb_hreadyout`` must stay high and ``in_ready`` low during
@@ -143,6 +148,14 @@ Runs
        reset, ``CTRL`` and ``TABLE_LO`` writes in the first two cycles take no
        wait state, and a commit in the third must land. ``CTRL`` reads 0.
      - DR-04, R2-4
+   * - ``test=fab_reset_commit``
+     - ``fab_rst_n`` asserted in each wait state of a ``TABLE_HI`` commit in
+       turn, with the master driving IDLE and new ``HWDATA`` at the fall. The
+       entry must read wholly old or wholly new, and the frames sent on it
+       must match the value read. ``ahb_hreadyout`` must be 1 from the first
+       ``fab_clk`` edge after the fall, and ``CTRL`` must not take the
+       reset's ``HWDATA``.
+     - R2-4
    * - ``test=status_reset``
      - Three times, a ``STAT_FRAMES`` read with ``core_rst_n`` asserted in its
        first data cycle must get ERROR. During the reset, ``STATUS`` reads 1, the
