@@ -157,8 +157,8 @@ run or test that covers it. Bench runs are named by their plusargs
        carries on with the next beat shifts every later frame.
      - The first beat taken after a core reset is beat 0 of a frame, and the
        framer must abandon its partial frame when ``core_rst_n`` is asserted.
-     - ``test=core_reset`` (reset in mid-frame), ``test=core_reset_ports``
-       (no beat taken or delivered while ``core_rst_n`` is low).
+     - ``test=core_reset`` (reset in mid-frame, then eight resets with no
+       beat taken or delivered while ``core_rst_n`` is low).
    * - R2-4
      - serious
      - HRESETn asserted asynchronously inside the setup window of a granted
@@ -166,8 +166,8 @@ run or test that covers it. Bench runs are named by their plusargs
      - The fabric's internal reset asserts through a two-flop synchronized
        copy and releases on the pin.
      - ``test=fab_reset`` (assertion at a random phase, mid-transfer),
-       ``test=fab_reset_commit`` (assertion in each wait state of a
-       ``TABLE_HI`` commit).
+       ``test=fab_reset_commit`` (assertions spread over the wait states of
+       a ``TABLE_HI`` commit).
    * - R2-5
      - serious
      - Fields longer than 128 bits pass cleaning while the field buffers hold

@@ -40,7 +40,7 @@ The bench has three parts:
 
 Each test is a task, started from an initial block of its own once the
 common setup (the case load and the power-up) has finished. Verilator builds
-one initial block into one C++ function, and with all twelve tests behind one
+one initial block into one C++ function, and with all the tests behind one
 block that function had about 200,000 lines and took most of each bench
 build (runs/ci-time.rst).
 
@@ -78,11 +78,16 @@ Check                                Rule
 ==================================== ==========================================================
 reset entry                          ``in_ready`` and ``out_valid`` are low from the fifth core
                                      cycle after ``core_rst_n`` is asserted
+reset ports                          ``in_ready`` and ``out_valid`` are 0 at every rising
+                                     ``core_clk`` edge with ``core_rst_n`` low
 release latency                      with ``CTRL.ENABLE`` set, ``in_ready`` rises on the sixth
                                      ``core_clk`` edge after ``core_rst_n`` is released
 closed input                         ``in_ready`` stays low while ``CTRL.ENABLE`` is clear, a
                                      fabric reset lasts or the feeder is full
 fabric reset                         ``ahb_hreadyout`` stays high while ``fab_rst_n`` is low
+fabric reset edges                   after every rising ``fab_clk`` edge with ``fab_rst_n`` low,
+                                     ``ahb_hreadyout`` is 1 and ``ahb_hresp`` OKAY, and no
+                                     transfer presented during the reset is taken
 ==================================== ==========================================================
 
 Runs
@@ -123,13 +128,11 @@ Runs
        after it exactly the 16 frames sent after it. ``CTRL`` and a
        ``STAT_FRAMES`` read in the first fabric cycle after the release.
        ``out_ready`` stays low for 300 cycles after the release. Table and
-       ``CTRL`` kept.
+       ``CTRL`` kept. The run ends with eight more core resets of 14 cycles,
+       asserted at points spread over the core cycle with ``in_valid`` and
+       ``out_ready`` held high and beats moving both ways. No beat may be
+       taken or delivered at a rising edge with ``core_rst_n`` low.
      - DR-02, R2-3
-   * - ``test=core_reset_ports``
-     - ``core_rst_n`` asserted at eight points of the core cycle, with
-       ``in_valid`` and ``out_ready`` held high. No beat may be taken or
-       delivered at any rising edge with ``core_rst_n`` low.
-     - R2-3
    * - ``test=fab_reset +seed=3``
      - ``fab_rst_n`` asserted at a random phase while a table commit to a spare
        entry waits. ``ahb_hreadyout`` must stay high and ``in_ready`` low during
@@ -148,13 +151,15 @@ Runs
        reset, ``CTRL`` and ``TABLE_LO`` writes in the first two cycles take no
        wait state, and a commit in the third must land. ``CTRL`` reads 0.
      - DR-04, R2-4
-   * - ``test=fab_reset_commit``
-     - ``fab_rst_n`` asserted in each wait state of a ``TABLE_HI`` commit in
-       turn, with the master driving IDLE and new ``HWDATA`` at the fall. The
-       entry must read wholly old or wholly new, and the frames sent on it
-       must match the value read. ``ahb_hreadyout`` must be 1 from the first
-       ``fab_clk`` edge after the fall, and ``CTRL`` must not take the
-       reset's ``HWDATA``.
+   * - ``test=fab_reset_commit +seed=6``
+     - The ``rewrite`` case with frames streaming, and 13 fabric resets of 3 to
+       5 ``fab_clk`` cycles, during which the master drives IDLE and new
+       ``HWDATA`` as a master in reset does. Eleven cut a ``TABLE_HI`` commit
+       at points spread over its wait states. The entry must then read wholly
+       old or wholly new, and the frames on it must match the value read.
+       Two cut a ``CTRL`` write in its data phase, and ``CTRL`` must not take
+       the reset's ``HWDATA``. A ``CTRL`` write, a ``TABLE_LO`` write or a
+       counter read presented during each reset must not be taken.
      - R2-4
    * - ``test=status_reset``
      - Three times, a ``STAT_FRAMES`` read with ``core_rst_n`` asserted in its
