@@ -23,7 +23,7 @@ estimate_parasitics -placement
 report_timing_stage 4_tree
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 restore_spares
 detailed_placement
 optimize_mirroring

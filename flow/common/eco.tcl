@@ -20,7 +20,7 @@ set eco_rounds 2
 set eco_repairs [list \
   repair_design \
   [list repair_timing -setup -setup_margin $setup_margin] \
-  [list repair_timing -hold -hold_margin $hold_margin]]
+  [list repair_hold -hold_margin $hold_margin]]
 set route_args [list -output_drc $report_dir/7_eco_drc.rpt -verbose 1]
 source flow/$level/eco.tcl
 

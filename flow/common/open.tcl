@@ -80,3 +80,15 @@ proc free_scan_enable {} {
     }
   }
 }
+
+# Hold repair. A level may free delay cells for it alone (hold_cells), which
+# stay barred from every other repair.
+proc repair_hold {args} {
+  if {[llength $::hold_cells]} {
+    unset_dont_use $::hold_cells
+  }
+  repair_timing -hold {*}$args
+  if {[llength $::hold_cells]} {
+    set_dont_use $::hold_cells
+  }
+}

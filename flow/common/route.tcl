@@ -17,7 +17,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 # level may change
 set route_repairs [list \
   [list repair_timing -setup -setup_margin $setup_margin] \
-  [list repair_timing -hold -hold_margin $hold_margin]]
+  [list repair_hold -hold_margin $hold_margin]]
 
 # Layer adjustments and repairs of the level
 if {[file exists flow/$level/route.tcl]} {
@@ -37,7 +37,7 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 restore_spares
 global_route -start_incremental
 detailed_placement

@@ -86,6 +86,7 @@ set clock_wire_layer M5
 set min_clock_layer M4
 set setup_margin 5
 set hold_margin 10
+set hold_cells {}
 set repair_free_ports {scan_en}
 set route_adjustment 0.25
 set route_start_slack 20

@@ -1,8 +1,7 @@
-# dm_top ECO: one round of clock leaf splitting, electrical and hold repair,
-# and no setup repair. The functional setup paths met timing at the end of
-# routing in every run so far, and repair_timing -setup on the routed top
-# crashed (UnbufferMove) or stopped on the scan_en tree's global routes
-# (RSZ-0074).
+# dm_top ECO: a clock trim check, then up to two rounds of clock leaf
+# splitting, slew and capacitance repair, hold repair and setup repair, each
+# with a detailed route and judged on fresh parasitics, and last the core_clk
+# mean set on the final wires.
 #
 # Sign-off holds clock pins to a slew of 60 ps at TT. The routed top broke it
 # at 24 register clock pins (up to 81.5 ps), on three leaf nets whose far
@@ -170,7 +169,7 @@ set eco_rounds 2
 set eco_repairs [list \
   [list split_clock_leaves 60.0 10.0] \
   [list repair_design -slew_margin 20 -cap_margin 20] \
-  [list repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_hold_setup_margin] \
+  [list repair_hold -hold_margin $hold_margin -setup_margin $eco_hold_setup_margin] \
   [list repair_timing -setup -setup_margin $setup_margin]]
 
 # Detailed routing on the routed top stopped with DRT-1231 (a pin without an

@@ -114,3 +114,9 @@ set early_gates {u_reorder.u_write.u_channel_gate.u_icg}
 # signal. The flow sets them false for setup, so that neither the repairs
 # nor the start of detailed routing judge them; their hold stays timed.
 set free_port_setup_false {scan_en core_clk scan_en fab_clk}
+
+# Hold repair takes the delay cell HB1xp67 (0.058 um2 against BUFx2's
+# 0.073). About 2,400 hold buffers stand ahead of the top's port and tile
+# registers, and their area spread between builds by more than the area
+# goal's margin (runs/spare-cells.rst, Clean build of the third attempt).
+set hold_cells {HB1xp67_ASAP7_75t_L}
