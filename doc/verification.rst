@@ -291,8 +291,11 @@ would still pass, so these numbers must be checked again after such a change.
 Mutants
 -------
 
-``signoff run signoff/dm_top.toml --only mutants`` catches 30 of the 30
-mutants drawn over all modules and 17 of the 20 drawn in control logic. The
+``signoff run signoff/dm_top.toml --only mutants`` on the RTL of commit
+``7e3774e`` catches 30 of the 30 mutants drawn over all modules and 17 of the
+20 drawn in control logic. One drawn mutant lies in the reset logic of that
+commit, 97 (the pin's term of the holding register's gate enable inverted),
+and ``test=varied`` caught it. The
 same run on ``dm_tile``, whose bench is this one with the tile tested in place,
 catches 30 of 30 and 20 of 20. Five mutants survived the runs before the reset
 release check and the deadline pairs were added.
@@ -303,27 +306,27 @@ Mutant Change                                        Outcome
 30     ``u_reset.u_sync.stage1`` stuck at 1, so the  caught by the release latency
        core reset synchronizer has one stage         check, ``in_ready`` rises on the
                                                      fifth edge
-99     ``entry_ready`` ignored when a load job       caught by the deadline pairs of
+100    ``entry_ready`` ignored when a load job       caught by the deadline pairs of
        starts                                        ``test=starve``, the second tile
                                                      is loaded from a stale entry
-103    ``frame_held`` set on the second half-read    no effect at the ports
+104    ``frame_held`` set on the second half-read    no effect at the ports
        of a frame instead of the first
-104    ``setup_valid`` not cleared when the job      no effect at the ports
+105    ``setup_valid`` not cleared when the job      no effect at the ports
        register passes its job on
-110    the response register of ``dm_table_port``    no effect at the ports
+111    the response register of ``dm_table_port``    no effect at the ports
        loads in every idle cycle
 ====== ============================================= ==================================
 
 The three that remain change internal state only, and we list why.
 
-Mutant 103. ``frame_held`` is used only in ``frame_read_want``, and there only
+Mutant 104. ``frame_held`` is used only in ``frame_read_want``, and there only
 while ``read_half`` is 0, that is between the second half-read of one frame and
 the first half-read of the next. Both versions hold 1 by then, because no
 ``frame_release`` can come while a frame still waits for its second half-read:
 a release needs ``frame_ready``, and that needs the second half captured. The
 SRAM accesses are the same in every cycle.
 
-Mutant 104. The job register passes its job on without taking a new one only
+Mutant 105. The job register passes its job on without taking a new one only
 after the last job of a group and while a tile waits for its entry. The job
 it holds then is always word 6 (the counts) of the tile before, which needs no
 frame. The mutant issues that word again in every free step of the load window,
@@ -334,7 +337,7 @@ first word can wait one extra step, and the window has room for it: in every
 run the last word of a group was issued at least 36 steps before the window
 closed.
 
-Mutant 110. The response register also loads the selected counter while the
+Mutant 111. The response register also loads the selected counter while the
 port is idle. The fabric side takes ``response_data`` only when the
 acknowledge reaches it, with the port in ``ANSWER``, and the register then holds
 the value that both versions load on entering ``ANSWER``.
@@ -345,12 +348,12 @@ The premise of each argument is an assertion in
 ========================== ====== ============================================== ======
 Assertion                  Mutant Rule                                           Checks
 ========================== ====== ============================================== ======
-release_without_half_read  103    ``read_half`` is 0 at every ``frame_release``   637
+release_without_half_read  104    ``read_half`` is 0 at every ``frame_release``   637
                                   in ``dm_feeder``
-pass_on_only_counts        104    ``setup_word`` is 6 whenever                    237
+pass_on_only_counts        105    ``setup_word`` is 6 whenever                    237
                                   ``dm_feeder_loader`` has ``setup_move``
                                   without ``job_go``
-response_taken_in_answer   110    ``u_port.state`` is ``ANSWER`` whenever the     142
+response_taken_in_answer   111    ``u_port.state`` is ``ANSWER`` whenever the     142
                                   slave completes a handshake that is not a
                                   commit, which is when ``hrdata`` takes
                                   ``response_data``
@@ -374,13 +377,14 @@ sign-off's runs each assertion reports ``not bound in this build``.
 Coverage
 --------
 
-``--only coverage`` over the eleven runs gives the figures below. The bar is 90 %
+``--only coverage`` over the twelve runs, on the RTL of commit ``7e3774e``,
+gives the figures below. The bar is 90 %
 of lines and of branches. No ``[[coverage.exclude]]`` entry is used.
 
 ======== ================== ================== ======================================
 Design   Lines              Branches           Not reached
 ======== ================== ================== ======================================
-dm_top   99.8 % (816/818)   99.7 % (340/341)   the ``default`` arm of the handshake
+dm_top   99.8 % (833/835)   99.7 % (348/349)   the ``default`` arm of the handshake
                                                state in ``dm_table_port``
 dm_tile  100 % (206/206)    100 % (49/49)      none
 ======== ================== ================== ======================================
