@@ -65,8 +65,13 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
 
 # core_rst_n is asserted at any time and released through the reset
 # synchronizer, so its paths are bounded by one core period from the pin and
-# carry no hold check. The zero input delay only marks the port as timed.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
+# carry no hold check. The zero input delay only marks the port as timed. It
+# counts from the clock's source edge, not from the mean arrival, so that the
+# bound starts at the pin: the paths from the pin to in_ready and out_valid
+# then keep those ports' budgets within the core period (909 - 364 and
+# 909 - 455 ps from the pin), where an input delay at the mean arrival would
+# have added the tree's latency to them.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 

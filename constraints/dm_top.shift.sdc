@@ -30,7 +30,7 @@ set fabric [at_mean_arrival fab_clk]
 
 set fabric_inputs [get_ports {fab_rst_n ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready scan_in[8]}]
 set fabric_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* scan_out[8]}]
-set core_inputs [get_ports {in_valid in_data* out_ready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_inputs [get_ports {core_rst_n in_valid in_data* out_ready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_outputs [get_ports {in_ready out_valid out_data* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 set_input_delay {*}$core -max 3000 $core_inputs
@@ -42,12 +42,12 @@ set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 3000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
-# core_rst_n is asserted at any time and released through the reset
-# synchronizer, so its paths are bounded by one core period from the pin and
-# carry no hold check. The zero input delay only marks the port as timed.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
+# The tester holds core_rst_n high while the chains shift. The scan flops
+# have no asynchronous reset, and the pin's paths to the reset synchronizer
+# and to in_ready and out_valid are timed in the functional mode, where the
+# 3,000 ps output budgets of this mode would leave no room under its bound
+# of one core period.
+set_case_analysis 1 [get_ports core_rst_n]
 
 # The two clocks are asynchronous in this mode too. The functional crossings
 # keep the bound of one core period and carry no hold check.
