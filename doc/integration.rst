@@ -161,7 +161,8 @@ Ports                                    Clock     Budget   Note
 ``scan_in[8]``, ``scan_out[8]``          fab_clk   750 ps   30% of the period
 other ports in scan shift                its clock 3 ns     30% of 10 ns
 ``core_rst_n``                           async     909 ps   from the pin, no
-                                                            hold check
+                                                            hold check; held
+                                                            high in scan shift
 ======================================== ========= ======== ==================
 
 The macro was timed with a ``BUFx4_ASAP7_75t_L`` driving each input, the
@@ -219,8 +220,11 @@ while ``out_ready`` holds the core frozen (design review DR-02). A core reset
 alone flushes the core and clears the status counters. The composition table,
 ``CTRL`` and the ``TABLE_LO`` holding register are kept, and the fabric side
 keeps working. ``in_ready`` and ``out_valid`` are each their register ANDed
-with ``core_rst_n``, and the path from the pin to these two ports lies within
-the 909 ps of ``core_rst_n`` (Clocks and port timing). The cycle in which
+with ``core_rst_n``. The pin's 909 ps bound covers the path to each port
+together with the port's budget, so at SS ``in_ready`` falls within 545 ps
+and ``out_valid`` within 454 ps of the pin (Clocks and port timing). An edge
+at the framer or the encoder closer than that to the assertion can still see
+the port high, as with any asynchronous assertion. The cycle in which
 ``in_ready`` rises again is given in the interface description (Lacebark-DM
 interface, Payload input).
 

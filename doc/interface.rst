@@ -50,8 +50,9 @@ not depend on ``in_valid``. It follows a write of ``CTRL.ENABLE`` within four
 closes it by clearing ``CTRL.ENABLE`` (Requests that meet). The feeder holds 65
 frames: 64 in its SRAMs and one in the register that feeds the field
 extraction. ``in_ready`` and ``out_valid`` are each their register ANDed with
-``core_rst_n``, so both are 0 from the assertion of ``core_rst_n``, and no beat
-is taken or delivered at a rising edge where it is low. The core's units see
+``core_rst_n``, so both fall with the assertion of ``core_rst_n``, at SS within
+545 ps and 454 ps of the pin. No beat is taken or delivered at a rising edge
+where ``core_rst_n`` is low and the port's fall has arrived. The core's units see
 the reset four edges later, through the synchronizer and the reset pipeline,
 and flush what they hold. With ``CTRL.ENABLE`` set, ``in_ready``
 rises on the sixth rising ``core_clk`` edge after ``core_rst_n`` is released,
