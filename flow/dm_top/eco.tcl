@@ -161,6 +161,11 @@ flat_hold_view
 # from +65.6 ps to -24.6 ps once the buffers were placed and routed.
 set eco_hold_setup_margin 30
 
+# The rounds repair hold with the stock buffers, not with the tree and route
+# stages' delay cell. With HB1xp67 here, the first round's 288 hold buffers
+# left setup at -32.0 ps on out_ready's port register once routed, and the
+# second round's setup repair then stopped with signal 11.
+
 # repair_design works on the global routes' estimate, and the first round
 # at 0 margin left the broadcast reciprocal's bit 15 (an INVx2 driving the
 # eight tiles along the 200 um channel) at 337.7 ps against the 320 ps limit
@@ -169,7 +174,7 @@ set eco_rounds 2
 set eco_repairs [list \
   [list split_clock_leaves 60.0 10.0] \
   [list repair_design -slew_margin 20 -cap_margin 20] \
-  [list repair_hold -hold_margin $hold_margin -setup_margin $eco_hold_setup_margin] \
+  [list repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_hold_setup_margin] \
   [list repair_timing -setup -setup_margin $setup_margin]]
 
 # Detailed routing on the routed top stopped with DRT-1231 (a pin without an
