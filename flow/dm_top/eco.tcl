@@ -165,6 +165,11 @@ set eco_hold_setup_margin 30
 # stages' delay cell. With HB1xp67 here, the first round's 288 hold buffers
 # left setup at -32.0 ps on out_ready's port register once routed, and the
 # second round's setup repair then stopped with signal 11.
+#
+# Setup is repaired by sizing and Vt swaps alone. With BUFx2 hold buffers the
+# second round found one endpoint at -2.1 ps (the skid buffer's entry count),
+# and repair_timing stopped with signal 11 right after RSZ-0075
+# (makeBufferedNet failed) in its buffering move.
 
 # repair_design works on the global routes' estimate, and the first round
 # at 0 margin left the broadcast reciprocal's bit 15 (an INVx2 driving the
@@ -175,7 +180,7 @@ set eco_repairs [list \
   [list split_clock_leaves 60.0 10.0] \
   [list repair_design -slew_margin 20 -cap_margin 20] \
   [list repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_hold_setup_margin] \
-  [list repair_timing -setup -setup_margin $setup_margin]]
+  [list repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal]]
 
 # Detailed routing on the routed top stopped with DRT-1231 (a pin without an
 # access point) on nets that the round did not touch: on two flops' D pins
