@@ -336,7 +336,7 @@ run or test that covers it. Bench runs are named by their plusargs
      - About 16 islands cannot put every top cell within 25 um: the central
        channel needs 7 and the side strips 11 more.
      - The top's count follows from its placed cells.
-     - ``spare_islands`` and ``spare_reach`` of the spare check (21 islands, 7 in the channel and 14 in the strips; 24.8 um when placed, 52.9 um on both builds' final databases at the padding chain of the north-east SRAM's clock buffer, still open).
+     - ``spare_islands`` and ``spare_reach`` of the spare check (21 islands, 7 in the channel and 14 in the strips; 24.8 um when placed, 52.9 um on both builds' final databases at the padding chain of the north-east SRAM's clock buffer); in release 1.4's build 25 islands and 24.38 um on the final database.
 
 Building release 1.3 found seven more faults in its plan and flow, each fixed in
 doc/specification.rst (Release 1.3: spare cells) or in the flow

@@ -7,13 +7,19 @@ amplitudes per ``core_clk`` cycle. It contains eight placed copies of the
 hardened tile ``dm_tile``, the top-level logic and five SRAMs, and it stands
 between the framer on its west side and the FEC encoder on its east side.
 
-Release 1.3 adds spare cells to both levels (Spare cells, below) and keeps
-the interface, but it is not signed off: its top missed three goals
-(doc/release.rst, Release 1.3). Its views are those that ``make handoff``
-wrote from the clean build of ``44af3a6``.
+Release 1.4 is signed off (doc/release.rst, Release 1.4). It is release 1.3
+with two mends at the reset boundaries (Core reset and Fabric reset, below)
+and keeps the interface. ``make handoff`` on its build at commit ``8b5daba``
+wrote the views, but the load test failed in 3 of 8 sessions: the written
+constraints time ``out_valid`` 25.5 ps apart from the project's at SS, and in
+shift mode they miss the hold of ``core_rst_n`` at 1, so the reset
+synchronizer's pin times differently. The views are therefore not handed
+off yet. Release 1.3 (``ebcd004``) added the
+spare cells (Spare cells, below) but is not signed off, since its top's
+spare reach failed.
 
-Each figure below names the run it comes from. The signed-off release is 1.2
-(doc/release.rst, Release 1.2): ``make signoff`` on a clean clone of
+Each figure below names the run it comes from. Release 1.2 (doc/release.rst,
+Release 1.2) was signed off from ``make signoff`` on a clean clone of
 commit ``290d12a`` with an empty build folder, both levels from synthesis
 to GDS and the sign-off runs of both levels (runs/power-recovery.rst,
 Clean build of 290d12a). Release 1.2 keeps the interface of 1.0 and 1.1:
@@ -414,6 +420,8 @@ Release Checkout           Command                                Folder
 1.0     ``d9a48b5``        ``make handoff``                       ``build/handoff``
 1.1     ``718e9a8``        ``make handoff TOP_ECO=stat_stalls``   ``build/handoff-stat_stalls``
 1.2     ``290d12a``        ``make handoff``                       ``build/handoff``
+1.3     ``ebcd004``        ``make handoff``                       ``build/handoff``
+1.4     ``8b5daba``        ``make handoff``                       ``build/handoff``
 ======= ================== ====================================== =============================
 
 Release 1.1 was the 1.0 tile with a top that carries the ``STAT_STALLS``
@@ -629,7 +637,8 @@ Open items
 
 - The Liberty views hold one value for each arc, written with the late
   derate (Hand-off views above).
-- Three mutants of ``dm_top`` (103, 104 and 110) survive, and they are argued
+- Three mutants of ``dm_top`` (104, 105 and 111 in the draw on the RTL of
+  release 1.4) survive, and they are argued
   unobservable at the ports (Verification, Mutants). The arguments are
   checked by assertions in ``make sim-backpressure``, not in the sign-off
   command's bench runs.
@@ -641,9 +650,6 @@ Open items
 - The top's clock slew lay 3.3 ps inside its 60 ps limit in 1.0 and 1.1
   (56.7 ps at TT, on a leaf that also drives an SRAM clock pin); in 1.2
   it is 34.5 ps.
-- ``signoff/pending`` was empty in release 1.2. In release 1.3 it holds one
-  row of the project's own spare check: the top's reach is 52.9 um at the
-  north-east SRAM's clock buffer, against about 25 um. The flow's fix
-  (commit ``7e2e9e1``) passed the reach in its own clean build, whose top
-  missed the area goal (runs/spare-cells.rst, Clean build of the third
-  attempt), so the release is still the ``ebcd004`` build.
+- ``signoff/pending`` was empty in release 1.2 and is empty in release 1.4.
+  In release 1.3 it held one row of the project's own spare check, the
+  top's reach of 52.9 um at the north-east SRAM's clock buffer.

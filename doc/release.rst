@@ -653,6 +653,13 @@ and signed off, and 1.2 keeps its function and its interface. The
 testbench and ``tests/cases/`` are locked for release 1.2. A later RTL change
 still needs a reason from a report, a review or a failing test.
 
+It changed a fourth time for release 1.4 (commit ``7e3774e``), for two bench
+checks that failed on the RTL of 1.3 (runs/reset-mends.rst): the payload
+ports took and delivered beats for four edges after ``core_rst_n`` fell, and
+a fabric reset that cut a ``TABLE_HI`` commit left an entry with the high
+half of the reset's ``HWDATA``. The checks were added to
+``tb/dm_top_tb.sv`` first (commit ``2ebf4c0``), which is no longer locked.
+
 Release 1.3
 ===========
 
@@ -696,3 +703,141 @@ beyond 24.5 um of every island blocked until the fill). A clean build of
 and SIGNOFF PASS ``dm_tile``, but SIGNOFF FAIL ``dm_top`` on the area goal
 (1,972.81 um2 against 1,957.54 um2, through more hold buffers). Release 1.3
 remains ``ebcd004`` (runs/spare-cells.rst, Clean build of the third attempt).
+Since one own script failed in its build, release 1.3 is not signed off.
+
+Targets and results
+-------------------
+
+*tile* and *top* are the sign-off runs with ``--record`` within ``make
+signoff`` on a clean clone of commit ``ebcd004`` from an empty build folder,
+*own* the project's own scripts in the same run (runs/spare-cells.rst). The
+goals are release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 40 12
+
+   * - Target
+     - Limit or goal
+     - Measured
+     - Run
+   * - dm_tile power (workload)
+     - at most 7.717 mW
+     - 7.492 mW
+     - tile
+   * - dm_top power (workload)
+     - at most 94.18 mW
+     - 93.84 mW
+     - top
+   * - dm_top own cells
+     - at most 4.383 mW
+     - 4.364 mW
+     - top
+   * - cell area, dm_tile
+     - at most 3,464.41 um2
+     - 3,437.07 um2: 3,395.5 of function cells and 41.6 of spares (24 islands of 37.1, 12 with flops, and 4.5 of buffers behind their gates)
+     - tile
+   * - cell area, dm_top
+     - at most 1,957.54 um2
+     - 1,946.84 um2, of which 30.0 are the spare islands (21 islands, 7 with flops on core_clk and 1 on fab_clk)
+     - top
+   * - workload time
+     - 3,396.627 ns
+     - 3,396.627 ns at both levels
+     - tile; top
+   * - mean clock arrival, core_clk
+     - 437.9 to 447.9 ps (SS), 266.2 to 276.2 ps (FF)
+     - 444.9 ps, 271.4 ps
+     - top
+   * - mean clock arrival, fab_clk
+     - 137.3 to 147.3 ps (SS), 78.7 to 88.7 ps (FF)
+     - 141.7 ps, 83.2 ps
+     - top
+   * - frozen interface
+     - 1.1's ports, pins, pin order, outline
+     - ``frozen`` passes at both levels
+     - tile; top
+   * - setup, func, SS
+     - slack >= 0
+     - dm_tile +11.5 ps, dm_top +19.0 ps
+     - tile; top
+   * - hold
+     - slack >= 0
+     - dm_tile +9.9 ps, dm_top +5.1 ps (FF)
+     - tile; top
+   * - flat timing
+     - slack >= 0
+     - 18 of 18: setup +13.1 ps (SS), hold +6.5 ps (SS), +5.1 ps (FF)
+     - own
+   * - flat clock skew, insertion
+     - 100 ps, 595 ps
+     - 74.9 ps (SS), 59.9 ps (FF); 521.0 ps
+     - own
+   * - clock slew
+     - 60 ps at TT
+     - dm_tile 35.1 ps, dm_top 38.8 ps
+     - tile; top
+   * - static IR drop
+     - tile 1%, top 2%
+     - 0.22%, 1.23%
+     - tile; top
+   * - DRC, LVS
+     - clean
+     - pass at both levels
+     - tile; top
+   * - equivalence
+     - final netlist equal to synthesis
+     - passes at both levels, the spare gates held open in the compare
+     - tile; top
+   * - spare islands
+     - the plan's cells, ties, open outputs, flops gated and on chains, no function net
+     - pass at both levels
+     - own
+   * - distance to an island
+     - about 15 um (tile), 25 um (top)
+     - 13.6 um; top 52.9 um (missed, at the north-east SRAM's clock buffer), 24.8 um when placed
+     - own
+   * - SLVT share
+     - 25%
+     - 3.7%, 4.2%
+     - own
+   * - scan shift
+     - every chain
+     - tile 2 x 2,103; top chains 0 to 7 of 4,506 or 4,507, chain 8 of 105
+     - own
+   * - reset, back-pressure
+     - no unknown control output; no amplitude lost
+     - pass on RTL and final netlists
+     - own
+   * - coverage, mutants, bench
+     - as 1.2
+     - pass at both levels
+     - tile; top
+   * - cells
+     - about 182,000
+     - 8 x 21,370 + 9,735 = 180,695 at synthesis (spares are added in placement)
+     - tile; top
+
+Release 1.4
+===========
+
+Release 1.4 is release 1.3 with two mends at the reset boundaries of
+``dm_top`` (runs/reset-mends.rst). ``in_ready`` and ``out_valid`` close with
+the assertion of ``core_rst_n``, and the AHB-Lite slave reads no bus input at
+an edge where ``fab_rst_n`` is low, takes the high half of a ``TABLE_HI``
+write into a register on its first data-phase edge and writes the table from
+registers alone. The tile, the interface of 1.1 and the 1.2 goals are
+unchanged. The top's tree and route stages repair hold with the delay cell
+HB1xp67, and ``core_rst_n``'s input delay counts from the clock's source
+edge. Release 1.4 is commit ``8b5daba``.
+
+``make signoff`` ran in one build folder: on a clean clone of ``65d7ba4``
+with ``build/`` linked to an empty folder, then at ``62e10f3`` and
+``8b5daba``, which changed only the top's ECO stage, so the stamps kept the
+whole tile and the top up to routing (runs/reset-mends.rst, The build). It
+gave SIGNOFF PASS ``dm_tile`` and ``dm_top`` with ``--record`` and with
+``--release``, every 1.2 goal met (top 93.655 mW, own cells 4.1745 mW,
+1,928.44 um2, ``core_clk`` means 445.0 ps at SS and 270.4 ps at FF, setup
++32.3 ps, hold +3.2 ps), and every own script passing, the spare check's
+reach at the top 24.38 um among them. ``signoff/pending`` is empty. The
+README's targets table gives the release's figures.

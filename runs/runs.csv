@@ -114,3 +114,15 @@ attempt3-place,dm_top,place,,,,,,,7e2e9e1,rows beyond 24.5 um of every island bl
 release-1.3-a3,dm_tile,signoff,11.5,0.0,9.9,,0,3437.07,7e2e9e1,make signoff on a clean clone: SIGNOFF PASS dm_tile --record and --release; 7.4923 mW; routes differ from ebcd004's in a few wires
 release-1.3-a3,dm_top,signoff,16.4,0.0,2.1,,0,1972.81,7e2e9e1,same build: SIGNOFF FAIL dm_top 30 passed; failed goals (cell area 1972.8 against 1957.5); 93.821 mW own 4.342 mW; 651 route-stage hold buffers
 release-1.3-a3,both,own-checks,,,,,,,7e2e9e1,same build: every own script passes; top spare_reach 24.35 um; flat skew 64.1/65.7 ps; flat hold +2.1 ps SS
+ci-19,both,ci,,,,,,,8be4e8c,.ci/run on a clean clone with an empty HOME: 7 of 7 passed in 8 min 48 s
+bench-8be4e8c,dm_top,bench,,,,,,,2ebf4c0,tb of 2ebf4c0 on the RTL of 8be4e8c: core_reset and fab_reset_commit fail (32 beats taken and 32 delivered in reset; 8 of 11 cut commits torn)
+bench-7e3774e,dm_top,bench,,,,,,,7e3774e,12 of 12 runs pass (24.9 s); mutants 30/30 and 17/20; lines 99.8% branches 99.7%
+ci-20,both,ci,,,,,,,efca435,.ci/run on a clean clone with an empty HOME: 7 of 7 passed in 584 s
+release-1.4-a,dm_top,route,-296.7,-508.7,9.1,,,,930a93b,clean build stopped at global route: core_rst_n to out_valid and in_ready (input delay at the mean arrival); 1523 HB1xp67 hold buffers at the tree stage
+release-1.4-b,dm_top,eco,-32.0,,,,,,65d7ba4,clean build: tile SIGNOFF PASS; top routed setup +56.2 hold -11.1; ECO round 1 (288 HB1xp67 hold buffers) left setup -32.0 at port_ready_reg; setup repair signal 11
+release-1.4-c,dm_top,eco,-2.1,,,,,,62e10f3,same folder from the ECO stage: 296 BUFx2 hold buffers; round 2 setup -2.1 at skid entry_count; setup repair signal 11 after RSZ-0075
+release-1.4,dm_tile,signoff,11.5,0.0,9.9,,0,3437.07,8b5daba,same folder; SIGNOFF PASS dm_tile --record and --release; 7.4924 mW
+release-1.4,dm_top,signoff,32.3,0.0,3.2,,0,1928.44,8b5daba,same folder from the ECO stage; SIGNOFF PASS dm_top --record; 93.655 mW own 4.1745 mW; means 445.0/270.4 ps; slew 42.8 ps; drop 1.23%
+release-1.4,both,own-checks,,,,,,,8b5daba,same build: every own script passes; top spare_reach 24.38 um; flat skew 72.3/58.9 ps; flat hold +21.8 SS +3.2 FF
+ci-21,both,ci,,,,,,,8b5daba,.ci/run on a clean clone with an empty HOME: 7 of 7 passed in 595 s
+handoff-1.4,dm_top,handoff,,,,,,,8b5daba,make handoff on the release build: load test FAIL in 3 of 8 sessions (out_valid 25.5 ps apart at SS; shift loses core_rst_n held at 1)

@@ -15,17 +15,17 @@ dm_tile,timed_endpoints,17038
 dm_tile,wire_length_um,102279
 dm_top,bench_amplitudes_per_cycle,8
 dm_top,bench_cycles,3692
-dm_top,cell_area_um2,1946.84
+dm_top,cell_area_um2,1928.44
 dm_top,core_area_um2,66092
 dm_top,die_area_um2,66664
 dm_top,excepted_endpoints,336
-dm_top,exceptions,14
-dm_top,hold_slack_ns,0.005085
+dm_top,exceptions,13
+dm_top,hold_slack_ns,0.003212
 dm_top,max_delays_ns,0.909
-dm_top,own_power_mw,4.36417
+dm_top,own_power_mw,4.17454
 dm_top,period_ns,0.909
-dm_top,power_mw,93.8444
-dm_top,setup_slack_ns,0.018951
-dm_top,synth_cells,9735
-dm_top,timed_endpoints,12388
-dm_top,wire_length_um,147158
+dm_top,power_mw,93.6546
+dm_top,setup_slack_ns,0.032286
+dm_top,synth_cells,9788
+dm_top,timed_endpoints,12402
+dm_top,wire_length_um,145698
