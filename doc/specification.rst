@@ -244,7 +244,7 @@ block holds positions ``8 m`` to ``8 m + 7``, position ``8 m + j`` in bits
 ``2 j + 1 : 2 j``, so a block is 16 beats. With the input never starved and
 ``out_ready`` high, the output runs one beat per cycle without gaps, eight
 amplitudes per cycle. When ``out_ready`` falls while a stream's first beats are
-being made, the output can have one or two ready cycles without a beat when it
+being made, the output can have up to three ready cycles without a beat when it
 resumes. Once the stream runs, it has none.
 
 Flow control and the advance enable
