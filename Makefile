@@ -229,9 +229,13 @@ signoff:
 # databases, and the integrator's load test of them (doc/integration.rst)
 #
 
-.PHONY: handoff
+.PHONY: handoff handoff-faults
 
 HANDOFF_DIR ?= build/handoff
 
 handoff:
 	HANDOFF_DIR=$(HANDOFF_DIR) bash scripts/handoff.sh
+
+# The load test on two planted faults in a copy of a passing hand-off folder
+handoff-faults:
+	HANDOFF_DIR=$(HANDOFF_DIR) bash scripts/handoff_faults.sh

@@ -126,3 +126,4 @@ release-1.4,dm_top,signoff,32.3,0.0,3.2,,0,1928.44,8b5daba,same folder from the 
 release-1.4,both,own-checks,,,,,,,8b5daba,same build: every own script passes; top spare_reach 24.38 um; flat skew 72.3/58.9 ps; flat hold +21.8 SS +3.2 FF
 ci-21,both,ci,,,,,,,8b5daba,.ci/run on a clean clone with an empty HOME: 7 of 7 passed in 595 s
 handoff-1.4,dm_top,handoff,,,,,,,8b5daba,make handoff on the release build: load test FAIL in 3 of 8 sessions (out_valid 25.5 ps apart at SS; shift loses core_rst_n held at 1)
+handoff-1.4-mend,both,handoff,,,,,,,8b5daba,make handoff with the mended SDC writer and slack lists on the 1.4 release databases: load test 8 of 8 pass in 2 min 9 s; make handoff-faults: 2 of 2 planted faults fail (runs/handoff-reset-constraints.rst)

@@ -1,6 +1,7 @@
 # Integrator's load test of the hand-off folder, one level, mode and corner
 
 source [file dirname [info script]]/clock_gate_liberty.tcl
+source [file dirname [info script]]/handoff_slacks.tcl
 
 set handoff_dir $::env(HANDOFF_DIR)
 set level $::env(LEVEL)
@@ -177,15 +178,19 @@ set status [catch {
   result check_setup_lines $setup_lines
 
   set unconstrained 0
-  set slacks [open $run_dir/check.$name.endpoints w]
   foreach pin [sta::endpoints] {
     set setup [ps [get_property $pin slack_max]]
     set hold [ps [get_property $pin slack_min]]
-    puts $slacks [list [get_full_name $pin] $setup $hold]
     if {$setup eq "inf" && $hold eq "inf" && ([get_property $pin is_port] || [has_check $pin])} {
       incr unconstrained
       puts "unconstrained: [get_full_name $pin]"
     }
+  }
+
+  # The slacks to compare with the project's constraints
+  set slacks [open $run_dir/check.$name.endpoints w]
+  foreach line [handoff_slacks] {
+    puts $slacks $line
   }
   close $slacks
   result endpoints [llength [sta::endpoints]]

@@ -25,18 +25,11 @@ set ::clock_tree_built 1
 read_sdc constraints/$top.$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Slack at every endpoint, which the load test must find again with the
-# written constraints
-proc ps {value} {
-  if {[string is double -strict $value] && abs($value) < 1e20} {
-    return [format %.3f $value]
-  }
-  return inf
-}
-
+# The slacks that the load test must find again with the written constraints
+source scripts/handoff_slacks.tcl
 set handle [open $run_dir/$name.endpoints w]
-foreach pin [sta::endpoints] {
-  puts $handle [list [get_full_name $pin] [ps [get_property $pin slack_max]] [ps [get_property $pin slack_min]]]
+foreach line [handoff_slacks] {
+  puts $handle $line
 }
 close $handle
 
@@ -60,10 +53,22 @@ proc reference_arrival {pin_name side} {
   return $arrival
 }
 
+# Each port's delay clocks, and the reference arrivals taken into the delays
+# of each converted port (port -> side -> arrival)
+set port_clocks {}
+set converted {}
+
 proc numeric_delay {line} {
-  global references
+  global references port_clocks converted
   if {![regexp {^(set_(?:input|output)_delay) (-?[0-9.]+) (.*)$} $line -> command value rest]} {
     error "unexpected port delay: $line"
+  }
+  if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $rest -> clock] ||
+      ![regexp {\[get_ports \{([^\}]+)\}\]$} $rest -> ports]} {
+    error "port delay without a clock or a port list: $line"
+  }
+  foreach port $ports {
+    dict lappend port_clocks $port $clock
   }
   if {![regexp {^(.*) -reference_pin \[get_pins \{([^\}]+)\}\](.*)$} $rest -> before pin after]} {
     return [list $line]
@@ -71,7 +76,6 @@ proc numeric_delay {line} {
   if {[regexp -- {-clock_fall|_latency_included} $rest]} {
     error "a reference pin with $rest is not converted: $line"
   }
-  regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $rest -> clock
   set sides {}
   foreach side {max min} {
     if {[regexp -- " -${side}( |\$)" $rest]} {
@@ -92,6 +96,9 @@ proc numeric_delay {line} {
   foreach side $sides {
     set arrival [reference_arrival $pin $side]
     dict set references [list $clock $pin] $side $arrival
+    foreach port $ports {
+      dict set converted $port $side $arrival
+    }
     if {$command eq "set_input_delay"} {
       set delay [expr {$value + $arrival}]
     } else {
@@ -127,6 +134,151 @@ foreach line [split $text \n] {
   }
   set command ""
 }
+
+# A maximum delay with -ignore_clock_latency leaves the reference pin's
+# arrival out of a port delay too: the project's constraints bound a path to
+# an output port by the maximum delay less the output delay's bare value,
+# where the written output delay has the arrival taken off. For each such
+# exception and each converted output port that its paths reach, a copy
+# limited to that port carries the arrival in its bound, so that it times as
+# the project's constraints do. Forms that are not converted stop the run.
+proc exception_fields {command} {
+  set text [string trim [string map [list "\\\n" " "] $command]]
+  if {![regexp {^(set_(?:max|min)_delay|set_false_path|set_multicycle_path)\M(.*)$} $text -> name rest]} {
+    return {}
+  }
+  set fields [dict create command $name flags {} from {} to {} value {} text $text]
+  set rest [string trim $rest]
+  while {$rest ne ""} {
+    if {[regexp {^-(from|to) \[(get_ports|get_pins|get_clocks) \{([^\}]+)\}\]\s*(.*)$} $rest -> side kind names rest]} {
+      dict set fields $side [list $kind $names]
+    } elseif {[regexp {^(-setup|-hold|-ignore_clock_latency|-start|-end)\M\s*(.*)$} $rest -> flag rest]} {
+      dict lappend fields flags $flag
+    } elseif {[regexp {^(-?[0-9.]+)\s*(.*)$} $rest -> value rest]} {
+      dict set fields value $value
+    } else {
+      error "exception not understood at \"$rest\": $text"
+    }
+  }
+  return $fields
+}
+
+# A port of get_ports, or the pin of a port
+proc is_port {object} {
+  return [expr {[string match *_p_Port $object] || [get_property $object is_port]}]
+}
+
+# Whether an object (pin or port) at the from or to end of a path matches an
+# exception's list ({} matches everything)
+proc end_matches {object list clocks} {
+  if {![llength $list]} {
+    return 1
+  }
+  lassign $list kind names
+  set name [get_full_name $object]
+  switch $kind {
+    get_ports {return [expr {[is_port $object] && $name in $names}]}
+    get_pins {return [expr {![is_port $object] && $name in $names}]}
+    get_clocks {
+      foreach clock $clocks {
+        if {$clock in $names} {
+          return 1
+        }
+      }
+      return 0
+    }
+  }
+}
+
+# Clocks of a path's start or end: a port's delay clocks, a register clock
+# pin's clocks, or the clocks of the registers that a data pin belongs to
+proc object_clocks {object} {
+  global port_clocks
+  if {[is_port $object]} {
+    set name [get_full_name $object]
+    return [expr {[dict exists $port_clocks $name] ? [dict get $port_clocks $name] : {}}]
+  }
+  set pins [list $object]
+  if {![get_property $object is_register_clock]} {
+    set pins [get_pins -quiet -of_objects [get_cells -of_objects $object] -filter "is_register_clock"]
+  }
+  set clocks {}
+  foreach pin $pins {
+    foreach clock [get_property $pin clocks] {
+      lappend clocks [get_full_name $clock]
+    }
+  }
+  return [lsort -unique $clocks]
+}
+
+set exceptions {}
+foreach command $body {
+  set fields [exception_fields $command]
+  if {[llength $fields]} {
+    lappend exceptions $fields
+  }
+}
+
+set compensations {}
+foreach fields $exceptions {
+  if {"-ignore_clock_latency" ni [dict get $fields flags]} {
+    continue
+  }
+  set from [dict get $fields from]
+  set to [dict get $fields to]
+  set is_max [expr {[dict get $fields command] eq "set_max_delay"}]
+
+  # Converted input ports at the start of such paths are not converted
+  foreach {port arrivals} $converted {
+    set object [get_ports $port]
+    if {[get_property $object direction] ne "input" ||
+        ![end_matches $object $from [object_clocks $object]]} {
+      continue
+    }
+    foreach end [get_fanout -from $object -endpoints_only -flat] {
+      if {[end_matches $end $to [object_clocks $end]]} {
+        error "an input delay with a reference pin under -ignore_clock_latency is not converted: $port to [get_full_name $end], [dict get $fields text]"
+      }
+    }
+  }
+
+  foreach {port arrivals} $converted {
+    set object [get_ports $port]
+    if {[get_property $object direction] ne "output" ||
+        ![end_matches $object $to [object_clocks $object]]} {
+      continue
+    }
+    set reached 0
+    foreach start [get_fanin -to $object -startpoints_only -flat] {
+      if {[end_matches $start $from [object_clocks $start]]} {
+        set reached 1
+      }
+    }
+    if {!$reached} {
+      continue
+    }
+    if {!$is_max} {
+      error "a minimum delay under -ignore_clock_latency to a converted output is not converted: [dict get $fields text]"
+    }
+    # No other exception may name the port, so that the copy decides alone
+    foreach other $exceptions {
+      foreach side {from to} {
+        set list [dict get $other $side]
+        if {[lindex $list 0] eq "get_ports" && $port in [lindex $list 1]} {
+          error "$port is named by another exception: [dict get $other text]"
+        }
+      }
+    }
+    set bound [expr {[dict get $fields value] - [dict get $arrivals max]}]
+    set line "set_max_delay [format %.4f $bound] -ignore_clock_latency"
+    if {[llength $from]} {
+      append line " -from \[[lindex $from 0] {[lindex $from 1]}\]"
+    }
+    append line " -to \[get_ports {$port}\]"
+    lappend compensations $line
+  }
+}
+lappend body {*}$compensations
 if {[regexp -line {^\s*(source|at_mean_arrival|mean_clock_arrival)\M|-reference_pin} [join $body \n]]} {
   error "the written constraints still depend on the project's scripts or a reference pin"
 }
@@ -152,6 +304,13 @@ foreach key [lsort [dict keys $references]] {
 }
 if {![dict size $references]} {
   lappend header "#   no delay had a reference pin"
+}
+if {[llength $compensations]} {
+  lappend header "#" \
+    "# A maximum delay with -ignore_clock_latency leaves that arrival out of a" \
+    "# port delay. Each one whose paths reach an output port below has a copy" \
+    "# for that port at the end, with the arrival taken off its bound:" \
+    "# [llength $compensations] copies."
 }
 
 set handle [open $handoff_dir/$name.sdc w]

@@ -135,7 +135,7 @@ def judge(run_dir, level, mode, corner):
         row["moved"] = str(len(moved))
         row["largest_ps"] = f"{largest:.3f}"
         if moved:
-            problems.append(f"{len(moved)} endpoints time differently from the project's "
+            problems.append(f"{len(moved)} endpoints or port paths time differently from the project's "
                             f"constraints, first {moved[0]}")
     return row, problems
 
