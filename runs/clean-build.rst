@@ -359,3 +359,34 @@ scripts, 70 minutes; the top's at ``-j 10``, 36 minutes)::
 
     SIGNOFF PASS dm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS dm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Figures behind the flat hold view
+---------------------------------
+
+The flat timing of the ``3bec969`` final databases (``scripts/flat_timing.tcl``,
+``SOURCE=final``) read the arc from ``u_tile6``'s clock pin to its
+``amp_data[20]`` pin at 172.3 ps through the FF view and 158.8 ps flat. The
+path from there to the reorder's event register read hold +10.4 ps with the
+views and -3.0 ps flat. With the ECO stage's early derate of
+0.95 x 0.95 / 1.05 the arc reads 155.9 ps.
+
+The flat mean register arrival, taken over the tiles' 33,456 flops as well
+as the top's 2,464, read 422.3 ps at SS and 267.0 ps at FF, against 441.7
+and 270.5 ps with the views. The feeder's input registers read hold +10.1 ps
+with the views and -9.4 ps flat at SS. The ECO stage counts the core_clk
+inputs' minimum delay from 20 ps earlier at both corners, so at FF they are
+repaired for 16.6 ps more than the flat mean asks.
+
+A whole detailed route of the top, as the ECO stage now runs it after
+destroying every net's wires, takes about 35 minutes at 12 threads.
+
+Leaf clusters at the top
+------------------------
+
+The tree builder's stock clusters of 15 sinks spread over up to 30 um, and
+their far clock pins broke the 60 ps slew limit once routed. The builder
+also reports the cluster diameter as met (CTS-0204) when it is not. On the
+clean build's tree stage the reorder's channel gate had 35 leaves over a
+strip of registers 150 um long and 7 um tall, one of them spanning 109 um,
+and the ECO stage split such leaves after routing. The tree stage now pools
+and splits the leaves itself.

@@ -62,3 +62,22 @@ from their driver: the feeder's input registers along the west edge
 that also drives an SRAM clock pin. The ECO round (``flow/dm_top/eco.tcl``)
 now gives each group of far loads its own BUFx12f, before the electrical and
 hold repairs.
+
+Leaf split bound and the scan enable paths
+------------------------------------------
+
+The split round picks its nets at SS, where the far clock pins of those
+three nets read 73 to 117 ps, so a bound of 60 ps there takes them with
+margin. It also takes one more net, the core reset synchronizer's, at
+60.0 ps. With the split alone, the BUFx4 delay buffer still kept its near
+flop at 68.2 ps (TT), since it drove the 15 um of wire to the new buffer.
+Such a driver is now raised to a BUFx12f.
+
+The RSZ-0074 stop after detailed routing was on a scan_en leaf net whose
+global route reached only one of its seven pins.
+
+With scan_en free in the repair sessions, its paths into the flops' SE pins
+and the tiles' scan_en pins counted from the port's budget at the core_clk
+mean arrival and missed the functional period by up to 300 ps (core_clk)
+and 400 ps (the 909 ps bound into fab_clk). The flow sets them false for
+setup (``free_port_setup_false``) and keeps their hold timed.

@@ -977,3 +977,12 @@ the manifest, ``run/commit`` reading ``290d12a``) and loaded them in 8 of
 run, before ``runs/signoff.csv`` of that checkout was restored to the
 commit, had written ``290d12a...-dirty`` into the manifest, for the rows
 that ``--record`` rewrites; the second run's load test gave the same table.
+
+Padding cells
+-------------
+
+At the tree stage, BUFx2 and HB1xp67 padding chains took 0.10 and 0.19 mW
+less than BUFx4 chains, but they moved the core_clk mean later at SS and
+earlier at FF, out of the goals' 5 ps windows. All three chain kinds stay
+BUFx4. When a spare gate on a leaf made the leaf's flops a group of their
+own, the padding put 34 more delay buffers ahead of them.

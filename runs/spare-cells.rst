@@ -580,3 +580,27 @@ the top (the HB1xp67 delay cell, 0.058 um2 against BUFx2's 0.073, which
 ``repair_timing -hold`` takes when it is freed: a trial on the work build's
 tree-stage database chose it for 319 of 319 new buffers), judged at the
 tree and route stages before another clean build. That is not built.
+
+Figures behind the island settings
+----------------------------------
+
+A work build of the commit after ``ebcd004`` put a hold buffer 30.1 um from
+its nearest island, in the central channel between two islands 48 um apart.
+With flops in every island, the tree stage of both levels came out over the
+1.2 cell area goals. About 2,400 hold buffers stand ahead of the top's port
+and tile registers.
+
+Counted with the branch they hang on, the spare gates' flops made the
+latest sink of each leaf that carries a spare gate, so that leaf's own flops
+stayed a stage short. In the clean build of commit ``fef2e0c`` those leaves
+held the top's earliest flops (the feeder's input registers at 438.7 ps at
+SS, routed, against 451 ps and more for every other leaf), which set the ECO
+stage's flat skew estimate and its clock trim. Between that build and the
+``eb9020a`` work build, the east half of the H-tree and the three regions
+below it came out up to 25 ps apart, as the detailed router took the
+central channel's clock wires around different congestion.
+
+In the tile, the spare clock gates left on the clock net each became a
+branch of its own, which the builder balanced with about one delay buffer
+ahead of the gate, toggling in every cycle. That cost 25 more delay buffers
+and 0.15 mW in the tree-stage estimate.

@@ -1,5 +1,4 @@
-# Clock tree stage: the level's tree, scan chains reordered by clock leaf,
-# then setup and hold repair at every loaded corner
+# Clock tree stage
 source flow/common/open.tcl
 source flow/common/checks.tcl
 

@@ -1,7 +1,5 @@
-# ECO stage: repair rounds on the routed database for whatever is still
-# open at the loaded corners (setup, hold, slew and capacitance),
-# each judged on freshly extracted parasitics. With nothing open the stage
-# passes the database on unchanged, and its report says so.
+# ECO stage. With nothing open at the loaded corners, the routed database
+# passes on unchanged and the report says so.
 source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/common/reroute.tcl

@@ -1,5 +1,4 @@
-# Finishing stage: fill, supplies, and the released database, DEF, netlist
-# and GDS of the level
+# Finishing stage
 source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/common/reroute.tcl

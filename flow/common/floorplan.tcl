@@ -1,4 +1,4 @@
-# Floorplan stage: netlist, scan flops, outline, pins, macros, taps, power grid
+# Floorplan stage
 source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/common/pins.tcl

@@ -1,4 +1,4 @@
-# Placement stage: global placement, scan chains, electrical repair, legal placement
+# Placement stage
 source flow/common/open.tcl
 source flow/common/checks.tcl
 

@@ -1,5 +1,4 @@
-# Routing stage: global route with repair, antenna repair, detailed route,
-# then setup and hold repair on extracted parasitics
+# Routing stage
 source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/common/reroute.tcl

@@ -1,8 +1,4 @@
-# Spare islands for metal-only ECOs (architecture, "Release 1.3: spare cells
-# for metal-only ECOs"). Sourced by the placement stage after global
-# placement and before the scan stitching. The level's own script
-# (flow/LEVEL/spares.tcl) computes the islands' sites and calls make_island;
-# this file gives the island, the site search and the report.
+# Spare islands for metal-only ECOs
 #
 # An island is two rows tall. The lower row holds the two scan flops, their
 # clock gate and the two tie cells; the upper row the logic cells:
@@ -10,8 +6,8 @@
 #   upper: inv0 inv1 nand0 nand1 nor0 nor1 aoi oai xnor buf
 #   lower: ff0 ff1 icg tiehi tielo
 #
-# Every other island has no flops and no gate. With flops in all of them,
-# the tree stage of both levels came out over the 1.2 cell area goals.
+# Every other island has no flops and no gate, since flops in all of them
+# put both levels over their cell area goals.
 #
 # Inputs: the NAND2 and AOI22 inputs on the island's tie-high, every other
 # logic input, the gate's enable and the flops' D on its tie-low. The gate's
@@ -20,7 +16,7 @@
 # from the flops' QN, which the stitching joins to the chain. The logic
 # cells, the ties and the tie nets are dont_touch, so that the tie repair
 # leaves one tie of each kind. The flops and the gate are left free for the
-# tree builder (restore_spares puts back their size after repair).
+# tree builder, and restore_spares puts back their size after repair.
 
 set spare_block [ord::get_db_block]
 set spare_dbu [$spare_block getDbUnitsPerMicron]
@@ -232,9 +228,7 @@ proc make_island {index x y clock_net with_flops} {
 
 # Islands are fixed once the level has made them all, so that detailed
 # placement legalizes the rest around them. Their supplies are joined
-# first, since global_connect passes over a dont_touch cell. The logic
-# cells, the ties and the tie nets are then dont_touch; the flops and the
-# gate stay free.
+# first, since global_connect passes over a dont_touch cell.
 proc fix_islands {} {
   global_connect
   foreach inst [$::spare_block getInsts] {

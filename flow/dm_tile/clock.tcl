@@ -1,11 +1,8 @@
-# dm_tile clock tree, rooted at the clock pin in the middle of the north edge.
-# Nearly every flop sits behind one of the 47 clock gates, and the builder
-# delays the few ungated ones (the port registers) to the gated branches.
+# dm_tile clock tree
 #
-# The spare clock gates are taken off the net while the tree is built. Left
-# on it, each became a branch of its own that the builder balanced with
-# about one delay buffer ahead of the gate, toggling in every cycle: 25 more
-# delay buffers and 0.15 mW in the tree-stage estimate.
+# The spare clock gates are taken off the net while the tree is built, since
+# the builder would balance each with a delay buffer ahead of the gate that
+# toggles in every cycle.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm core_clk] getNet]
@@ -53,10 +50,8 @@ foreach gate $spare_gates {
 }
 
 # Behind each spare gate, buffers up to the earliest function flop, so that
-# the spare flops widen neither the skew nor, as the latest sinks would, the
-# hold repair on the chain into them: at the gated flops' mean, the tree
-# stage took 216 more hold buffers, on nets that toggle with the data. The
-# buffers stand still while the gate is shut.
+# the spare flops widen neither the skew nor the hold repair on the chain
+# into them. The buffers stand still while the gate is shut.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set function_arrivals {}

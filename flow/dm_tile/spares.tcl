@@ -1,9 +1,9 @@
-# dm_tile spare sites: a grid of 4 x 6 islands over the core, one at the
-# middle of each cell of the grid (14.4 x 15.7 um), so that every cell lies
-# within about 15 um of an island (architecture, "Release 1.3: spare cells
-# for metal-only ECOs", "How many, and where"). Each goes on the free site
-# nearest that middle. Islands on the diagonals of a checkerboard have flops,
-# on core_clk.
+# dm_tile spare sites
+#
+# A grid of 4 x 6 islands (cells of 14.4 x 15.7 um) keeps every cell within
+# about 15 um of an island. Each island goes on the free site nearest its
+# grid cell's middle, and those on a checkerboard's diagonals have flops on
+# core_clk.
 set spare_columns 4
 set spare_grid_rows 6
 set core [$spare_block getCoreArea]

@@ -1,4 +1,4 @@
-# dm_top clock trees: trunk and H-tree, regional register trees, padding
+# dm_top clock trees
 source flow/dm_top/clock_pad.tcl
 set clock_buffer BUFx12f_ASAP7_75t_L
 set trunk_span 100.0
@@ -25,9 +25,8 @@ foreach entry $sram_pins {
   [lindex $entry 0] disconnect
 }
 
-# Spare clock gates off their nets too. As sinks of the builder, the twelve
-# gates of the first 1.3 tree stage brought their own leaves and wires, 0.10
-# mW more in the tree buffers at the workload.
+# Spare clock gates off their nets too, since as the builder's sinks they
+# bring leaves and wires of their own that cost power in the tree buffers.
 set spare_gates {}
 dict for {port net} $clock_nets {
   foreach iterm [$net getITerms] {
@@ -180,8 +179,7 @@ dict for {region sinks} $region_sinks {
   }
 
   # The wire to the region's root hangs on a buffer of its own beside the
-  # tap. Hung on the column buffers directly, the east region's 45 um made
-  # the tiles of column 3 the latest by 10 ps.
+  # tap, since a long wire on a column buffer makes that column's tiles late.
   lassign [[[$best getFirstOutput] getInst] getLocation] tap_x tap_y
   set feed [add_buffer clock_feed_$region $clock_buffer $tap_x [expr {$tap_y + 0.27 * $dbu}] $best]
   set root [add_buffer clock_region_$region $clock_buffer $x $y $feed]
@@ -218,20 +216,18 @@ proc gated_nets {nets} {
 lappend tree_nets [dict get $clock_nets fab_clk]
 lappend tree_nets {*}[gated_nets [concat $tree_nets $early_feeds]]
 
-# Leaf clusters at most 15 um across. The stock clusters of 15 sinks spread
-# over up to 30 um, and their far clock pins broke the 60 ps slew limit once
-# routed.
+# Leaf clusters at most 15 um across, since wider ones break the 60 ps clock
+# slew limit at their far pins once routed.
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] \
   -root_buf $tree_root_buffer -tree_buf $tree_buffer -sink_clustering_buffer $tree_leaf_buffer \
   -buf_list $tree_buffers -repair_clock_nets \
   -sink_clustering_enable -sink_clustering_size 15 -sink_clustering_max_diameter 15 \
   {*}[expr {$tree_dummy_loads ? {} : {-dont_use_dummy_load}}]
 
-# fab_clk's tree takes BUFx12f again, as in 1.1, before the padding evens it
-# out. Built from BUFx6f, its 103 flops came 3.8 ps (SS) and 5.2 ps (FF)
-# ahead of 1.1's mean, which the AHB master is clocked to, and every branch
-# lay within one padding stage of the target, so the padding could not take
-# that up. A second builder run for fab_clk alone stops with CTS-0065.
+# fab_clk's tree takes BUFx12f. Built from BUFx6f, its flops come early
+# against the mean that the AHB master is clocked to, while every branch lies
+# within one padding stage of the target, so the padding cannot take that up.
+# A second builder run for fab_clk alone stops with CTS-0065.
 proc upsize_tree {net master} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -260,14 +256,11 @@ proc upsize_tree {net master} {
 puts "fab_clk tree: [upsize_tree [dict get $clock_nets fab_clk] $clock_buffer] buffers to $clock_buffer"
 
 # Leaf clusters again. The builder fills its clusters to 15 sinks but does
-# not hold their diameter, while it reports the diameter as met (CTS-0204):
-# on the clean build's tree stage the reorder's channel gate had 35 leaves
-# over a strip of registers 150 um long and 7 um tall, one of them spanning
-# 109 um, and the ECO stage split such leaves after routing. The loads of
-# all leaves under one parent net are pooled and split again, halving along
-# the longer side, until each group has at most 15 loads within 15 um (width
-# plus height). Each group gets a leaf buffer at its middle: the builder's
-# own first, then new ones of the same cell on the same parent.
+# not hold their diameter, though it reports it met (CTS-0204). The loads of
+# all leaves under one parent net are pooled and halved along the longer
+# side until each group has at most 15 loads within 15 um (width plus
+# height). Each group gets a leaf buffer at its middle, the builder's own
+# first and then new ones of the same cell on the same parent.
 proc leaf_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -455,11 +448,10 @@ foreach entry $spare_gates {
     [format %.1f [expr {double($best_distance) / $dbu}]] um from the tree"
 }
 
-# Padding on global routes. Padded on placement parasitics, the top's early
-# branches came out about 28 ps earlier once routed, and the tiles about
-# 35 ps later. Three rounds take up what the new loads shift, and each
-# measures a delay buffer's own delay in the chains it added (about 26 ps at
-# SS) for the next.
+# Padding on global routes, since placement parasitics put the branches
+# tens of ps off their routed arrivals. Three rounds take up what the new
+# loads shift, each measuring a delay buffer's delay in its own chains for
+# the next.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 proc route_estimate {} {
   global_route -allow_congestion
@@ -489,9 +481,8 @@ foreach round $pad_rounds target $pad_targets {
 report_clock_sinks "after padding" [sink_arrivals]
 puts "delay buffers: $delay_count"
 
-# The global routes served the estimate only. Their guides would stay on the
-# nets that the scan reorder leaves with a single pin, and the route stage's
-# repair then buffered two such nets as long wires whose buffers drove
+# Global routes dropped after the estimate. Guides left on nets that the
+# scan reorder leaves with a single pin get buffered as long wires that drive
 # nothing (DRT-0222 in detailed routing).
 foreach net [$block getNets] {
   $net clearGuides

@@ -1,27 +1,13 @@
-# dm_top clock mean trim: the ECO stage's last step on the routed database.
+# dm_top clock mean trim
 #
-# The port budgets and the integration notes count from the mean clock
-# arrival at the top's registers, and the release goals hold it to 437.9 to
-# 447.9 ps at SS and 266.2 to 276.2 ps at FF. The tree stage pads the
-# branches to fixed targets on global routes, but the routed arrivals do not
-# follow the global routes closely enough for those windows. On one
-# placement (the clean build of commit fef2e0c and the work build of commit
-# eb9020a, runs/spare-cells.rst, Second attempt) the mean moved from 477.1
-# ps on global routes to 450.1 ps routed in one run and from 472.5 to 453.6
-# ps in the other: the east half of the H-tree and the three regions below
-# it came out up to 25 ps apart between the two, as the detailed router took
-# the central channel's clock wires around different congestion.
-#
-# So the mean is set on the final wires. Where the SS mean lies above
-# mean_trim_start, clock buffers of the top's own branches are changed from
-# LVT to SLVT, which has the same footprint and pins: no cell moves and no
-# wire changes, and the routed database stays routed. The branches with the
-# latest registers go first, so that the top's spread narrows rather than
-# widens. A swap stays only while setup and hold slack at both corners stay
-# above their floors and the FF mean stays above mean_trim_ff_floor; the
-# trim stops once the SS mean is at or below mean_trim_aim. The trunk, the
-# H-tree and every buffer that leads to a tile's pin are left alone, so the
-# tiles' clock is unchanged, and so are the spare gates' branches.
+# The port budgets count from the mean clock arrival at the top's registers,
+# and the routed arrivals move too far from the global routes' for the goals'
+# windows, so the mean is set on the final wires. Above mean_trim_start at SS,
+# clock buffers of the top's own branches go from LVT to SLVT, which keeps
+# the footprint and the wires. The latest branches go first so that the
+# spread narrows. A swap stays only while both corners' slacks and the FF
+# mean stay above their floors. The trunk, the H-tree, the tiles' buffers and
+# the spare gates' branches are left alone.
 
 # A tile's clock pin somewhere below a net
 proc tree_has_tile {net} {

@@ -89,14 +89,9 @@ proc latest_below {net arrivals} {
 }
 
 # A spare gate's flops are not counted for the branch that the gate hangs
-# on: they come a clock gate's delay after the branch's own flops and are
-# padded behind their gate. Counted, they made the latest sink of each leaf
-# that carries a spare gate, so that leaf's flops stayed a stage short. In
-# the clean build of commit fef2e0c those leaves held the top's earliest
-# flops (the feeder's input registers at 438.7 ps at SS, routed, against
-# 451 ps and more for every other leaf), which set the ECO stage's flat skew
-# estimate and its clock trim. Called on a spare gate's own output, the
-# sum takes its flops as sinks.
+# on, since they come a clock gate's delay later and would leave the leaf's
+# own flops a stage short. They are padded behind their gate instead, and a
+# call on the gate's own output takes them as sinks.
 proc arrivals_below {net arrivals} {
   lassign [tree_loads $net] cells sinks
   set values {}
@@ -117,8 +112,8 @@ proc arrivals_below {net arrivals} {
 # A chain of delay buffers ahead of some loads of a net. A chain ahead of
 # one tree cell stands beside it. A chain ahead of a group of sinks stands at
 # their middle and ends in a buffer for the group, a BUFx12f where an SRAM
-# is among them, since a BUFx4 driving a leaf of flops and an SRAM broke the
-# clock slew limit once routed. Returns the chain's input.
+# is among them, since a BUFx4 cannot hold the clock slew limit on a leaf
+# with an SRAM once routed. Returns the chain's input.
 set delay_count 0
 set delay_prefix clock_delay
 
@@ -237,7 +232,7 @@ proc pad_tree {net target arrivals step} {
   }
 
   # A spare gate on a leaf does not make the leaf's flops a group of their
-  # own: padded so, they took 34 more delay buffers ahead of them
+  # own, which would cost them extra delay buffers
   set function_cells {}
   foreach inst $cells {
     if {![string match spare_* [$inst getName]]} {
@@ -252,12 +247,9 @@ proc pad_tree {net target arrivals step} {
   }
 }
 
-# The tile's flops see their clock a tree after the pin. The Liberty view's
-# longest clock tree path is the latest of them at an ideal clock edge. The
-# edge that the column buffers bring makes the tile's own tree slower: in the
-# flat check of the c400e44 databases at SS the tiles' latest flops came
-# 232.7 ps after their pins, against the view's 210.3 ps, and that 22.4 ps
-# is added here.
+# The Liberty view's longest clock tree path gives a tile's latest flop at
+# an ideal clock edge. The column buffers' slower edge makes the tile's tree
+# later, by 22.4 ps at SS in flat timing, which is added here.
 set tile_pin_slew_delay 22.4
 proc clock_tree_path {liberty kind} {
   set handle [open $liberty]
@@ -289,13 +281,10 @@ proc tile_arrival {} {
 
 # One padding pass at the arrivals of the loaded parasitics. The tiles'
 # latest flops are the target, so that the top's flops end up inside the
-# tiles' range. Where the latest top branch (the reorder's event register,
-# behind its clock gate, some 80 ps after the tiles' latest flops when
-# unpadded) is later, the first pass delays the tiles at their column
-# buffers by whole delay buffers up to it; later passes leave the tiles
-# alone, since chasing that branch each round pushed the latest flops to
-# 590 ps of the 595 ps allowed. Every count is rounded down, so that no
-# branch overshoots.
+# tiles' range. Where the latest top branch (the reorder's event register)
+# is later, only the first pass delays the tiles at their column buffers up
+# to it, since chasing it every round takes the latest flops to the limit
+# of 595 ps. Every count is rounded down, so that no branch overshoots.
 proc pad_clocks {label step pad_tiles {fab_step ""}} {
   global block core_net clock_nets delay_count trunk tiles delay_buffer chain_kind
   if {$fab_step eq ""} {

@@ -1,23 +1,10 @@
-# dm_top ECO: a clock trim check, then up to two rounds of clock leaf
-# splitting, slew and capacitance repair, hold repair and setup repair, each
-# with a detailed route and judged on fresh parasitics, and last the core_clk
-# mean set on the final wires.
+# Clock leaf splitting
 #
-# Sign-off holds clock pins to a slew of 60 ps at TT. The routed top broke it
-# at 24 register clock pins (up to 81.5 ps), on three leaf nets whose far
-# loads lay 15 to 30 um from their driver: the feeder's input registers, the
-# AHB request word and the reorder's read capture, whose delay buffer
-# (BUFx4) also drives an SRAM. The round first gives each such group of far
-# loads a buffer of its own. The nets are found at SS, where those pins read
-# 73 to 117 ps: a bound of 60 ps there takes them with margin, and one more
-# net (the core reset synchronizer's, at 60.0 ps). With the split alone, the
-# delay buffer kept the near flop at 68.2 ps (TT), since it still drove the
-# 15 um of wire to the new buffer; such a driver is now raised to a BUFx12f.
-
-# Clock leaf nets whose register clock pins see more than max_slew_ps at the
-# first loaded corner get a buffer for each group of their far loads: loads
-# more than radius_um from the driver, grouped when within radius_um of each
-# other, each group driven from a BUFx12f at its centre.
+# Leaf nets with loads far from their driver break sign-off's 60 ps clock
+# slew at TT once routed, so each group of far loads gets a BUFx12f of its
+# own. The nets are picked at the first loaded corner (SS), where a bound of
+# 60 ps takes them with margin. Far loads lie more than radius_um from the
+# driver and are grouped when within radius_um of each other.
 proc split_clock_leaves {max_slew_ps radius_um} {
   set block [ord::get_db_block]
   set nets {}
@@ -95,8 +82,8 @@ proc split_clock_leaves {max_slew_ps radius_um} {
         $buffer {*}$location]
       incr count
     }
-    # A delay buffer (BUFx4) that now drives a long wire to a split buffer
-    # becomes a BUFx12f like the rest of the tree
+    # A BUFx4 delay buffer left driving the wire to a split buffer still
+    # slows its near flop, so it becomes a BUFx12f
     set master [[$driver_inst getMaster] getName]
     if {[llength $groups] && [string match BUFx4_* $master]} {
       replace_cell [$driver_inst getName] BUFx12f_ASAP7_75t_L
@@ -106,30 +93,16 @@ proc split_clock_leaves {max_slew_ps radius_um} {
   puts "clock split: $count buffers on [llength $nets] nets"
 }
 
-# Flat hold. This stage times the top with the tiles' views, and the
-# project's flat timing of both levels' netlists and parasitics
-# (scripts/flat_timing.tcl, SOURCE=final, commit 3bec969) found two kinds of
-# hold path that the views read better than the flat netlists do:
-# - A tile view gives each clock-to-output arc one value, written with the
-#   tile's late derate (1.05), and the top's SDC derates that arc by 0.95
-#   for hold; the flat netlist launches the same path with the early derate
-#   alone. From u_tile6's clock pin to its amp_data[20] pin, the arc read
-#   172.3 ps through the FF view and 158.8 ps flat, so the path to the
-#   reorder's event register read hold +10.4 ps with the views and -3.0 ps
-#   flat (13 such endpoints failed at FF). The repair times the tiles' arcs
-#   with an early derate of 0.95 x 0.95 / 1.05 (155.9 ps on that arc).
-# - Port budgets count from the mean register clock arrival ('signoff help
-#   timing'), which the flat netlist takes over the tiles' 33,456 flops as
-#   well as the top's 2,464. The mean read 422.3 ps at SS and 267.0 ps at FF
-#   flat, against 441.7 ps and 270.5 ps with the views, so an input's
-#   minimum delay starts up to 19.3 ps earlier in flat timing: the feeder's
-#   input registers read hold +10.1 ps with the views and -9.4 ps flat at
-#   SS. The repair counts the minimum delay of the core_clk inputs from
-#   20 ps earlier. One value serves both corners, so the inputs are repaired
-#   for 16.6 ps more than the flat mean asks at FF.
-# Both stand for this stage only, after every reading of the SDC, so that
-# its repairs and its report (reports/7_eco.rpt) judge hold as flat timing
-# does. The finish stage and the sign-off run read the SDC as it is.
+# Flat hold view
+#
+# The tiles' views read some hold paths more kindly than the flat netlists
+# do, so this stage judges hold as flat timing does. A view's clock-to-output
+# arc carries the tile's late derate (1.05), so the tiles get an early derate
+# of 0.95 x 0.95 / 1.05. The flat mean register arrival, taken over the
+# tiles' flops too, lies up to about 19 ps earlier, so the core_clk inputs'
+# minimum delay counts from 20 ps earlier at both corners. Both are set after
+# every reading of the SDC in this stage only, and the finish stage and
+# sign-off read the SDC as it is.
 set flat_tile_early_derate [expr {0.95 * 0.95 / 1.05}]
 set flat_input_early_ps 20
 set flat_core_inputs {in_valid in_data* out_ready scan_en scan_in[0] scan_in[1] scan_in[2]
@@ -155,26 +128,18 @@ proc read_constraints {} {
 }
 flat_hold_view
 
-# Hold buffers keep this much setup slack (ps), and setup is repaired after
-# them. With neither, the 1.2 top's round put four hold buffers on
-# out_ready's fanout for a hold miss of 13.4 ps at FF, and setup at SS fell
-# from +65.6 ps to -24.6 ps once the buffers were placed and routed.
+# Hold buffers keep 30 ps of setup slack, since setup on the port registers
+# falls once they are routed. Setup is repaired after them.
 set eco_hold_setup_margin 30
 
-# The rounds repair hold with the stock buffers, not with the tree and route
-# stages' delay cell. With HB1xp67 here, the first round's 288 hold buffers
-# left setup at -32.0 ps on out_ready's port register once routed, and the
-# second round's setup repair then stopped with signal 11.
+# The rounds repair hold with BUFx2, not HB1xp67, since HB1xp67 hold buffers
+# cost setup on the port registers once routed. Setup is repaired by sizing
+# and Vt swaps only, as repair_timing crashes in its buffering moves on this
+# database.
 #
-# Setup is repaired by sizing and Vt swaps alone. With BUFx2 hold buffers the
-# second round found one endpoint at -2.1 ps (the skid buffer's entry count),
-# and repair_timing stopped with signal 11 right after RSZ-0075
-# (makeBufferedNet failed) in its buffering move.
-
-# repair_design works on the global routes' estimate, and the first round
-# at 0 margin left the broadcast reciprocal's bit 15 (an INVx2 driving the
-# eight tiles along the 200 um channel) at 337.7 ps against the 320 ps limit
-# once routed. It repairs with a margin of 20% of the limits.
+# repair_design works on the global routes' estimate, which reads long nets
+# (the broadcast to the eight tiles) short of their routed slew, so it keeps
+# a margin of 20% of the limits.
 set eco_rounds 2
 set eco_repairs [list \
   [list split_clock_leaves 60.0 10.0] \
@@ -182,19 +147,13 @@ set eco_repairs [list \
   [list repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_hold_setup_margin] \
   [list repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal]]
 
-# Detailed routing on the routed top stopped with DRT-1231 (a pin without an
-# access point) on nets that the round did not touch: on two flops' D pins
-# in the first clean build's clock trim, and in the clean build of commit
-# 4488be7 three times in a row, each time on other flops' pins (an SE pin,
-# then two D pins), some 30 minutes into each attempt, after the wires of the
-# named pins' nets had been destroyed. Destroying the wires of the nets of
-# every cell beside the new ones (commit a5e47db) did not reach the first of
-# those pins, which stopped the route again at the same place. The router
-# finds access points among the wires already there, so the stage now
-# destroys the wires of every net and keeps the global routes' guides: the
-# detailed route is then a whole one, like the route stage's (about 35
-# minutes at 12 threads). Should DRT-1231 still stop it, the wires of every
-# net on the named pins' cells are destroyed and the router runs again, at
+# Detailed routing
+#
+# An incremental detailed route on the routed top stops with DRT-1231 (a pin
+# without an access point) on pins the round never touched. Each route
+# therefore destroys the wires of every net and keeps the guides, so that it
+# is a whole route like the route stage's. Should DRT-1231 still stop it, the
+# wires of the named pins' cells are destroyed and the router runs again, at
 # most three times.
 proc destroy_wires {} {
   set destroyed 0
@@ -247,10 +206,9 @@ proc detailed_route {args} {
   }
 }
 
-# Clock trim on the extracted parasitics. The tree stage padded the top's
-# branches on global routes; a branch whose latest sink still lies a delay
-# buffer or more below the target gets one more chain here, in a round of
-# its own ahead of the repairs.
+# Clock trim on the extracted parasitics. A branch whose latest sink still
+# lies a delay buffer or more below the tree stage's target gets one more
+# chain, in a round of its own ahead of the repairs.
 source flow/dm_top/clock_pad.tcl
 set delay_prefix clock_trim
 set delay_count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_trim*]]
@@ -265,12 +223,12 @@ foreach inst [$block getInsts] {
 }
 set step [expr {$count ? $sum / $count : $pad_step}]
 
-# The flat skew is estimated from the top's flops and the tiles' pins. A
-# tile's earliest flop is taken from the view's shortest clock tree path,
-# without its 5% early derate, plus the same allowance for the clock edge as
-# its latest. A trim costs a detailed route of the whole top (over 40 minutes
-# in the first clean build), so it is made only when the estimate exceeds
-# 80 ps, which leaves 20 ps of the 100 ps limit for the estimate's error.
+# Flat skew estimate
+#
+# A tile's earliest flop is taken from the view's shortest clock tree path,
+# without its 5% early derate. A trim costs a whole detailed route of the
+# top, so it is made only when the estimate exceeds 80 ps, which leaves 20 ps
+# of the 100 ps limit for the estimate's error.
 proc flop_arrivals {net arrivals} {
   lassign [tree_loads $net] cells sinks
   set values {}
@@ -314,6 +272,5 @@ if {$pad_needed && $skew_estimate > 80.0} {
 }
 close $trim_report
 
-# The mean clock arrival, set on the final wires after the last round
-# (flow/dm_top/clock_mean.tcl)
+# Mean clock arrival on the final wires
 source flow/dm_top/clock_mean.tcl

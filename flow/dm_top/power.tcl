@@ -34,9 +34,8 @@ foreach strap $power_straps {
 }
 
 # Macro grids. The core straps keep only half a halo from a macro, so that
-# they still reach the first rail beyond its row halo. With the full 1.08 um
-# that rail lay under the halo, and in the central channel it was fed only
-# from the side columns.
+# they still reach the first rail beyond its row halo, which a full halo
+# leaves unfed in the central channel.
 set pdn_halo [expr {$macro_halo / 2}]
 set halo [list $pdn_halo $pdn_halo $pdn_halo $pdn_halo]
 

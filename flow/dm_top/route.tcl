@@ -1,6 +1,5 @@
-# dm_top routing: no repair round after detailed routing. There
-# repair_timing -setup stopped with RSZ-0074 (a scan_en leaf net whose global
-# route reached one of its seven pins). The ECO stage repairs slew,
-# capacitance, hold and setup on the routed database.
+# No repair round after detailed routing, since repair_timing -setup stops
+# there with RSZ-0074 on a scan_en leaf net. The ECO stage repairs the
+# routed database instead.
 set route_repairs {}
 

@@ -1,10 +1,9 @@
-# dm_top spare sites, counted from where global placement put the top's
-# own cells: the west column's strip, the central channel and the east
-# column's strip. Islands are chosen greedily over 4 um bins of cells until
-# every bin lies within the reach of one, starting with an island on fab_clk
-# at the middle of the AHB-Lite slave's registers. No island goes in a macro
-# halo (those rows are cut), in a column channel or among the skid buffer's
-# cells.
+# dm_top spare sites
+#
+# Islands are chosen greedily over 4 um bins of the top's own cells, as
+# global placement put them, until every bin lies within reach of one. No
+# island goes in a macro halo (those rows are cut), in a column channel or
+# among the skid buffer's cells.
 set spare_bin [expr {round(4.0 * $spare_dbu)}]
 set spare_reach_target [expr {round(23.0 * $spare_dbu)}]
 set spare_reach_guard [expr {round(24.5 * $spare_dbu)}]
@@ -220,12 +219,10 @@ while {[dict size $uncovered]} {
   }
 }
 
-# Each SRAM's clock pin, taken at the halo's nearest edge: the tree stage
-# puts a buffer of its own there, and its padding chain, where the pin lies
-# over 20 um from the register tree. The 1.3 clean build of ebcd004 had such
-# a chain 52.9 um from the nearest island. A pin that the cover above leaves
-# beyond reach gets an island of its own at the nearest free site, so that
-# the other islands stand where the cover of the cells put them.
+# SRAM clock pins, taken at the halo's nearest edge, since the tree stage
+# may put a buffer and a padding chain there that the cover of the cells
+# does not reach. Such a pin gets an island of its own at the nearest free
+# site, and the other islands stay where the cover put them.
 foreach site $chosen {
   lassign $site x y
   foreach row_y [list $y [expr {$y + $spare_row_height}]] {
@@ -307,16 +304,12 @@ foreach site [lsort -integer -index 0 [lsort -integer -index 1 $chosen]] {
   incr index
 }
 
-# Rows beyond the reach of every island are blocked for placement from here
-# to the finishing stage, which takes the blockages out before the fill. The
-# cover above reaches every cell that global placement put down, but the
-# later stages add cells where it put none: the clean build of ebcd004 had a
-# padding chain 52.9 um from the nearest island, and a work build of the
-# next commit a hold buffer at 30.1 um, in the central channel between two
-# islands 48 um apart. Blocked so, every cell that a later stage adds or
-# moves stands with its middle within spare_reach_guard of an island. The
-# column channels stay open: no island may stand there, and the spare check
-# counts their cells apart.
+# Rows beyond the reach of every island are blocked for placement until the
+# finishing stage takes the blockages out before the fill. Later stages add
+# padding chains and hold buffers where global placement put no cells, and
+# the blockages keep each of them within spare_reach_guard of an island. The
+# column channels stay open, since no island may stand there and the spare
+# check counts their cells apart.
 set island_boxes [dict values [spare_island_boxes]]
 set row_fixed [dict create]
 foreach inst [$spare_block getInsts] {
