@@ -7,16 +7,14 @@ amplitudes per ``core_clk`` cycle. It contains eight placed copies of the
 hardened tile ``dm_tile``, the top-level logic and five SRAMs, and it stands
 between the framer on its west side and the FEC encoder on its east side.
 
-Release 1.4 is signed off (doc/release.rst, Release 1.4). It is release 1.3
-with two mends at the reset boundaries (Core reset and Fabric reset, below)
-and keeps the interface. ``make handoff`` on its build at commit ``8b5daba``
-wrote the views, but the load test failed in 3 of 8 sessions: the written
-constraints time ``out_valid`` 25.5 ps apart from the project's at SS, and in
-shift mode they miss the hold of ``core_rst_n`` at 1, so the reset
-synchronizer's pin times differently. The views are therefore not handed
-off yet. Release 1.3 (``ebcd004``) added the
-spare cells (Spare cells, below) but is not signed off, since its top's
-spare reach failed.
+Release 1.5 is signed off and handed off (doc/release.rst, Release 1.5).
+It has the design and interface of release 1.4, which added two mends at the
+reset boundaries (Core reset and Fabric reset, below), and comes from one
+clean build of commit ``86e57cb``. ``make handoff`` on that build wrote the
+views, and its load test passed in 8 of 8 sessions. Release 1.4
+(``8b5daba``) was signed off, but its views failed the load test and were
+not handed off. Release 1.3 (``ebcd004``) added the spare cells (Spare
+cells, below) but is not signed off, since its top's spare reach failed.
 
 Each figure below names the run it comes from. Release 1.2 (doc/release.rst,
 Release 1.2) was signed off from ``make signoff`` on a clean clone of
@@ -422,6 +420,7 @@ Release Checkout           Command                                Folder
 1.2     ``290d12a``        ``make handoff``                       ``build/handoff``
 1.3     ``ebcd004``        ``make handoff``                       ``build/handoff``
 1.4     ``8b5daba``        ``make handoff``                       ``build/handoff``
+1.5     ``86e57cb``        ``make handoff``                       ``build/handoff``
 ======= ================== ====================================== =============================
 
 Release 1.1 was the 1.0 tile with a top that carries the ``STAT_STALLS``
@@ -499,8 +498,15 @@ project's SDC on the final database with the corner's Liberty and SPEF and
 writes it out with OpenSTA's ``write_sdc``: the reference register's late
 arrival is added to a ``-max`` input delay and its early arrival to a
 ``-min`` one, and both are taken off the output delays. The exceptions, the
-derates and the case analysis on ``scan_en`` are kept. The header of each file
-names the mean and the reference register of each clock.
+derates and the case analysis (``scan_en`` in both modes, ``core_rst_n`` held
+at 1 in shift) are kept. A maximum delay with ``-ignore_clock_latency``
+leaves the reference arrival out of an output delay, so the bound from
+``core_rst_n`` to ``in_ready`` and ``out_valid`` is 909 ps less the bare
+output delay. Each such exception therefore gets a copy for every output
+port that its paths reach, with the arrival taken off its bound (for the
+two ports, 909 ps less the late arrival of the corner). The writer stops on
+any form it does not convert. The header of each file names the mean and the
+reference register of each clock, and the number of such copies.
 
 The kit's clock gates carry the condition ``(ENA) + (!ENA * SE)`` on their
 clock-to-output arc. In the shift mode ``scan_en`` holds SE at 1, and OpenSTA
@@ -518,6 +524,12 @@ is read, a driver without parasitics, anything that ``check_setup -verbose``
 reports, an endpoint without a required time, a slack that differs by more
 than 0.01 ps from the project's own constraints, LEF or Liberty pins that
 differ from the netlist, and a file that differs from its manifest entry.
+The slacks are compared at every endpoint not held constant by case
+analysis, through every input port, and on every path from an input port to
+an output port (``scripts/handoff_slacks.tcl``). ``make handoff-faults``
+plants two faults in a copy of a passing folder and must see both fail: the
+top's functional SDC at SS without the copies for ``core_rst_n``'s bound, and
+its shift SDC at SS without ``core_rst_n`` held at 1.
 For release 1.0, ``make handoff`` on the final databases of the build from
 an empty folder at commit ``d9a48b5`` (``run/commit`` reads ``d9a48b5``) wrote 49 files in
 2 minutes 7 seconds with three sessions at a time, beside the top's
@@ -609,6 +621,31 @@ the top's own clock buffers are SLVT, set so by the ECO stage to place the
 ``core_clk`` mean (doc/clocking.rst); the top's setup at SS is +19.0 ps and
 its hold at FF +5.1 ps.
 
+For release 1.5, ``make handoff`` on the build from an empty folder at
+commit ``86e57cb`` (runs/handoff-reset-constraints.rst, The clean build)
+wrote 49 files in 2 minutes 46 seconds, and every session of the load test
+passed, with no unconstrained endpoint and no slack more than 0.001 ps from
+the project's constraints (``load_test.txt``):
+
+======== ====== ====== ========== ========= =========
+Level    Mode   Corner Setup (ps) Hold (ps) Endpoints
+======== ====== ====== ========== ========= =========
+dm_tile  func   SS     11.452     26.003    8813
+dm_tile  func   FF     323.090    9.929     8813
+dm_tile  shift  SS     6772.979   26.003    8813
+dm_tile  shift  FF     6869.091   9.929     8813
+dm_top   func   SS     32.286     21.752    6248
+dm_top   func   FF     220.006    3.212     6248
+dm_top   shift  SS     333.252    21.752    6246
+dm_top   shift  FF     591.754    3.212     6246
+======== ====== ====== ========== ========= =========
+
+Its SDC names the means of the build: ``core_clk`` 445.0 ps at SS and
+270.4 ps at FF, ``fab_clk`` 146.2 ps and 85.8 ps. The bound from
+``core_rst_n`` to ``in_ready`` and ``out_valid`` is written as 433.6 ps at
+SS and 621.3 ps at FF. ``make handoff-faults`` on that folder saw both
+planted faults fail.
+
 The top's views time the tiles through their Liberty, so the load test sees
 no path inside a tile from ``dm_top``. The GDS is checked only against its
 checksum, and the top's LEF and Liberty only for their pins.
@@ -650,6 +687,6 @@ Open items
 - The top's clock slew lay 3.3 ps inside its 60 ps limit in 1.0 and 1.1
   (56.7 ps at TT, on a leaf that also drives an SRAM clock pin); in 1.2
   it is 34.5 ps.
-- ``signoff/pending`` was empty in release 1.2 and is empty in release 1.4.
+- ``signoff/pending`` was empty in release 1.2 and is empty in release 1.5.
   In release 1.3 it held one row of the project's own spare check, the
   top's reach of 52.9 um at the north-east SRAM's clock buffer.

@@ -841,3 +841,25 @@ gave SIGNOFF PASS ``dm_tile`` and ``dm_top`` with ``--record`` and with
 +32.3 ps, hold +3.2 ps), and every own script passing, the spare check's
 reach at the top 24.38 um among them. ``signoff/pending`` is empty. The
 README's targets table gives the release's figures.
+
+Release 1.5
+===========
+
+Release 1.5 is the design of release 1.4, built once from a clean checkout
+of commit ``86e57cb`` with ``build/`` linked to an empty folder, with the
+hand-off mended (runs/handoff-reset-constraints.rst). The RTL, constraints
+and flow settings are 1.4's, and both levels' final netlists are equal to
+1.4's. The hand-off's SDC writer now carries the bound from ``core_rst_n``
+to ``in_ready`` and ``out_valid`` into the written constraints, and the load
+test compares slacks at the endpoints not held constant, through each input
+port and on each port-to-port path.
+
+``make signoff`` gave SIGNOFF PASS ``dm_tile`` and ``dm_top`` with
+``--record`` and with ``--release``, every 1.2 goal met (tile 7.4923 mW,
+3,437.07 um2; top 93.654 mW, own cells 4.1745 mW, 1,928.44 um2, ``core_clk``
+means 445.0 ps at SS and 270.4 ps at FF, setup +32.3 ps, hold +3.2 ps), and
+every own script passing, the spare check's reach at the top 24.38 um among
+them. ``make handoff`` on the same build passed its load test in 8 of 8
+sessions, and ``make handoff-faults`` saw both planted faults fail.
+``signoff/pending`` is empty. The README's targets table gives the
+release's figures.

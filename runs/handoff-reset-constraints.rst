@@ -79,3 +79,35 @@ and reruns those sessions. Both fail as they must::
    PASS handoff_fault_reset_held: 1 line(s) removed from dm_top.shift.ss.sdc, the load test fails: FAIL dm_top shift SS: 7 endpoints or port paths time differently from the project's constraints, first core_rst_n>in_ready
 
 The first fault is the output of the writer before the change.
+
+The clean build
+---------------
+
+``make signoff``, then ``make handoff`` and ``make handoff-faults``, ran on a
+clean clone of commit ``86e57cb`` in ``/work/rel21``, with ``build/`` linked
+to an empty folder, from 06:40 to 09:18. The only change in the checkout
+was ``runs/signoff.csv``, which the runs with ``--record`` write, so the
+hand-off's ``run/commit`` reads ``86e57cb...-dirty``.
+
+=====================  ========  =============================================
+Step                   Minutes   Result
+=====================  ========  =============================================
+tile flow              45        final netlist equal to release 1.4's
+tile sign-off          37        SIGNOFF PASS, 28 passed (``--record``), 29 (``--release``)
+top flow               59        final netlist equal to release 1.4's
+top sign-off           49        SIGNOFF PASS, 31 passed (``--record``), 32 (``--release``)
+own scripts            16        109 PASS lines, no FAIL
+make handoff           2.8       49 files; load test 8 of 8 sessions pass
+make handoff-faults    0.5       both planted faults fail
+=====================  ========  =============================================
+
+The top is the same as in release 1.4 to the last figure of its record but
+for its power (93.6538 mW for 93.6546). The tile's detailed route came out
+a few wires apart (102,280 um for 102,279 um, 238,169 vias for 238,159), so
+its power reads 7.4923 mW for 7.4924 and its shift setup at SS 6,773.0 ps
+for 6,773.8. Every other figure is 1.4's: setup +11.5 ps and +32.3 ps, hold
++9.9 ps and +3.2 ps, own cells 4.1745 mW, ``core_clk`` means 445.0 ps and
+270.4 ps, the top's spare reach 24.38 um, flat skew 72.3 and 58.9 ps. The
+hand-off SDC of the top carries two copies of the ``core_rst_n`` bound at
+each corner of the functional mode (433.6 ps at SS and 621.3 ps at FF, with
+late reference arrivals of 475.4 and 287.7 ps).

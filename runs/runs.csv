@@ -125,5 +125,10 @@ release-1.4,dm_tile,signoff,11.5,0.0,9.9,,0,3437.07,8b5daba,same folder; SIGNOFF
 release-1.4,dm_top,signoff,32.3,0.0,3.2,,0,1928.44,8b5daba,same folder from the ECO stage; SIGNOFF PASS dm_top --record; 93.655 mW own 4.1745 mW; means 445.0/270.4 ps; slew 42.8 ps; drop 1.23%
 release-1.4,both,own-checks,,,,,,,8b5daba,same build: every own script passes; top spare_reach 24.38 um; flat skew 72.3/58.9 ps; flat hold +21.8 SS +3.2 FF
 ci-21,both,ci,,,,,,,8b5daba,.ci/run on a clean clone with an empty HOME: 7 of 7 passed in 595 s
-handoff-1.4,dm_top,handoff,,,,,,,8b5daba,make handoff on the release build: load test FAIL in 3 of 8 sessions (out_valid 25.5 ps apart at SS; shift loses core_rst_n held at 1)
+handoff-1.4,dm_top,handoff,,,,,,,8b5daba,make handoff on the release build: load test FAIL in 3 of 8 sessions (out_valid 25.5 ps apart at SS; in shift the reference list held the two RESETN pins of the synchronizer that case analysis makes constant; runs/handoff-reset-constraints.rst)
 handoff-1.4-mend,both,handoff,,,,,,,8b5daba,make handoff with the mended SDC writer and slack lists on the 1.4 release databases: load test 8 of 8 pass in 2 min 9 s; make handoff-faults: 2 of 2 planted faults fail (runs/handoff-reset-constraints.rst)
+ci-22,both,ci,,,,,,,86e57cb,.ci/run on a clean clone with an empty HOME: 7 of 7 passed in 525 s
+release-1.5,dm_tile,signoff,11.5,0.0,9.9,,0,3437.07,86e57cb,clean build from an empty folder (flow 45 min); SIGNOFF PASS dm_tile --record and --release; 7.4923 mW
+release-1.5,dm_top,signoff,32.3,0.0,3.2,,0,1928.44,86e57cb,same build (flow 59 min); SIGNOFF PASS dm_top --record and --release; 93.654 mW own 4.1745 mW; means 445.0/270.4 ps; slew 42.8 ps; drop 1.23%; final netlist equal to 1.4
+release-1.5,both,own-checks,,,,,,,86e57cb,same build: every own script passes; top spare_reach 24.38 um; flat skew 72.3/58.9 ps; flat hold +21.8 SS +3.2 FF
+release-1.5,both,handoff,,,,,,,86e57cb,make handoff on the same build: 49 files in 2 min 46 s; load test 8 of 8 pass; make handoff-faults 2 of 2 fail as planted

@@ -9,36 +9,37 @@ with the feeder, broadcast, reorder, composition table, AHB-Lite slave and five
 SRAMs, 326.592 x 204.120 um. From release 1.3 both levels carry spare cells
 for metal-only fixes.
 
-<img src="doc/images/dm_top_1.4.png" alt="dm_top of release 1.4, metals M3 to M7" width="480">
+<img src="doc/images/dm_top_1.5.png" alt="dm_top of release 1.5, metals M3 to M7" width="480">
 
-*The finished `dm_top` of release 1.4 (`make signoff` at commit `8b5daba`,
-runs/reset-mends.rst), drawn by `flow/common/gds_image.py`, metals M3 to M7.*
+*The finished `dm_top` of release 1.5 (`make signoff` on a clean checkout of
+commit `86e57cb` with an empty build folder, runs/handoff-reset-constraints.rst),
+drawn by `flow/common/gds_image.py`, metals M3 to M7.*
 
 ## Status
 
-**Release 1.4 (commit `8b5daba`) is signed off: SIGNOFF PASS `dm_tile`
+**Release 1.5 (commit `86e57cb`) is signed off: SIGNOFF PASS `dm_tile`
 and SIGNOFF PASS `dm_top`, with `--record` and with `--release`, and every
-own script passes.** It is release 1.3 with two mends at the reset
-boundaries: `in_ready` and `out_valid` close with the assertion of
-`core_rst_n`, and the AHB-Lite slave acts on no bus input while `fab_rst_n`
-is low, so that a fabric reset that cuts a `TABLE_HI` commit leaves the whole
-old or the whole new entry (doc/interface.rst, Requests that meet). Every 1.2
-goal is met at both levels. `make signoff` ran in one build folder, first on
-a clean clone of `65d7ba4` with `build/` linked to an empty folder, then at
-`62e10f3` and `8b5daba`, whose changes touched only the top's ECO stage; the
-unchanged stages (the whole tile, the top up to routing) were kept by their
-stamps (runs/reset-mends.rst, The build). A rebuild of `8b5daba` from an
-empty folder was not run.
+own script passes, all from one `make signoff` on a clean checkout of that
+commit with `build/` linked to an empty folder. `make handoff` on that build
+passes its load test in 8 of 8 sessions, and its views are the ones handed
+off.** Release 1.5 has the design of release 1.4: the same RTL, constraints
+and flow settings, and final netlists equal to 1.4's file for file. In the hand-off,
+the written constraints now keep the bound from `core_rst_n` to `in_ready`
+and `out_valid`, and the load test compares slack lists that do not depend
+on when the timer builds its endpoint list (doc/integration.rst, Hand-off
+views). Every 1.2 goal is met at both levels.
 
-Release 1.3 (commit `ebcd004`) gave SIGNOFF PASS at both levels, but the
-project's spare check failed its reach at the top (52.9 um against about
-25 um), so it is not signed off.
+Release 1.4 (commit `8b5daba`) gave SIGNOFF PASS at both levels, but its
+views failed the load test and its build was not one clean build. Release
+1.3 (commit `ebcd004`) is not signed off, since the project's spare check
+failed its reach at the top.
 
 ## Targets and results
 
-Release 1.4. *tile* and *top* are the sign-off runs with `--record` within
-`make signoff` at commit `8b5daba` (runs/reset-mends.rst, The build), *own*
-the project's own scripts in the same run. The goals are release 1.2's;
+Release 1.5. *tile* and *top* are the sign-off runs with `--record` within
+`make signoff` at commit `86e57cb` from an empty folder
+(runs/handoff-reset-constraints.rst, The clean build), *own* the project's
+own scripts in the same run. The goals are release 1.2's;
 earlier releases' tables are in doc/release.rst.
 
 | Target | Limit or goal | Measured | Run |
@@ -80,11 +81,12 @@ other checkouts, so the commits are named here.
 | 1.1 | `718e9a8` (tag `v1.1`) | 1.0 with `STAT_STALLS` added by ECO on the 1.0 top | `make signoff`, then `make handoff TOP_ECO=stat_stalls` |
 | 1.2 | `290d12a` (tag `v1.2` at `7408540`) | 1.1's function from synthesis, for less power and area, with the 1.1 interface | `make signoff`, then `make handoff` |
 | 1.3 | `ebcd004` (tag `v1.3` on the commit that records it) | 1.2 with spare islands in both levels; not signed off, since the top's spare reach failed | `make signoff`, then `make handoff` |
-| 1.4 | `8b5daba` (tag `v1.4` on the commit that records it) | 1.3 with the payload ports closed from the assertion of `core_rst_n` and the AHB-Lite slave deaf to the bus while `fab_rst_n` is low | `make signoff`, then `make handoff` |
+| 1.4 | `8b5daba` (tag `v1.4` on the commit that records it) | 1.3 with the payload ports closed from the assertion of `core_rst_n` and the AHB-Lite slave deaf to the bus while `fab_rst_n` is low; its views failed the load test | `make signoff`, then `make handoff` |
+| 1.5 | `86e57cb` (tag `v1.5` on the commit that records it) | 1.4's design from one clean build, with the hand-off's written constraints and load test mended | `make signoff`, then `make handoff` |
 
 ## Open items
 
-`signoff/pending` is empty. No check of the sign-off command and no own script of `make signoff` fails in the release build. `make handoff` on that build fails its load test in 3 of 8 sessions, after the new `core_rst_n` constraints: the written SDC times `out_valid` 25.5 ps apart from the project's at SS, and in shift mode it loses the pin's hold at 1 (doc/integration.rst). The 1.4 views are not handed off until that is mended. Known limits:
+`signoff/pending` is empty. No check of the sign-off command, no own script of `make signoff` and no session of the hand-off's load test fails in the release build. The bench has not been run at W = 18. Known limits:
 
 - The top's column channels hold cells (mostly repeaters) that no island
   reaches, since no island may stand there; the reach counts them apart.
@@ -114,7 +116,8 @@ other checkouts, so the commits are named here.
 - The SRAM views are typical only, with 10% derates in the constraints.
 
 The limits of earlier releases are in doc/release.rst. The RTL changed for
-1.4, for two failing bench checks (doc/release.rst, RTL freeze).
+1.4, for two failing bench checks (doc/release.rst, RTL freeze), and not
+since.
 
 ## Tools
 
@@ -136,6 +139,7 @@ that starts with `tool:`, and the named own check stands in.
 | `make check-spares-faults LEVEL=dm_tile STAGE=3_place` | the spare check on a database and on three planted faults |
 | `make spare-list` | the islands' places for doc/floorplan.rst, from the final databases |
 | `make handoff` | writes the hand-off views of both levels into `build/handoff` and loads them in fresh OpenROAD sessions (doc/integration.rst, Hand-off views) |
+| `make handoff-faults` | the load test on two planted faults in a copy of a passing `build/handoff` |
 | `make cases` | regenerates `tests/cases/` from the model |
 
 ## Layout of the repository
